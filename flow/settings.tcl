@@ -134,9 +134,12 @@ set supply_masters {
 set halo_pinless      20.0
 set halo_channel_end  40.0
 
-# rows end this far from an SRAM, so that no Metal1 rail meets it
+# Rows end this far from an SRAM, so that no Metal1 rail meets it. Above
+# and below, the cells' well reaches 0.39 um past the row and the SRAM's
+# well lies 0.2 um inside its edge, so 2.0 um keeps the wells the kit's
+# 1.8 um apart (NW.b1).
 set row_cut_x  2.0
-set row_cut_y  1.0
+set row_cut_y  2.0
 
 # pin channels between the mirrored pairs
 set filter_channel   130.0
@@ -241,6 +244,16 @@ set test_clock_muxes  *.u_*_mux.u_mux
 set test_clock_levels 6
 set test_clock_reach  800.0
 
+# Each clock gate of the core clock hangs on a leaf of the tree, and its
+# own branch below it adds levels, so a large gated branch arrives late.
+# Once the tree has global routes, a gate whose registers arrive more
+# than the tolerance before or after the ungated ones moves to a tree net
+# near it (within reach, fewer than 8 loads) that is early or late by
+# that much.
+set gate_master      sg13g2_slgcp_1
+set gate_tolerance   0.03
+set gate_reach       400.0
+
 # SRAM inputs need hold at the slow corner too
 set hold_margin       0.1
 
@@ -341,6 +354,10 @@ proc load_stage {name {tree_built 0} {sdc ""}} {
     } else {
         set_propagated_clock [get_clocks $::propagated_before_tree]
     }
+    set_layer_parasitics
+}
+
+proc set_layer_parasitics {} {
     source $::platform_dir/setRC.tcl
     set_routing_layers -signal $::signal_layers
 }
@@ -385,5 +402,6 @@ proc connect_supplies {} {
 }
 
 source flow/checks.tcl
+source tools/router_estimates.tcl
 
 set_thread_count $::env(THREADS)

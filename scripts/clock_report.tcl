@@ -27,8 +27,7 @@ read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers
+set_layer_parasitics
 
 set step [scan $stage %d]
 if {$step >= 14} {

@@ -27,8 +27,7 @@ if {$tree_built} {
 } elseif {$mode eq "func"} {
     set_propagated_clock [get_clocks $propagated_before_tree]
 }
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers
+set_layer_parasitics
 
 # ----------------------------------------------------------------------
 # Parasitics
