@@ -107,6 +107,54 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, where a chain changes clock domain"
 
 # ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+# the board reset is asserted at once and released through a two-stage
+# synchronizer in each domain
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous board reset into each domain's reset synchronizer"
+
+# the control register's soft-reset bits clear a tuner or MPX domain
+# through that domain's own reset synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_regs.ctrl"]
+modes  = ["func"]
+reason = "soft resets of the tuner and MPX domains, released by their own synchronizers"
+
+# toggles, Gray pointers and reset levels, each into a two-stage
+# synchronizer of the receiving domain
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_tuna_rx.word_toggle", "u_core.u_tunb_rx.word_toggle",
+          "u_core.u_ring.cmd_toggle", "u_core.u_regs.resp_toggle",
+          "u_core.u_mpx.frame_toggle", "u_core.u_mpx.underrun_toggle",
+          "u_core.u_out_fifo.wr_gray", "u_core.u_out_fifo.rd_gray",
+          "u_core.u_clk_rst.u_tuna_reset.sync", "u_core.u_clk_rst.u_tunb_reset.sync"]
+reason = "one toggle per transfer, Gray-coded FIFO pointers and tuner reset levels, each bit into its own two-stage synchronizer"
+
+# held words, taken only after the toggle or pointer that follows them
+# has passed its synchronizer
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_tuna_rx.word", "u_core.u_tunb_rx.word"]
+reason = "tuner words held until the next frame, loaded in the core on the synchronized word toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ring.cmd_frame", "u_core.u_regs.resp_frame"]
+reason = "ring command and response frames held until the next frame, loaded on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_out_fifo.entries"]
+reason = "output FIFO words, read only when the synchronized write pointer shows them written"
+
+# ----------------------------------------------------------------------
 # Port budgets set by the specification
 # ----------------------------------------------------------------------
 
