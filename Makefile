@@ -7,13 +7,14 @@ SHELL        := /bin/bash
 THREADS      ?= 4
 SIGNOFF_CFG  := signoff/doris.toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci bench mutants early equiv four-state check-scan check-scan-case picture signoff clean
+.PHONY: all ci bench coverage mutants early equiv four-state check-scan check-scan-case picture signoff clean
 
 all: place
 
@@ -23,6 +24,9 @@ all: place
 
 bench:
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/bench --only lock,design,bench
+
+coverage:
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/coverage --only coverage
 
 mutants:
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/mutants --only mutants
@@ -93,14 +97,14 @@ signoff: gds
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target TIMING_STAGE=14_final SCAN_NETLIST=$(FLOW_DIR)/final/$(FLOW_TOP).v || failed="$$failed $$target"; \
 	done; \
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/doris || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/doris || failed="$$failed signoff"; \
 	test -z "$$failed" || { echo "make signoff: failed:$$failed"; exit 1; }
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: bench mutants four-state place check-place-case early check-floorplan check-floorplan-case check-scan check-scan-case equiv
+ci: bench coverage mutants four-state place check-place-case early check-floorplan check-floorplan-case check-scan check-scan-case equiv
 
 early: $(FLOW_DIR)/8_detail_place.def
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/early --early $<
