@@ -79,11 +79,11 @@ check-scan-case: $(SCAN_NETLIST)
 # Layout picture for the README
 # ----------------------------------------------------------------------
 
-picture: $(FLOW_DIR)/8_detail_place.odb
-	THREADS=$(THREADS) BUILD_DIR=$(FLOW_DIR) PICTURE_DEF=$(FLOW_DIR)/8_detail_place.def \
+picture: $(FLOW_DIR)/final/$(FLOW_TOP).def
+	THREADS=$(THREADS) BUILD_DIR=$(FLOW_DIR) PICTURE_DEF=$< \
 	PICTURE_PNG=$(FLOW_DIR)/picture.png QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1
-	convert $(FLOW_DIR)/picture.png -resize 480x480 -colors 128 doc/images/doris_placed.png
+	convert $(FLOW_DIR)/picture.png -resize 480x480 -colors 128 doc/images/doris_routed.png
 
 # ----------------------------------------------------------------------
 # Sign-off: the chip to GDS, the project's own checks, then every check

@@ -11,12 +11,13 @@ foreach lef $cell_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros only, so that the floorplan reads at a small size
-gui::set_display_controls "Nets/*" visible false
+# cells, macros, the power grid and the upper routing layers, so that
+# the layout reads at a small size
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Layers/TopMetal2" visible true
+foreach layer {Metal4 Metal5 TopMetal1 TopMetal2} {
+    gui::set_display_controls "Layers/$layer" visible true
+}
 
 save_image -resolution 2.5 $::env(PICTURE_PNG)
