@@ -75,6 +75,7 @@ cell_margin = 1.2
 cells = outlines(("sg13g2_",), cell_margin)
 metal_bar = db.Region(design.begin_shapes_rec(layer(160, 0)))
 metal_bar += db.Region(design.begin_shapes_rec(layer(26, 0)))
+metal_bar = metal_bar.sized(um(1.0))
 
 # ----------------------------------------------------------------------
 # Tiles
@@ -96,8 +97,8 @@ def tile_grid(width, height, space):
     return grid.inside(inside)
 
 
-def fill_layer(name, number, space_to_drawn, width, height, space, front_end):
-    """Tiles of width x height, space apart, clear of the layer's shapes."""
+def drawn_keep_out(number, space_to_drawn, front_end):
+    """The layer's own shapes widened, its no-fill areas and the blocks."""
     drawn = db.Region(design.begin_shapes_rec(layer(number, 0)))
 
     # each shape widened alone, without merging millions of them first
@@ -106,24 +107,84 @@ def fill_layer(name, number, space_to_drawn, width, height, space, front_end):
     keep_out += db.Region(design.begin_shapes_rec(layer(number, 23)))
     keep_out += cells if front_end else metal_bar
     keep_out.merged_semantics = False
+    return keep_out
 
-    tiles = tile_grid(width, height, space).not_interacting(keep_out)
-    design.shapes(layer(number, 22)).insert(tiles)
-    added = tiles.count() * um(width) * um(height) / die_area
-    print(f"fill_gds: {name:9s} {tiles.count():7d} tiles, {100 * added:4.1f}% of the die")
+
+def report(name, shapes):
+    added = shapes.area() / die_area
+    print(f"fill_gds: {name:9s} {shapes.count():7d} shapes, {100 * added:4.1f}% of the die")
     sys.stdout.flush()
 
 
-# front end: only beside the cells; poly tiles are laid over the diffusion
-# tiles' grid as the kit's own fill does
-fill_layer("Activ", 1, 1.1, 4.6, 4.6, 1.4, True)
-fill_layer("GatPoly", 5, 1.1, 5.0, 1.4, 1.0, True)
+def fill_tiles(name, number, space_to_drawn, width, height, space, front_end):
+    """Tiles of width x height, space apart, clear of the layer's shapes."""
+    keep_out = drawn_keep_out(number, space_to_drawn, front_end)
+    tiles = tile_grid(width, height, space).not_interacting(keep_out)
+    design.shapes(layer(number, 22)).insert(tiles)
+    report(name, tiles)
+    return tiles
 
-# metals wherever their own shapes leave room, in small squares
-for index, number in enumerate([8, 10, 30, 50, 67], start=1):
-    fill_layer(f"Metal{index}", number, 0.5, 1.6, 1.6, 0.6, False)
-fill_layer("TopMetal1", 126, 3.5, 5.0, 10.0, 3.0, False)
-fill_layer("TopMetal2", 134, 3.5, 5.0, 10.0, 3.0, False)
+
+# ----------------------------------------------------------------------
+# Front end
+# ----------------------------------------------------------------------
+
+# Diffusion squares, each crossed by two poly strips that reach 0.2 um past
+# both of its edges, as the end cap rule for fill (GFil.j) asks. A strip
+# that would come too near a cell or drawn poly is left out.
+activ_size = 4.6
+strip_length = 5.0
+strip_width = 1.4
+strip_offsets = (0.3, 2.9)
+
+activ = fill_tiles("Activ", 1, 1.1, activ_size, activ_size, 1.4, True)
+
+strips = db.Region()
+overhang = um((strip_length - activ_size) / 2)
+for tile in activ.each():
+    box = tile.bbox()
+    for offset in strip_offsets:
+        bottom = box.bottom + um(offset)
+        strips.insert(db.Box(box.left - overhang, bottom, box.right + overhang, bottom + um(strip_width)))
+poly_keep_out = drawn_keep_out(5, 1.1, True)
+strips = strips.not_interacting(poly_keep_out)
+
+# further poly strips away from the diffusion fill, where it found no room
+poly_keep_out += activ.sized(um(1.1))
+loose = tile_grid(strip_length, strip_width, 1.0).not_interacting(poly_keep_out)
+design.shapes(layer(5, 22)).insert(strips)
+design.shapes(layer(5, 22)).insert(loose)
+report("GatPoly", strips + loose)
+
+# ----------------------------------------------------------------------
+# Metals
+# ----------------------------------------------------------------------
+
+# Metal2 to Metal4 carry the signal routes over the core, whose via
+# landing pads leave few places for whole squares. These layers take the
+# free area itself, opened to the 1 um minimum width and cut into pieces
+# of at most 3 um, 1 um apart.
+piece_size = 3.0
+piece_space = 1.0
+min_width = 1.0
+
+
+def fill_free_area(name, number, space_to_drawn):
+    keep_out = drawn_keep_out(number, space_to_drawn, False)
+    free = inside - keep_out
+    half = um(min_width / 2)
+    free = free.sized(-half).sized(half)
+    pieces = (free & tile_grid(piece_size, piece_size, piece_space)).sized(-half).sized(half)
+    design.shapes(layer(number, 22)).insert(pieces)
+    report(name, pieces)
+
+
+fill_tiles("Metal1", 8, 0.5, 1.6, 1.6, 0.6, False)
+for index, number in [(2, 10), (3, 30), (4, 50)]:
+    fill_free_area(f"Metal{index}", number, 0.5)
+fill_tiles("Metal5", 67, 0.5, 1.6, 1.6, 0.6, False)
+fill_tiles("TopMetal1", 126, 3.5, 5.0, 10.0, 3.0, False)
+fill_tiles("TopMetal2", 134, 3.5, 5.0, 10.0, 3.0, False)
 
 options = db.SaveLayoutOptions()
 options.write_context_info = False
