@@ -25,11 +25,21 @@ R03F5  routed                  +0.044     0          +0.064     2         0     
 R03F6  routed                  +0.265     0          +0.077     15        0      1,452,407     r03_routed_closing
 R03F7  routed                  +0.289     0          +0.076     8         0      1,502,911     r03_routed_closing
 R03F8  routed, sealed GDS      +0.288     0          +0.078     20        0      1,454,341     r03_routed_closing
-R04    whole sign-off (F10)    +0.314     0          +0.076     0         5      -             r04_first_signoff
+R04    whole sign-off (F10)    +0.314     0          +0.076     156       5      -             r04_first_signoff
+R05S1  routed, scratch         -0.609     -0.733     +0.081     -         0      -             r05_freeze_and_record
+R05S2  routed, scratch         -0.612     -0.689     +0.077     -         0      -             r05_freeze_and_record
+R05S3  routed, scratch         -0.611     -0.611     +0.069     -         0      -             r05_freeze_and_record
+R05    whole sign-off, record  +0.878     0          +0.054     100       10     1,508,492     r05_freeze_and_record
 =====  ======================  =========  =========  =========  ========  =====  ============  ====================
 
 Hold is the worst at the fast corner in the functional mode, and DRC the
-router's own count, except in R04, whose figures are sign-off's and whose
-DRC figure counts the failing rules of the filled GDS. R01's slack is the synthesis tool's timing with ideal clocks and fan-out
+router's own count, except in R04 and R05, whose figures are sign-off's and
+whose DRC figure counts the failing rules of the filled GDS. The scratch
+runs R05S1 to R05S3 give the flow's own slack after routing, which reads
+the pad pins' wire into every port path (spi_miso is the worst path), and
+their areas and congestion reports were not kept. Overflow counts the
+global-routing cells whose edges carry more than the adjusted capacity,
+as the congestion report lists them. R05's area is the flow's routed
+design area (65% of the core). R01's slack is the synthesis tool's timing with ideal clocks and fan-out
 wire loads before any repair, at 4 lanes; its area includes pads and
 SRAMs. R02's area is cells and SRAMs inside the core, at 63% utilization.
