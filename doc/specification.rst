@@ -18,7 +18,8 @@ path is aligned in time and level, and it is crossfaded in under a mute ramp.
 The chip is one flat layout in IHP SG13G2 at a core clock of 117.6 MHz. It
 contains the pad ring, seven single-port SRAMs and the standard cells, which the
 plan estimates at about 33,000. The first synthesis of the full RTL with 4
-lanes gave 54,009 cells including pads and macros (section 8.1). The chip is
+lanes gave 54,009 cells including pads and macros, and the RTL frozen for
+sign-off gives 59,383 (run R05, section 8.1). The chip is
 signed off as one database. The RTL top level ``doris_chip`` holds
 the pads and the core ``doris_core``. No hardened partition is used, because a
 flat layout of this size runs quickly and leaves no budgets between levels.
@@ -716,6 +717,34 @@ two-stage synchronizer for a level, a held register with a synchronized toggle
 for a word, or the Gray-coded output FIFO. Each crossing is reset as one unit
 (section 5).
 
+4.1  Clock trees
+============================================================
+
+Each tree starts at the core side of its clock pad. The divided clocks start
+at their test clock multiplexers below the dividers, and in the scan modes
+the test inputs of those multiplexers hang on upper buffers of the core tree.
+A tree buffer drives at most 8 loads, the kit's fanout limit, and the SRAM
+clock pins are sinks of the register tree. The clock gates sit on the core
+tree, and after global routing each gate is moved to a tree net that brings
+the mean arrival of its branch within 0.03 ns of the ungated registers.
+
+Skew is the spread of clock arrival over all sinks of a clock (registers and
+SRAM clock pins, each at its active edge) at each corner, without on-chip
+variation. Insertion delay runs from the clock pad's pin, behind the board
+driver, to the latest sink at the slow corner. Divided clocks count from
+their master's pad. The targets are listed below.
+
+========  ========  =========  ================  ==============================================
+clock     pad       skew       insertion, slow   reason for the insertion target
+========  ========  =========  ================  ==============================================
+clk_core  clk_core  0.150 ns   2.5 ns            core tree budget
+spi_clk   clk_core  0.150 ns   4.0 ns            core tree, divider, multiplexer and own tree
+tuna_clk  tuna_clk  0.150 ns   1.9 ns            tuner input hold at the fast corner (section 11)
+tunb_clk  tunb_clk  0.150 ns   1.9 ns            as tuna_clk
+mpx_clk   tuna_clk  0.150 ns   4.0 ns            tuner tree, divider, multiplexer and own tree
+ring_clk  ring_clk  0.150 ns   2.5 ns            host ring budgets (section 11)
+========  ========  =========  ================  ==============================================
+
 ------------------------------------------------------------
 5  Resets
 ------------------------------------------------------------
@@ -804,8 +833,8 @@ other domains, and the core clock domain last, so every chain ends on a
 rising-edge register of the core clock. A lockup latch is placed wherever a
 chain passes from one clock domain to another, except after a falling-edge
 register. The first stage of a synchronizer is always followed by its second
-stage, and no chain ends on a first stage. In the first full run the chains
-hold 2,284 to 2,286 of the 9,140 registers, with 8 lockup latches. Clock
+stage, and no chain ends on a first stage. At RTL freeze (run R05) the chains
+hold 2,155 to 2,156 of the 8,623 registers, with 8 lockup latches. Clock
 gating is used throughout, through integrated clock gates whose scan enable
 opens them during shift.
 
@@ -858,25 +887,24 @@ them and the seal ring with its spacing::
     S_die = S_core + 2 x (w_ring + w_gap + h_pad + h_bond + w_seal)
 
 The trial estimate of the plan uses 33,000 cells of about 19 um2 each. The
-first synthesis and floorplan run of the full RTL (4 lanes) gave a larger cell
-area, and the run snaps the core and the margins up to the row and site grid.
-Both are listed below. The figures of the synthesis at RTL freeze will replace
-them.
+RTL was frozen with the synthesis and floorplan figures of run R05, which are
+listed below beside the trial estimate. The run snaps the core and the margins
+up to the row and site grid.
 
 =============================  ================  =============================  ==============================
-item                           symbol            trial estimate                 first full run
+item                           symbol            trial estimate                 RTL freeze (R05)
 =============================  ================  =============================  ==============================
-standard-cell area             N_cells x a_cell  33,000 x 19 um2 = 627,000 um2  868,833 um2
+standard-cell area             N_cells x a_cell  33,000 x 19 um2 = 627,000 um2  893,073 um2
 macro area                     A_macros          409,853 um2                    409,853 um2
-core area at 56%               S_core^2          1,851,500 um2                  2,283,400 um2
-core side                      S_core            1,361 um                       1,512.00 um
+core area at 56%               S_core^2          1,851,500 um2                  2,332,462 um2
+core side                      S_core            1,361 um                       1,527.36 x 1,527.12 um
 core power ring                w_ring            17 um                          17 um
 routing gap to the pads        w_gap             20 um                          20 um
 pad cell height                h_pad             180 um                         180 um
 bond pad outside the pad cell  h_bond            70 um                          70 um
 seal ring and spacing          w_seal            70 um                          70 um
-margin per side                                  357 um                         359.10 um in y, 359.04 um in x
-die side                       S_die             2,075 um                       2,230.20 um
+margin per side                                  357 um                         358.56 to 359.40 um
+die side                       S_die             2,075 um                       2,245.32 um
 utilization of the core                          56%                            55.9%
 =============================  ================  =============================  ==============================
 
@@ -886,9 +914,8 @@ less, and 58 um would give 2,050 um in the trial estimate. A die fixed at
 estimate and push utilization to 64 to 68%.
 
 The pad row between the two 180 um corner cells is S_core + 2 x (w_ring +
-w_gap) long, 1,435 um in the trial estimate and 1,590.2 um in the first full
-run. The 14 pads of 80 um on a side need 1,120 um and are placed at one pitch,
-113.6 um in the first full run.
+w_gap) long, 1,435 um in the trial estimate and about 1,601 um at RTL freeze.
+The 14 pads of 80 um on a side need 1,120 um and are placed at one pitch.
 
 8.2  Placement
 ============================================================
@@ -926,26 +953,24 @@ rank lists. The regions are listed below.
 |             |                                                | sequencer, register file                 |
 +-------------+------------------------------------------------+------------------------------------------+
 
-The macro positions of the first synthesis and floorplan run of the full RTL
-are listed below, as lower-left corners in die coordinates. R0 has the pins on
+The macro positions at RTL freeze (run R05) are listed below, as lower-left corners in die coordinates. R0 has the pins on
 the south edge and MX on the north edge.
 
 ============  ===========  ================  =========================================
 instance      orientation  lower left (um)   pin channel
 ============  ===========  ================  =========================================
-u_filt_a_ram  MX           398.88, 359.10    130 um with u_filt_b_ram
-u_filt_b_ram  R0           398.88, 551.88    130 um with u_filt_a_ram
-u_table_ram   R0           398.88, 1752.32   below, toward the station-table interface
-u_rank0_ram   R0           1223.52, 1752.32  80 um with u_rank1_ram
-u_rank1_ram   MX           1223.52, 1553.58  80 um with u_rank0_ram
-u_hist_b_ram  MX           1454.40, 638.82   180 um with u_hist_a_ram
-u_hist_a_ram  R0           1454.40, 1009.26  180 um with u_hist_b_ram
+u_filt_a_ram  MX           398.40, 359.10    130 um with u_filt_b_ram
+u_filt_b_ram  R0           398.40, 551.88    130 um with u_filt_a_ram
+u_table_ram   R0           398.40, 1767.44   below, toward the station-table interface
+u_rank0_ram   R0           1223.04, 1767.44  80 um with u_rank1_ram
+u_rank1_ram   MX           1223.04, 1568.70  80 um with u_rank0_ram
+u_hist_b_ram  MX           1469.28, 638.82   180 um with u_hist_a_ram
+u_hist_a_ram  R0           1469.28, 1009.26  180 um with u_hist_b_ram
 ============  ===========  ================  =========================================
 
 The history pair is 2 x 191.34 + 180 = 563 um tall and reaches y = 843 um in
-the core. Its
-width of 416.64 um bounds the broadcast of x samples to about 420 um. The
-north row needs 784.48 + 236.80 = 1,021 um of the 1,361 um core side. Macros
+the core. Its width of 416.64 um bounds the broadcast of x samples to about 420 um. The
+north row needs 784.48 + 236.80 = 1,021 um of the 1,527 um core side. Macros
 keep a halo of at least 20 um on their pinless sides and 40 um at the
 core-edge ends of the channels. The channels carry no standard cells other
 than those named above.
@@ -1002,7 +1027,9 @@ The static IR drop limit is 3% of the supply on each rail, which is 36 mV at
 1.2 V. The chip is signed off as one flat level, so the whole limit belongs to
 this level and none is set aside for a parent or a child. The drop is computed
 from the activity of the workload run, and the worst point is expected in the
-centre of the core, furthest from the supply pads.
+centre of the core, furthest from the supply pads. In run R05 the workload
+draws 36.6 mW at the typical corner, and the static drop is 0.33% on VDD and
+0.30% on VSS, with the worst points in the correlator and the core centre.
 
 ------------------------------------------------------------
 11  Board timing budgets
@@ -1153,16 +1180,13 @@ limits do not name are checked by the project's own timing scripts.
 13  Open items
 ------------------------------------------------------------
 
-The items below are open. The first three are figures that later runs replace,
-and the others are gaps in the unit descriptions and in the testbench.
+The items below are open. The first two concern figures of the sign-off
+run, and the others are gaps in the testbench.
 
-* The cell count, core side, die side and bond-pad coordinates of section 8
-  come from the trial estimate and the first full run. They are replaced by
-  the figures of the synthesis and the floorplan run at RTL freeze.
-* The margins of section 11 are estimates until the sign-off timing run gives
-  them. The MPX outputs show -0.45 ns with ideal clocks in the first full run.
-* The power and the static IR drop come from the workload run on the routed
-  chip and are not yet known.
+* The margins of section 11 are estimates. The sign-off run R05 meets every
+  port budget in both modes (worst output setup +1.207 ns in the functional
+  mode, at ``sts_switch``), but does not report each port's margin.
+* The ``clk_core`` skew of section 4.1 is missed by 8 ps in run R05.
 * No testbench run builds the chip with 3, 5 or 6 lanes, so the lanes left out
   of the peak search are not covered at the chip level.
 * No testbench run confirms a PI code at the pins, because the demodulator

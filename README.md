@@ -9,64 +9,85 @@ audio, aligns and level-matches the new path and crossfades onto it under a
 mute ramp. It is one flat chip in IHP SG13G2 at 117.6 MHz: a 56-pad ring,
 seven single-port SRAMs and the standard cells, signed off as one database.
 
-![doris after detailed placement](doc/images/doris_placed.png)
+![doris routed, run R05](doc/images/doris_routed.png)
 
-The picture is the placed layout of the run recorded in
-`runs/r02_first_placement.rst`, made by `make picture`.
+The picture is the routed layout of run R05 (`runs/r05_freeze_and_record.rst`),
+made by `make picture`: cells, SRAMs, Metal4 to TopMetal2 and the pad ring.
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow
-to a routed, sealed and filled GDS are in place. The first whole sign-off
-run (R04) passed 26 checks, timing, LVS, power and IR drop among them, and
-failed on the metal fill's DRC rules, the unlisted clock-domain crossings
-and the missing run record; each miss stands in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen, and the whole flow runs from
+a clean checkout to a sealed, filled GDS. The recorded sign-off run R05
+(`make signoff THREADS=8 SIGNOFF_FLAGS=--record`, commit 19595c4) passed 28
+checks, timing in both modes at every corner, crossings, LVS, power and IR
+drop among them, and failed only on the design rules of the Metal2 to
+Metal4 fill. Each miss stands in `signoff/pending`, and `runs/signoff.csv`
+holds the run's figures.
+
+## RTL freeze
+
+The RTL is frozen at the state that run R05 built. Later changes need a
+reason from a report, a review or a failing test. The figures at freeze
+are listed below.
+
+| item | figure |
+|---|---|
+| synthesized cells | 59,356 (sign-off count), 56,333 without buffers and ties |
+| standard-cell area | 893,073 um2 |
+| SRAM area | 409,853 um2 in seven macros |
+| core at 56% | 1,527.36 x 1,527.12 um, 55.9% |
+| die with ring, pads, bond pads and seal ring | 2,245.32 um square |
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`).
+Each figure names the run that made it (records in `runs/`). R05 is the
+recorded sign-off run of the frozen RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C with 5% OCV, func | 8.503 ns, setup slack >= 0 | +0.314 ns at sign-off | R04 |
-| hold at the fast corner, func | >= 0 | +0.076 ns at sign-off | R04 |
-| shift mode at 25 MHz | setup and hold >= 0 | setup +1.747 ns slow, hold +0.076 ns fast | R04 |
-| capture mode, both corners | setup and hold >= 0 | setup +0.067 / +5.046 ns, hold +0.211 / +0.084 ns | R03 F8 |
-| one delay estimate at 4 lanes | <= 66,000 cycles | 65,579 cycles (`FIGURE estimate_cycles`) | R04, bench workload run |
-| size | about 33,000 cells | 59,356 synthesized cells at 4 lanes | R04 |
-| starting utilization | 56% | 55.8% at the floorplan, 64.7% routed | R03 F8, R04 |
-| die | square, from the core | 2,245.3 um square (pad map) | R04 |
-| pads | 56 in a 56-lead QFN, 14 a side | 56 (36 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS) | R04 |
-| scan | four balanced chains | 2,155 to 2,156 flops, shift test passes on the routed netlist | R03, `make check-scan` |
-| static IR drop | 3% per rail | 0.32% at 36.7 mW | R04 |
-| clock skew, clk_core | 0.150 ns | 0.290 ns (not met) | R04 database, `make clock-report` |
-| bench runs | all pass, under 40 s together | 7 of 7 pass; about 54 s in all | sign-off bench run |
-| coverage | 90% of lines and branches | 95.5% of lines, 94.1% of branches | R04 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% | R04 |
-| router DRC, antennas, LVS | clean | 0, 0, LVS 25 of 25 items | R04 |
-| DRC of the sealed, filled GDS | clean | 5 rules fail (fill end caps, metal fill density, one well spacing) | R04 |
+| core clock, slow corner 1.08 V 125 C with 5% OCV, func | 8.503 ns, setup slack >= 0 | +0.878 ns at sign-off | R05 |
+| hold at the fast corner, func | >= 0 | +0.054 ns at sign-off | R05 |
+| shift mode at 25 MHz | setup and hold >= 0 | setup +1.682 ns slow (at spi_cs_n), hold +0.054 ns fast | R05 |
+| capture mode, both corners | setup and hold >= 0 | setup +0.023 / +5.036 ns, hold +0.145 / +0.059 ns (flow's own extraction) | R05 |
+| one delay estimate at 4 lanes | <= 66,000 cycles | 65,579 cycles (`FIGURE estimate_cycles`) | R05, bench workload run |
+| size | about 33,000 cells | 59,356 synthesized cells at 4 lanes | R05 |
+| starting utilization | 56% | 55.9% at the floorplan, 65% routed | R05 |
+| die | square, from the core | 2,245.32 um square (pad map) | R05 |
+| pads | 56 in a 56-lead QFN, 14 a side | 56 (36 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS) | R05 |
+| scan | four balanced chains | 2,155 to 2,156 flops, shift test passes on the routed netlist | R05, `make check-scan` |
+| static IR drop | 3% per rail | 0.33% on VDD, 0.30% on VSS at 36.6 mW | R05 |
+| clock skew, clk_core | 0.150 ns | 0.158 ns (not met) | R05, `make clock-report` |
+| clock skew and insertion, other clocks | 0.150 ns, 1.9 to 4.0 ns | met | R05, `make clock-report` |
+| clock-domain crossings | every one listed | 8 of 8 items | R05 |
+| bench runs | all pass, under 40 s together | 7 of 7 pass; 46 s in all | R05 |
+| coverage | 90% of lines and branches | 95.6% of lines, 94.2% of branches | R05 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 75% | R05 |
+| router DRC, antennas, LVS | clean | 0, 0, LVS 25 of 25 items | R05 |
+| DRC of the sealed, filled GDS | clean | 10 rules of the Metal2-4 fill fail | R05 |
 
 ## Open items
 
 Each miss below also stands in `signoff/pending` with its figure.
 
-- The cell count is 80% over the planned 33,000 (trial synthesis record,
-  R04); every lane count is above it, and fewer than 4 lanes miss the
-  estimate goal.
-- The bench takes about 54 s in all against the 40 s budget; the workload
+- DRC of the filled GDS: the Metal2 to Metal4 fill, which now meets the
+  window density over the core, keeps pieces with stepped or 45-degree
+  outlines, and some lie nearer than 0.42 um to each other or off the 5 nm
+  grid. The fill density, the poly fill's end caps and the well spacing at
+  the SRAMs, which R04 missed, pass.
+- `clk_core` skew is 0.158 ns against its 0.150 ns target.
+- The bench takes 46 s in all against the 40 s budget; the workload
   alone has to stream 18 ms of chip time to fill the histories.
-- DRC of the filled GDS: the poly fill lacks its end caps over the
-  diffusion fill, three metal layers miss the 25% window density over the
-  core, and one row's well is too close to an SRAM.
-- 466 clock-domain crossings still need their listed schemes.
-- `clk_core` skew is 0.290 ns against its 0.150 ns target.
-- The run record `runs/signoff.csv` needs a whole run with `--record`.
+- The cell count is 80% over the planned 33,000 (trial synthesis record,
+  R01); every lane count is above it, and fewer than 4 lanes miss the
+  estimate goal.
 - The locked planned size of 66,000 cells is twice the 33,000 of the
   requirements, so the sign-off size check is looser than the
   specification's estimate.
+- Seven mutants survive the bench (listed in the R05 record); they need
+  better tests.
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls: the bench through
-sign-off, the four-state reset check, the flow through detailed placement,
+The test command is `make ci`, which `.ci/run` calls: the bench, coverage
+and mutants through sign-off, the four-state reset check, the flow through detailed placement,
 the early constraint check on the placed layout, the floorplan check and
 the scan shift test, each with its bad-input case.
 
@@ -75,11 +96,12 @@ the scan shift test, each with its bad-input case.
 | `make ci` | the continuous-integration checks above |
 | `make place` | synthesis and layout through detailed placement (build/doris/) |
 | `make gds` | the routed chip with seal ring and metal fill |
-| `make signoff` | the chip to GDS, the project's own checks and the whole sign-off run |
+| `make signoff` | the chip to GDS, the project's own checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make pad-map` | bond-pad centres for the package drawing (doc/pad_map.rst) |
 | `make clock-report` | skew and insertion delay of each clock domain against its target |
 | `make timing-capture` | capture-mode timing at both corners (TIMING_STAGE selects the database) |
 | `make bench` | the testbench runs through sign-off |
+| `make coverage` | line and branch coverage of all runs through sign-off |
 | `make check-scan` | shift through every scan chain of the placed netlist |
 | `make four-state` | no unknown control output after reset |
 | `make picture` | the layout picture above |
