@@ -161,27 +161,74 @@ report("GatPoly", strips + loose)
 # ----------------------------------------------------------------------
 
 # Metal2 to Metal4 carry the signal routes over the core, whose via
-# landing pads leave few places for whole squares. These layers take the
-# free area itself, opened to the 1 um minimum width and cut into pieces
-# of at most 3 um, 1 um apart.
+# landing pads leave few places for whole squares on one grid. These
+# layers take the free area itself, opened to the 1 um minimum width and
+# cut into squares of at most 3 um. Each piece then gives up to three
+# rectangles of at least 1 um, each 0.45 um clear of the others, snapped
+# inwards to the 5 nm grid: the kit's fill rules want rectangles on the
+# grid, and a piece with a stepped or 45-degree outline breaks them.
 piece_size = 3.0
-piece_space = 1.0
 min_width = 1.0
+fill_space = 0.45
+rectangles_per_piece = 3
+grid_step = um(0.005)
 
 
-def fill_free_area(name, number, space_to_drawn):
+def snapped_rectangles(region):
+    """Rectangles of REGION's horizontal and vertical slabs, on the grid."""
+    slabs = []
+    for polygon in region.each():
+        if polygon.is_box():
+            slabs.append(polygon.bbox())
+            continue
+        for mode in (db.Polygon.TD_htrapezoids, db.Polygon.TD_vtrapezoids):
+            slabs += [part.bbox() for part in polygon.decompose_trapezoids(mode) if part.is_box()]
+    result = []
+    for box in slabs:
+        left = -(-box.left // grid_step) * grid_step
+        bottom = -(-box.bottom // grid_step) * grid_step
+        right = box.right // grid_step * grid_step
+        top_edge = box.top // grid_step * grid_step
+        if right - left >= um(min_width) and top_edge - bottom >= um(min_width):
+            result.append(db.Box(left, bottom, right, top_edge))
+    return result
+
+
+def fill_free_area(name, number, space_to_drawn, piece_space):
     keep_out = drawn_keep_out(number, space_to_drawn, False)
     free = inside - keep_out
     half = um(min_width / 2)
     free = free.sized(-half).sized(half)
     pieces = (free & tile_grid(piece_size, piece_size, piece_space)).sized(-half).sized(half)
-    design.shapes(layer(number, 22)).insert(pieces)
-    report(name, pieces)
+
+    rectangles = db.Region()
+    for piece in pieces.each():
+        rest = db.Region(piece)
+        for count in range(rectangles_per_piece):
+            candidates = snapped_rectangles(rest)
+            if not candidates:
+                break
+            best = max(candidates, key=lambda box: box.area())
+            rectangles.insert(best)
+            rest -= db.Region(best).sized(um(fill_space))
+
+    # Pieces that a thin keep-out parts may still face each other closely,
+    # and the widened outline of a 45-degree shape cuts its corners, so
+    # both distances are checked once more.
+    close = rectangles.space_check(um(fill_space)).polygons(1)
+    drawn = db.Region(design.begin_shapes_rec(layer(number, 0)))
+    close += rectangles.separation_check(drawn, um(fill_space)).polygons(1)
+    rectangles -= rectangles.interacting(close)
+    design.shapes(layer(number, 22)).insert(rectangles)
+    report(name, rectangles)
 
 
 fill_tiles("Metal1", 8, 0.5, 1.6, 1.6, 0.6, False)
-for index, number in [(2, 10), (3, 30), (4, 50)]:
-    fill_free_area(f"Metal{index}", number, 0.5)
+# Metal4 is the least crowded of the three, and its pieces stand 1 um
+# apart, so that its global density stays under 60%
+fill_free_area("Metal2", 10, 0.5, 0.5)
+fill_free_area("Metal3", 30, 0.5, 0.5)
+fill_free_area("Metal4", 50, 0.5, 1.0)
 fill_tiles("Metal5", 67, 0.5, 1.6, 1.6, 0.6, False)
 fill_tiles("TopMetal1", 126, 3.5, 5.0, 10.0, 3.0, False)
 fill_tiles("TopMetal2", 134, 3.5, 5.0, 10.0, 3.0, False)
