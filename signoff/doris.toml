@@ -6,12 +6,17 @@ include = "signoff/doris.limits.toml"
 design  = "design.json"
 patience = 3
 
+# the flow's build folder; another run's folder is judged with
+# -D flow_dir=FOLDER
+[vars]
+flow_dir = "build/doris"
+
 # the synthesized netlist, the final DEF and the GDS with seal ring and
 # fill that make gds leaves
 [files]
-synth = "build/doris/synth/doris_chip.v"
-def   = "build/doris/final/doris_chip.def"
-gds   = "build/doris/final/doris_chip_filled.gds"
+synth = "$flow_dir/synth/doris_chip.v"
+def   = "$flow_dir/final/doris_chip.def"
+gds   = "$flow_dir/final/doris_chip_filled.gds"
 
 # ----------------------------------------------------------------------
 # Modes
