@@ -199,7 +199,9 @@ def fill_free_area(name, number, space_to_drawn, piece_space):
     free = inside - keep_out
     half = um(min_width / 2)
     free = free.sized(-half).sized(half)
-    pieces = (free & tile_grid(piece_size, piece_size, piece_space)).sized(-half).sized(half)
+    # the opening leaves the two sides of a narrow neck as overlapping
+    # polygons, which must be one piece again
+    pieces = (free & tile_grid(piece_size, piece_size, piece_space)).sized(-half).sized(half).merged()
 
     rectangles = db.Region()
     for piece in pieces.each():
