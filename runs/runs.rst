@@ -30,11 +30,14 @@ R05S1  routed, scratch         -0.609     -0.733     +0.081     -         0     
 R05S2  routed, scratch         -0.612     -0.689     +0.077     -         0      -             r05_freeze_and_record
 R05S3  routed, scratch         -0.611     -0.611     +0.069     -         0      -             r05_freeze_and_record
 R05    whole sign-off, record  +0.878     0          +0.054     100       10     1,508,492     r05_freeze_and_record
+R06a   refill, drc only        -          -          -          -         3      -             r06_rectangle_fill
+R06b   refill, drc only        -          -          -          -         0      -             r06_rectangle_fill
 =====  ======================  =========  =========  =========  ========  =====  ============  ====================
 
 Hold is the worst at the fast corner in the functional mode, and DRC the
-router's own count, except in R04 and R05, whose figures are sign-off's and
-whose DRC figure counts the failing rules of the filled GDS. The scratch
+router's own count, except in R04 to R06, whose figures are sign-off's and
+whose DRC figure counts the failing rules of the filled GDS. R06a and R06b
+refill R05's layout and run sign-off's drc check alone. The scratch
 runs R05S1 to R05S3 give the flow's own slack after routing, which reads
 the pad pins' wire into every port path (spi_miso is the worst path), and
 their areas and congestion reports were not kept. Overflow counts the

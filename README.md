@@ -18,9 +18,14 @@ made by `make picture`: cells, SRAMs, Metal4 to TopMetal2 and the pad ring.
 a clean checkout to a sealed, filled GDS. The recorded sign-off run R05
 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record`, commit 19595c4) passed 28
 checks, timing in both modes at every corner, crossings, LVS, power and IR
-drop among them, and failed only on the design rules of the Metal2 to
-Metal4 fill. Each miss stands in `signoff/pending`, and `runs/signoff.csv`
-holds the run's figures.
+drop among them, and failed only on the design rules of its Metal2 to
+Metal4 fill. The fill now uses snapped rectangles: in sign-off's drc check
+on R05's layout with that fill (R06b, `--only drc`), every deck that had
+finished, all fill rules among them, reports no failing rule; the
+front-end and latch-up decks, whose shapes passed in R05, had not
+finished. No whole run has been made with the new fill yet. `clk_core` skew misses
+its target by 8 ps. Each miss stands in `signoff/pending`, and
+`runs/signoff.csv` holds R05's figures.
 
 ## RTL freeze
 
@@ -61,17 +66,14 @@ recorded sign-off run of the frozen RTL.
 | coverage | 90% of lines and branches | 95.6% of lines, 94.2% of branches | R05 |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% and 75% | R05 |
 | router DRC, antennas, LVS | clean | 0, 0, LVS 25 of 25 items | R05 |
-| DRC of the sealed, filled GDS | clean | 10 rules of the Metal2-4 fill fail | R05 |
+| DRC of the sealed, filled GDS | clean | 10 rules of the Metal2-4 fill fail in R05; no fill rule fails with the rectangle fill | R05, R06b (drc only, two decks unfinished) |
 
 ## Open items
 
 Each miss below also stands in `signoff/pending` with its figure.
 
-- DRC of the filled GDS: the Metal2 to Metal4 fill, which now meets the
-  window density over the core, keeps pieces with stepped or 45-degree
-  outlines, and some lie nearer than 0.42 um to each other or off the 5 nm
-  grid. The fill density, the poly fill's end caps and the well spacing at
-  the SRAMs, which R04 missed, pass.
+- No whole sign-off run has been made with the rectangle fill, and R06b's
+  drc check had not finished its front-end and latch-up decks.
 - `clk_core` skew is 0.158 ns against its 0.150 ns target.
 - The bench takes 46 s in all against the 40 s budget; the workload
   alone has to stream 18 ms of chip time to fill the histories.
@@ -87,9 +89,10 @@ Each miss below also stands in `signoff/pending` with its figure.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls: the bench, coverage
-and mutants through sign-off, the four-state reset check, the flow through detailed placement,
-the early constraint check on the placed layout, the floorplan check and
-the scan shift test, each with its bad-input case.
+and mutants through sign-off, the four-state reset check, the flow through
+detailed placement, the early constraint check on the placed layout, the
+floorplan check, the scan shift test, each with its bad-input case, and
+the equivalence of the placed netlist with the RTL.
 
 | command | what it does |
 |---|---|
@@ -105,6 +108,10 @@ the scan shift test, each with its bad-input case.
 | `make check-scan` | shift through every scan chain of the placed netlist |
 | `make four-state` | no unknown control output after reset |
 | `make picture` | the layout picture above |
+
+The sign-off configuration reads the flow's results from `build/doris`;
+`-D flow_dir=FOLDER` on the `signoff run` command line judges another
+folder's netlist, DEF and GDS instead.
 
 Required tools: the `signoff` command (the project's sign-off, which judges
 every check it names), Verilator, Yosys, OpenROAD, KLayout, Python 3 with
