@@ -41,13 +41,13 @@ their rectangles joined into stepped shapes. R06b merges the pieces after
 the opening. The merged fill of each layer was counted on both GDS files
 by a short script, not by the deck:
 
-=========  ==========================  ==========================
-layer      shapes not rectangles, R06a shapes not rectangles, R06b
-=========  ==========================  ==========================
-Metal2     501                         0
-Metal3     277                         0
-Metal4     37                          0
-=========  ==========================  ==========================
+=========  ==============================  ==============================
+layer      shapes not rectangles, R06a     shapes not rectangles, R06b
+=========  ==============================  ==============================
+Metal2     501                             0
+Metal3     277                             0
+Metal4     37                              0
+=========  ==============================  ==============================
 
 In both, every rectangle is at least 1 um wide, every shape's outline box
 lies on the 5 nm grid, and no two shapes are nearer than 0.42 um.
