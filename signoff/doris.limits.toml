@@ -42,6 +42,14 @@ modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# scan capture: the same 25 MHz test clock reaches every domain
+[[timing.clock]]
+name           = "scan_clk"
+modes          = ["capture"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
+optional       = true
+
 [[timing.clock]]
 name           = "clk_core"
 modes          = ["func"]
@@ -123,7 +131,14 @@ load_ff = 10000.0
 # Goals
 # ----------------------------------------------------------------------
 
-# one delay estimate at 4 lanes
+# one delay estimate at 2 lanes: 512 lags of 512 products, two lags a
+# cycle, 131,072 cycles and the correlator's start and peak search
 [[goal]]
 figure = "bench_estimate_cycles"
-max    = 66000
+max    = 132000
+
+# the square die that the core at 56% utilization gives at RTL freeze,
+# with its power ring, pad ring, bond pads and seal ring
+[[goal]]
+figure = "die_area_um2"
+max    = 5041500
