@@ -14,7 +14,7 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci bench coverage mutants early equiv four-state check-scan check-scan-case picture signoff clean
+.PHONY: all ci bench coverage mutants early equiv four-state check-scan check-scan-case gating-report picture signoff clean
 
 all: place
 
@@ -76,6 +76,14 @@ check-scan-case: $(SCAN_NETLIST)
 	@grep "scan_shift: FAIL" $(SCAN_DIR)/cut.log
 
 # ----------------------------------------------------------------------
+# Clock gating of the synthesized netlist
+# ----------------------------------------------------------------------
+
+gating-report: $(FLOW_NETLIST)
+	python3 scripts/gating_report.py $< \
+	    --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib | tee $(FLOW_DIR)/gating.rpt
+
+# ----------------------------------------------------------------------
 # Layout picture for the README
 # ----------------------------------------------------------------------
 
@@ -90,7 +98,7 @@ picture: $(FLOW_DIR)/final/$(FLOW_TOP).def
 # of the sign-off command in both modes; any failure fails the target
 # ----------------------------------------------------------------------
 
-OWN_CHECKS := four-state check-scan check-scan-case check-floorplan clock-report timing-capture pad-map equiv-final
+OWN_CHECKS := gating-report four-state check-scan check-scan-case check-floorplan clock-report timing-capture pad-map equiv-final
 
 signoff: gds
 	@failed=""; \
