@@ -17,6 +17,8 @@ module tuner_rx (
   logic        active;
   logic [4:0]  bit_count;
   logic [30:0] shift;
+  logic        frame_load;
+  logic        frame_clk;
   logic        frame_end;
   logic        word_clk;
 
@@ -33,21 +35,24 @@ module tuner_rx (
 
   // A frame sync restarts the frame at any bit, so a late sync loses the
   // frame in progress rather than shifting a misaligned word out.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign frame_load = fs_in | active;
+
+  clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (frame_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       active    <= 1'b0;
       bit_count <= 5'd0;
       shift     <= '0;
-    end else if (fs_in) begin
-      active    <= 1'b1;
-      bit_count <= 5'd1;
+    end else begin
+      active    <= fs_in | (bit_count != 5'd31);
+      bit_count <= fs_in ? 5'd1 : bit_count + 5'd1;
       shift     <= {shift[29:0], sd_in};
-    end else if (active) begin
-      bit_count <= bit_count + 5'd1;
-      shift     <= {shift[29:0], sd_in};
-      if (bit_count == 5'd31) begin
-        active <= 1'b0;
-      end
     end
   end
 
@@ -69,6 +74,7 @@ module tuner_rx (
     end
   end
 
+  // crossing toggle, on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_toggle <= 1'b0;

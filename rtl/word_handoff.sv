@@ -29,7 +29,8 @@ module word_handoff (
 
   // The synchroniser output is only trusted three cycles after either
   // reset ends. Until then the last-seen toggle just follows it, so a
-  // toggle flipped by a reset on either side never becomes a word.
+  // toggle flipped by a reset on either side never becomes a word. The
+  // counter is 2 bits, below the 8-bit gate minimum, so it keeps its enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= 2'd0;
