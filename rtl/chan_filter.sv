@@ -47,7 +47,7 @@ module chan_filter #(
   logic        accept;
   logic [1:0]  sample_phase;
   logic        pair_write;
-  logic        data_clk;
+  logic        low_clk;
   logic        low_load;
   logic [31:0] low_sample;
   logic [5:0]  write_addr;
@@ -82,6 +82,7 @@ module chan_filter #(
   assign pair_write = accept & sample_phase[0];
   assign low_load   = accept & ~sample_phase[0];
 
+  // 2 bits: below the 8-bit gate minimum, keeps its enable
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_phase <= 2'd0;
@@ -90,11 +91,18 @@ module chan_filter #(
     end
   end
 
-  // older sample of a pair, on the datapath clock below
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  // older sample of a pair
+  clock_gate u_low_gate (
+    .clk       (clk),
+    .enable    (low_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (low_clk)
+  );
+
+  always_ff @(posedge low_clk or negedge rst_n) begin
     if (!rst_n) begin
       low_sample <= '0;
-    end else if (low_load) begin
+    end else begin
       low_sample <= {in_i, in_q};
     end
   end
@@ -102,6 +110,7 @@ module chan_filter #(
   // host window request
   assign host_hit = (reg_addr[14:7] == WINDOW_BASE[14:7]);
 
+  // 1 bit: below the 8-bit gate minimum, keeps its enable
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_pending <= 1'b0;
@@ -119,7 +128,8 @@ module chan_filter #(
   assign write_issue   = pair_write | (host_issue & reg_write) | clear_issue;
 
   // The clear walks the write pointer once round the memory, so the
-  // pointer is back at word 0 when the filter becomes ready.
+  // pointer is back at word 0 when the filter becomes ready. The pointer
+  // is 6 bits, below the 8-bit gate minimum, so it keeps its enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_addr <= 6'd0;
@@ -137,6 +147,8 @@ module chan_filter #(
   // filter pass over 32 word pairs
   assign compute_start = compute_request & ~computing;
   assign compute_addr  = base + {step[0], step[5:1] ^ {5{step[0]}}};
+
+  // step and base are 6 bits each, below the 8-bit gate minimum
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -249,7 +261,11 @@ module chan_filter #(
   // Multiply-accumulate datapath
   // ======================================================================
 
-  logic                        data_enable;
+  logic                        first_clk;
+  logic                        pre_clk;
+  logic                        mult_clk;
+  logic                        acc_clk;
+  logic                        out_clk;
   logic                        first_load;
   logic                        pre_load;
   logic [63:0]                 first_word;
@@ -285,26 +301,25 @@ module chan_filter #(
   logic signed [ACC_BITS-1:0]  acc_start_q;
   logic                        acc_done;
 
-  // One gate for the datapath, open for an input pair and during a pass.
-  // It is also open in reset, so that the datapath resets when a reset is
-  // held from power-up and no reset edge is seen.
+  // Each stage has its own gate, opened by its valid. Every gate is also
+  // open in reset, so that its registers reset when a reset is held from
+  // power-up and no reset edge is seen.
   assign first_load  = (kind_3 == KIND_FIRST);
   assign pre_load    = (kind_3 == KIND_SECOND);
   assign mult_enable = pre_valid_even | pre_valid_odd;
-  assign data_enable = low_load | first_load | pre_load | mult_enable | mult_valid | acc_done | ~rst_n;
-
-  clock_gate u_data_gate (
-    .clk       (clk),
-    .enable    (data_enable),
-    .scan_en   (scan_en),
-    .gated_clk (data_clk)
-  );
 
   // word j of the pair
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (first_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_word <= '0;
-    end else if (first_load) begin
+    end else begin
       first_word <= ram_rdata;
     end
   end
@@ -317,7 +332,15 @@ module chan_filter #(
     .odd_tap  (odd_tap)
   );
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  // pre-added pair, taps and pass flags
+  clock_gate u_pre_gate (
+    .clk       (clk),
+    .enable    (pre_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (pre_clk)
+  );
+
+  always_ff @(posedge pre_clk or negedge rst_n) begin
     if (!rst_n) begin
       pre_even_i <= '0;
       pre_even_q <= '0;
@@ -325,13 +348,17 @@ module chan_filter #(
       pre_odd_q  <= '0;
       tap_even   <= '0;
       tap_odd    <= '0;
-    end else if (pre_load) begin
+      pre_first  <= 1'b0;
+      pre_last   <= 1'b0;
+    end else begin
       pre_even_i <= 17'($signed(first_word[31:16])) + 17'($signed(ram_rdata[63:48]));
       pre_even_q <= 17'($signed(first_word[15:0]))  + 17'($signed(ram_rdata[47:32]));
       pre_odd_i  <= 17'($signed(first_word[63:48])) + 17'($signed(ram_rdata[31:16]));
       pre_odd_q  <= 17'($signed(first_word[47:32])) + 17'($signed(ram_rdata[15:0]));
       tap_even   <= even_tap;
       tap_odd    <= odd_tap;
+      pre_first  <= (pair_3 == 5'd0);
+      pre_last   <= (pair_3 == 5'd31);
     end
   end
 
@@ -339,15 +366,9 @@ module chan_filter #(
     if (!rst_n) begin
       pre_valid_even <= 1'b0;
       pre_valid_odd  <= 1'b0;
-      pre_first      <= 1'b0;
-      pre_last       <= 1'b0;
     end else begin
       pre_valid_even <= pre_load;
       pre_valid_odd  <= pre_valid_even;
-      if (pre_load) begin
-        pre_first <= (pair_3 == 5'd0);
-        pre_last  <= (pair_3 == 5'd31);
-      end
     end
   end
 
@@ -356,13 +377,20 @@ module chan_filter #(
   assign operand_q   = pre_valid_odd ? pre_odd_q : pre_even_q;
   assign operand_tap = pre_valid_odd ? tap_odd : tap_even;
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  clock_gate u_mult_gate (
+    .clk       (clk),
+    .enable    (mult_enable | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (mult_clk)
+  );
+
+  always_ff @(posedge mult_clk or negedge rst_n) begin
     if (!rst_n) begin
       low_i  <= '0;
       high_i <= '0;
       low_q  <= '0;
       high_q <= '0;
-    end else if (mult_enable) begin
+    end else begin
       low_i  <= PROD_BITS'(operand_i * $signed({1'b0, operand_tap[7:0]}));
       high_i <= PROD_BITS'(operand_i * $signed(operand_tap[15:8]));
       low_q  <= PROD_BITS'(operand_q * $signed({1'b0, operand_tap[7:0]}));
@@ -386,11 +414,18 @@ module chan_filter #(
   assign acc_start_i = mult_first ? ACC_BITS'(1 << (OUT_SHIFT - 1)) : acc_i;
   assign acc_start_q = mult_first ? ACC_BITS'(1 << (OUT_SHIFT - 1)) : acc_q;
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  clock_gate u_acc_gate (
+    .clk       (clk),
+    .enable    (mult_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_i <= '0;
       acc_q <= '0;
-    end else if (mult_valid) begin
+    end else begin
       acc_i <= acc_start_i + (ACC_BITS'(high_i) <<< 8) + ACC_BITS'(low_i);
       acc_q <= acc_start_q + (ACC_BITS'(high_q) <<< 8) + ACC_BITS'(low_q);
     end
@@ -407,11 +442,18 @@ module chan_filter #(
   end
 
   // round and saturate
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (acc_done | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_i <= '0;
       out_q <= '0;
-    end else if (acc_done) begin
+    end else begin
       if (acc_i[ACC_BITS-1] != acc_i[ACC_BITS-2]) begin
         out_i <= acc_i[ACC_BITS-1] ? 16'sh8000 : 16'sh7fff;
       end else begin
