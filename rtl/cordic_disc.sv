@@ -42,6 +42,7 @@ module cordic_disc (
   assign start   = ~busy & (a_pending | b_pending);
   assign start_b = ~a_pending;
 
+  // 1-bit flags, below the 8-bit gate minimum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_pending <= 1'b0;
@@ -64,8 +65,7 @@ module cordic_disc (
   // Iterations, one per cycle
   // ======================================================================
 
-  logic                         data_clk;
-  logic                         data_enable;
+  logic                         engine_clk;
   logic                         engine_enable;
   logic                         path_b;
   logic                         finish;
@@ -113,6 +113,7 @@ module cordic_disc (
     endcase
   end
 
+  // 6 bits with their own loads, below the 8-bit gate minimum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy   <= 1'b0;
@@ -134,22 +135,21 @@ module cordic_disc (
     end
   end
 
-  // One gate for the engine and both output groups, open from a start to
-  // the outputs. It is also open in reset, so that these registers reset
-  // when a reset is held from power-up and no reset edge is seen.
+  // The engine gate is open from a start to the last iteration. This gate
+  // and both result gates are also open in reset, so that their registers
+  // reset when a reset is held from power-up and no reset edge is seen.
   assign engine_enable = start | busy;
-  assign data_enable   = engine_enable | finish | ~rst_n;
 
-  clock_gate u_data_gate (
+  clock_gate u_engine_gate (
     .clk       (clk),
-    .enable    (data_enable),
+    .enable    (engine_enable | ~rst_n),
     .scan_en   (scan_en),
-    .gated_clk (data_clk)
+    .gated_clk (engine_clk)
   );
 
   // A vector in the left half-plane is turned by half a turn first. The
   // angle starts at 8, which rounds the 20-bit angle to 16 bits at the end.
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       x <= '0;
       y <= '0;
@@ -164,7 +164,7 @@ module cordic_disc (
         y <= load_y;
         z <= ANGLE_BITS'(8);
       end
-    end else if (busy) begin
+    end else begin
       if (upper) begin
         x <= x + y_shift;
         y <= y - x_shift;
@@ -185,6 +185,10 @@ module cordic_disc (
   logic [15:0] magnitude;
   logic [15:0] a_phase;
   logic [15:0] b_phase;
+  logic        a_result_load;
+  logic        b_result_load;
+  logic        a_result_clk;
+  logic        b_result_clk;
 
   assign phase = z[ANGLE_BITS-1:ANGLE_BITS-16];
 
@@ -197,24 +201,42 @@ module cordic_disc (
     end
   end
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  // results per path
+  assign a_result_load = finish & ~path_b;
+  assign b_result_load = finish & path_b;
+
+  clock_gate u_a_result_gate (
+    .clk       (clk),
+    .enable    (a_result_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (a_result_clk)
+  );
+
+  clock_gate u_b_result_gate (
+    .clk       (clk),
+    .enable    (b_result_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (b_result_clk)
+  );
+
+  always_ff @(posedge a_result_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_mag   <= '0;
       a_mpx   <= '0;
       a_phase <= '0;
-    end else if (finish & ~path_b) begin
+    end else begin
       a_mag   <= magnitude;
       a_mpx   <= $signed(phase - a_phase);
       a_phase <= phase;
     end
   end
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  always_ff @(posedge b_result_clk or negedge rst_n) begin
     if (!rst_n) begin
       b_mag   <= '0;
       b_mpx   <= '0;
       b_phase <= '0;
-    end else if (finish & path_b) begin
+    end else begin
       b_mag   <= magnitude;
       b_mpx   <= $signed(phase - b_phase);
       b_phase <= phase;
@@ -226,8 +248,8 @@ module cordic_disc (
       a_out_valid <= 1'b0;
       b_out_valid <= 1'b0;
     end else begin
-      a_out_valid <= finish & ~path_b;
-      b_out_valid <= finish & path_b;
+      a_out_valid <= a_result_load;
+      b_out_valid <= b_result_load;
     end
   end
 
