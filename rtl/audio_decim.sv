@@ -21,8 +21,7 @@ module audio_decim (
   // Issue: one tap per cycle for each open output
   // ======================================================================
 
-  logic               data_clk;
-  logic               data_enable;
+  logic               sample_clk;
   logic signed [15:0] sample;
   logic [1:0]         phase;
   logic               issuing;
@@ -34,16 +33,27 @@ module audio_decim (
 
   // A new input overwrites the held one, so inputs must come at least
   // 14 cycles apart (the datapath is specified for one per 128 cycles).
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  // Every gate of this unit is also open in reset, so that its registers
+  // reset when a reset is held from power-up and no reset edge is seen.
+  clock_gate u_sample_gate (
+    .clk       (clk),
+    .enable    (in_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample <= '0;
-    end else if (in_valid) begin
+    end else begin
       sample <= in_mpx;
     end
   end
 
   // Slot l adds g[4l+3-p] * x to the accumulator of output q+l, where p
-  // is the input's phase. Slot 12 of phase 3 emits output q.
+  // is the input's phase. Slot 12 of phase 3 emits output q. The issue
+  // state is 8 bits with two different loads, each below the 8-bit gate
+  // minimum, so it keeps its enables.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase      <= 2'd0;
@@ -75,6 +85,10 @@ module audio_decim (
   // Multiply and accumulator ring
   // ======================================================================
 
+  logic                        coeff_clk;
+  logic                        product_clk;
+  logic                        ring_clk;
+  logic                        out_clk;
   logic signed [15:0]          coeff;
   logic                        coeff_valid;
   logic                        coeff_emit;
@@ -87,23 +101,19 @@ module audio_decim (
   logic signed [ACC_BITS-1:0]  ring_in;
   logic signed [ACC_BITS-1:0]  rounded;
 
-  // One gate for the datapath, open from an input to its last ring step.
-  // It is also open in reset, so that the ring resets when a reset is held
-  // from power-up and no reset edge is seen.
   assign ring_enable = mult_valid | mult_emit;
-  assign data_enable = in_valid | issuing | coeff_valid | ring_enable | ~rst_n;
 
-  clock_gate u_data_gate (
+  clock_gate u_coeff_gate (
     .clk       (clk),
-    .enable    (data_enable),
+    .enable    (issuing | ~rst_n),
     .scan_en   (scan_en),
-    .gated_clk (data_clk)
+    .gated_clk (coeff_clk)
   );
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  always_ff @(posedge coeff_clk or negedge rst_n) begin
     if (!rst_n) begin
       coeff <= '0;
-    end else if (issuing) begin
+    end else begin
       coeff <= tap;
     end
   end
@@ -125,11 +135,18 @@ module audio_decim (
   end
 
   // tap split into signed high and unsigned low byte
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (coeff_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       low  <= '0;
       high <= '0;
-    end else if (coeff_valid) begin
+    end else begin
       low  <= 24'(sample * $signed({1'b0, coeff[7:0]}));
       high <= 24'(sample * $signed(coeff[15:8]));
     end
@@ -139,12 +156,19 @@ module audio_decim (
   assign ring_in = mult_emit ? '0
                  : ring[0] + ACC_BITS'(high) + ACC_BITS'(low >>> PRODUCT_SHIFT);
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  clock_gate u_ring_gate (
+    .clk       (clk),
+    .enable    (ring_enable | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < LENGTH; k++) begin
         ring[k] <= '0;
       end
-    end else if (ring_enable) begin
+    end else begin
       for (int k = 0; k < LENGTH - 1; k++) begin
         ring[k] <= ring[k+1];
       end
@@ -155,10 +179,17 @@ module audio_decim (
   // round and saturate the finished output
   assign rounded = ring[0] + ACC_BITS'(1 << (OUT_SHIFT - 1));
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (mult_emit | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_audio <= '0;
-    end else if (mult_emit) begin
+    end else begin
       if (rounded[ACC_BITS-1:OUT_SHIFT+15] == '0 || rounded[ACC_BITS-1:OUT_SHIFT+15] == '1) begin
         out_audio <= rounded[OUT_SHIFT+15:OUT_SHIFT];
       end else begin
