@@ -68,7 +68,9 @@ module quality (
   // ======================================================================
 
   logic        fg_sel_seen;
+  logic        config_write;
   logic        config_written;
+  logic        config_clk;
   logic        path_change;
   logic [3:0]  bg_window_cfg;
   logic [3:0]  fg_window_cfg;
@@ -94,21 +96,35 @@ module quality (
   assign bg_filt_i      = fg_sel ? filt_a_i : filt_b_i;
   assign bg_filt_q      = fg_sel ? filt_a_q : filt_b_q;
 
-  assign path_change = (fg_sel != fg_sel_seen);
+  assign path_change  = (fg_sel != fg_sel_seen);
+  assign config_write = reg_req & reg_write & (reg_addr[7:0] == ADDR_CONFIG);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fg_sel_seen    <= 1'b0;
       config_written <= 1'b0;
-      bg_window_cfg  <= 4'd11;
-      fg_window_cfg  <= 4'd10;
     end else begin
       fg_sel_seen    <= fg_sel;
-      config_written <= reg_req & reg_write & (reg_addr[7:0] == ADDR_CONFIG);
-      if (reg_req & reg_write & (reg_addr[7:0] == ADDR_CONFIG)) begin
-        bg_window_cfg <= clamp_window(reg_wdata[3:0]);
-        fg_window_cfg <= clamp_window(reg_wdata[11:8]);
-      end
+      config_written <= config_write;
+    end
+  end
+
+  // Every gate of this unit is also open in reset, so that its registers
+  // reset when a reset is held from power-up and no reset edge is seen.
+  clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (config_write | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bg_window_cfg <= 4'd11;
+      fg_window_cfg <= 4'd10;
+    end else begin
+      bg_window_cfg <= clamp_window(reg_wdata[3:0]);
+      fg_window_cfg <= clamp_window(reg_wdata[11:8]);
     end
   end
 
@@ -116,8 +132,6 @@ module quality (
   // Envelope sums, one set per role
   // ======================================================================
 
-  logic        data_clk;
-  logic        data_enable;
   logic        bg_measuring;
   logic        bg_request;
   logic        engine_take_fg;
@@ -150,6 +164,9 @@ module quality (
     logic [29:0] role_sum_dev;
     logic [15:0] mean;
     logic [15:0] deviation;
+    logic        total_clk;
+    logic        average_clk;
+    logic        deviation_clk;
 
     assign window[r]  = role_window;
     assign sum_mag[r] = role_sum_mag;
@@ -165,8 +182,7 @@ module quality (
       end
     end
 
-    // Window and restart flag stay on the free clock because their reset
-    // values are not 0.
+    // window and restart flag, 5 bits: below the 8-bit gate minimum
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         role_fresh  <= 1'b1;
@@ -181,27 +197,56 @@ module quality (
       end
     end
 
-    // The average is Q16.6 and starts at the first magnitude after a
-    // restart. It carries on across back-to-back foreground windows.
-    always_ff @(posedge data_clk or negedge rst_n) begin
+    // count and magnitude sum
+    clock_gate u_total_gate (
+      .clk       (clk),
+      .enable    (clear[r] | accept[r] | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (total_clk)
+    );
+
+    always_ff @(posedge total_clk or negedge rst_n) begin
       if (!rst_n) begin
         role_count   <= '0;
+        role_sum_mag <= '0;
+      end else begin
+        role_count   <= clear[r] ? '0 : role_count + 16'd1;
+        role_sum_mag <= clear[r] ? '0 : role_sum_mag + 30'(mag[r]);
+      end
+    end
+
+    // The average is Q16.6 and starts at the first magnitude after a
+    // restart. It carries on across back-to-back foreground windows.
+    clock_gate u_average_gate (
+      .clk       (clk),
+      .enable    ((accept[r] & ~clear[r]) | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (average_clk)
+    );
+
+    always_ff @(posedge average_clk or negedge rst_n) begin
+      if (!rst_n) begin
         role_average <= '0;
-        role_sum_mag <= '0;
+      end else if (role_fresh) begin
+        role_average <= {mag[r], 6'd0};
+      end else begin
+        role_average <= role_average + 22'(mag[r]) - 22'(mean);
+      end
+    end
+
+    // deviation sum, which skips the first magnitude after a restart
+    clock_gate u_deviation_gate (
+      .clk       (clk),
+      .enable    (clear[r] | (accept[r] & ~role_fresh) | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (deviation_clk)
+    );
+
+    always_ff @(posedge deviation_clk or negedge rst_n) begin
+      if (!rst_n) begin
         role_sum_dev <= '0;
-      end else if (clear[r]) begin
-        role_count   <= '0;
-        role_sum_mag <= '0;
-        role_sum_dev <= '0;
-      end else if (accept[r]) begin
-        role_count   <= role_count + 16'd1;
-        role_sum_mag <= role_sum_mag + 30'(mag[r]);
-        if (role_fresh) begin
-          role_average <= {mag[r], 6'd0};
-        end else begin
-          role_average <= role_average + 22'(mag[r]) - 22'(mean);
-          role_sum_dev <= role_sum_dev + 30'(deviation);
-        end
+      end else begin
+        role_sum_dev <= clear[r] ? '0 : role_sum_dev + 30'(deviation);
       end
     end
   end
@@ -236,35 +281,52 @@ module quality (
   logic signed [48:0] energy_term;
   logic signed [48:0] sum_energy;
   logic               window_done;
+  logic               raw_count_clk;
+  logic               filt_count_clk;
+  logic               operand_clk;
+  logic               partial_clk;
+  logic               energy_clk;
 
   assign raw_full    = raw_count[5'(window[BG]) + 5'd2];
   assign filt_full   = filt_count[window[BG]];
   assign raw_accept  = bg_raw_valid & bg_measuring & ~raw_full & ~bg_start & ~path_change;
   assign filt_accept = bg_filt_valid & bg_measuring & ~filt_full & ~bg_start & ~path_change;
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  // word counts
+  clock_gate u_raw_count_gate (
+    .clk       (clk),
+    .enable    (bg_start | raw_accept | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (raw_count_clk)
+  );
+
+  always_ff @(posedge raw_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_count <= '0;
-    end else if (bg_start) begin
-      raw_count <= '0;
-    end else if (raw_accept) begin
-      raw_count <= raw_count + 18'd1;
+    end else begin
+      raw_count <= bg_start ? '0 : raw_count + 18'd1;
     end
   end
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  clock_gate u_filt_count_gate (
+    .clk       (clk),
+    .enable    (bg_start | filt_accept | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (filt_count_clk)
+  );
+
+  always_ff @(posedge filt_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       filt_count <= '0;
-    end else if (bg_start) begin
-      filt_count <= '0;
-    end else if (filt_accept) begin
-      filt_count <= filt_count + 16'd1;
+    end else begin
+      filt_count <= bg_start ? '0 : filt_count + 16'd1;
     end
   end
 
   // Square sequence: I then Q, raw words first. The words are read from
   // the inputs up to four cycles after their valid, which the handoff and
-  // the channel filter hold until their next valid.
+  // the channel filter hold until their next valid. The five sequence
+  // flags are below the 8-bit gate minimum and keep their enables.
   assign square_done = square_active & square_second;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -311,22 +373,36 @@ module quality (
     endcase
   end
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (square_active | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand      <= '0;
       operand_filt <= 1'b0;
-    end else if (square_active) begin
+    end else begin
       operand      <= square_source[15] ? (16'd0 - square_source) : square_source;
       operand_filt <= square_filt;
     end
   end
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  clock_gate u_partial_gate (
+    .clk       (clk),
+    .enable    (operand_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_low  <= '0;
       partial_high <= '0;
       partial_filt <= 1'b0;
-    end else if (operand_valid) begin
+    end else begin
       partial_low  <= operand * operand[7:0];
       partial_high <= operand * operand[15:8];
       partial_filt <= operand_filt;
@@ -350,19 +426,25 @@ module quality (
   assign square      = {partial_high, 8'd0} + {8'd0, partial_low};
   assign energy_term = partial_filt ? -49'(signed'({15'd0, square, 2'd0})) : 49'(signed'({17'd0, square}));
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  clock_gate u_energy_gate (
+    .clk       (clk),
+    .enable    (bg_start | partial_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (energy_clk)
+  );
+
+  always_ff @(posedge energy_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_energy <= '0;
-    end else if (bg_start) begin
-      sum_energy <= '0;
-    end else if (partial_valid) begin
-      sum_energy <= sum_energy + energy_term;
+    end else begin
+      sum_energy <= bg_start ? '0 : sum_energy + energy_term;
     end
   end
 
   assign square_idle = ~raw_pending & ~filt_pending & ~square_active & ~operand_valid & ~partial_valid;
   assign window_done = bg_measuring & full[BG] & raw_full & filt_full & square_idle;
 
+  // 1-bit flags, below the 8-bit gate minimum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bg_measuring <= 1'b0;
@@ -404,6 +486,16 @@ module quality (
   logic [7:0]         strength_value;
   logic [7:0]         strength_result;
   logic [7:0]         adjacent_result;
+  logic               divide_end;
+  logic               quotient_load;
+  logic               work_load;
+  logic               strength_load;
+  logic               adjacent_load;
+  logic               job_clk;
+  logic               quotient_clk;
+  logic               work_clk;
+  logic               strength_clk;
+  logic               adjacent_clk;
 
   assign engine_start   = (engine_state == ENGINE_IDLE) & (full[FG] | bg_request) & ~path_change & ~bg_start;
   assign engine_take_fg = engine_start & full[FG];
@@ -431,82 +523,42 @@ module quality (
 
   assign strength_value = clamp_code(strength_code, work == '0);
 
-  // One gate for the sums, counts, squarer and result engine, open while
-  // any of them loads. It is also open in reset, so that these registers
-  // reset when a reset is held from power-up and no reset edge is seen.
   assign engine_enable = engine_start | (engine_state != ENGINE_IDLE);
-  assign data_enable   = accept[FG] | clear[FG] | accept[BG] | clear[BG]
-                       | raw_accept | filt_accept | bg_start
-                       | square_active | operand_valid | partial_valid
-                       | engine_enable | ~rst_n;
+  assign divide_end    = ((divide_step == 4'd0) && (difference >= 0)) || (divide_step == 4'd8);
 
-  clock_gate u_data_gate (
-    .clk       (clk),
-    .enable    (data_enable),
-    .scan_en   (scan_en),
-    .gated_clk (data_clk)
-  );
-
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  // State, step and shift count have loads of their own, each below the
+  // 8-bit gate minimum, so they stay on the free clock.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      engine_state    <= ENGINE_IDLE;
-      engine_role     <= 1'b0;
-      job_window      <= '0;
-      work            <= '0;
-      divisor         <= '0;
-      divide_step     <= '0;
-      quotient        <= '0;
-      shift_count     <= '0;
-      strength_result <= '0;
-      adjacent_result <= '0;
+      engine_state <= ENGINE_IDLE;
+      divide_step  <= '0;
+      shift_count  <= '0;
     end else if (engine_cancel) begin
       engine_state <= ENGINE_IDLE;
     end else if (engine_enable) begin
       case (engine_state)
         ENGINE_IDLE : begin
           engine_state <= ENGINE_DIVIDE;
-          engine_role  <= engine_take_bg;
-          job_window   <= window[engine_take_bg];
-          work         <= {18'd0, sum_dev[engine_take_bg]};
-          divisor      <= sum_mag[engine_take_bg];
           divide_step  <= 4'd0;
-          quotient     <= 8'd0;
         end
         ENGINE_DIVIDE : begin
           divide_step <= divide_step + 4'd1;
-          if (divide_step == 4'd0) begin
-            if (difference >= 0) begin
-              quotient <= 8'd255;
-            end
-          end else begin
-            work[30:0] <= (difference >= 0) ? difference[30:0] : candidate;
-            quotient   <= {quotient[6:0], (difference >= 0)};
-          end
-          if (((divide_step == 4'd0) && (difference >= 0)) || (divide_step == 4'd8)) begin
+          if (divide_end) begin
             engine_state <= ENGINE_STRENGTH;
-            work         <= {18'd0, divisor};
             shift_count  <= '0;
           end
         end
         ENGINE_STRENGTH, ENGINE_ADJACENT : begin
           if (normalised) begin
-            if (engine_state == ENGINE_STRENGTH) begin
-              strength_result <= strength_value;
-            end else begin
-              adjacent_result <= clamp_code(adjacent_code, work == '0);
-            end
             if ((engine_state == ENGINE_STRENGTH) && engine_role) begin
               engine_state <= ENGINE_ADJACENT;
-              work         <= sum_energy[48] ? 48'd0 : sum_energy[47:0];
               shift_count  <= '0;
             end else begin
               engine_state <= ENGINE_PUBLISH;
             end
           end else if (work[47:44] == 4'd0) begin
-            work        <= {work[43:0], 4'd0};
             shift_count <= shift_count + 6'd4;
           end else begin
-            work        <= {work[46:0], 1'b0};
             shift_count <= shift_count + 6'd1;
           end
         end
@@ -517,45 +569,185 @@ module quality (
     end
   end
 
+  // job taken at the start
+  clock_gate u_job_gate (
+    .clk       (clk),
+    .enable    (engine_start | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_role <= 1'b0;
+      job_window  <= '0;
+      divisor     <= '0;
+    end else begin
+      engine_role <= engine_take_bg;
+      job_window  <= window[engine_take_bg];
+      divisor     <= sum_mag[engine_take_bg];
+    end
+  end
+
+  // The quotient is 0 in the first divide step, so that step shifts in a
+  // 0 unless it already finds a quotient of 1 or more.
+  assign quotient_load = engine_start | ((engine_state == ENGINE_DIVIDE) & ~engine_cancel);
+
+  clock_gate u_quotient_gate (
+    .clk       (clk),
+    .enable    (quotient_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (quotient_clk)
+  );
+
+  always_ff @(posedge quotient_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quotient <= '0;
+    end else if (engine_start) begin
+      quotient <= 8'd0;
+    end else if ((divide_step == 4'd0) && (difference >= 0)) begin
+      quotient <= 8'd255;
+    end else begin
+      quotient <= {quotient[6:0], (difference >= 0)};
+    end
+  end
+
+  // Work register. Its bits above 30 are 0 throughout the division, and
+  // the first step leaves the low bits as they are unless it ends.
+  assign work_load = engine_start
+                   | (~engine_cancel & ((engine_state == ENGINE_DIVIDE)
+                   | (((engine_state == ENGINE_STRENGTH) | (engine_state == ENGINE_ADJACENT))
+                      & (~normalised | ((engine_state == ENGINE_STRENGTH) & engine_role)))));
+
+  clock_gate u_work_gate (
+    .clk       (clk),
+    .enable    (work_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (work_clk)
+  );
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work <= '0;
+    end else if (engine_start) begin
+      work <= {18'd0, sum_dev[engine_take_bg]};
+    end else if (engine_state == ENGINE_DIVIDE) begin
+      if (divide_end) begin
+        work <= {18'd0, divisor};
+      end else begin
+        work <= {17'd0, (difference >= 0) ? difference[30:0] : candidate};
+      end
+    end else if (normalised) begin
+      work <= sum_energy[48] ? 48'd0 : sum_energy[47:0];
+    end else if (work[47:44] == 4'd0) begin
+      work <= {work[43:0], 4'd0};
+    end else begin
+      work <= {work[46:0], 1'b0};
+    end
+  end
+
+  // results of the two normalisations
+  assign strength_load = (engine_state == ENGINE_STRENGTH) & normalised & ~engine_cancel;
+  assign adjacent_load = (engine_state == ENGINE_ADJACENT) & normalised & ~engine_cancel;
+
+  clock_gate u_strength_gate (
+    .clk       (clk),
+    .enable    (strength_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (strength_clk)
+  );
+
+  always_ff @(posedge strength_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strength_result <= '0;
+    end else begin
+      strength_result <= strength_value;
+    end
+  end
+
+  clock_gate u_adjacent_gate (
+    .clk       (clk),
+    .enable    (adjacent_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (adjacent_clk)
+  );
+
+  always_ff @(posedge adjacent_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adjacent_result <= '0;
+    end else begin
+      adjacent_result <= clamp_code(adjacent_code, work == '0);
+    end
+  end
+
   // ======================================================================
   // Published results and register block
   // ======================================================================
 
   logic publish;
+  logic bg_publish;
+  logic fg_publish;
+  logic bg_result_clk;
+  logic fg_result_clk;
   logic bg_valid;
   logic fg_valid;
 
-  assign publish = (engine_state == ENGINE_PUBLISH) & ~engine_cancel;
+  assign publish    = (engine_state == ENGINE_PUBLISH) & ~engine_cancel;
+  assign bg_publish = publish & engine_role;
+  assign fg_publish = publish & ~engine_role;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_bg_result_gate (
+    .clk       (clk),
+    .enable    (bg_publish | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (bg_result_clk)
+  );
+
+  always_ff @(posedge bg_result_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bg_done      <= 1'b0;
-      bg_valid     <= 1'b0;
-      fg_valid     <= 1'b0;
       bg_strength  <= '0;
       bg_multipath <= '0;
       bg_adjacent  <= '0;
+    end else begin
+      bg_strength  <= strength_result;
+      bg_multipath <= quotient;
+      bg_adjacent  <= adjacent_result;
+    end
+  end
+
+  clock_gate u_fg_result_gate (
+    .clk       (clk),
+    .enable    (fg_publish | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (fg_result_clk)
+  );
+
+  always_ff @(posedge fg_result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fg_strength  <= '0;
       fg_multipath <= '0;
     end else begin
-      bg_done <= publish & engine_role;
-      if (publish & engine_role) begin
-        bg_strength  <= strength_result;
-        bg_multipath <= quotient;
-        bg_adjacent  <= adjacent_result;
-      end
-      if (publish & ~engine_role) begin
-        fg_strength  <= strength_result;
-        fg_multipath <= quotient;
-      end
+      fg_strength  <= strength_result;
+      fg_multipath <= quotient;
+    end
+  end
+
+  // done pulse and valid flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bg_done  <= 1'b0;
+      bg_valid <= 1'b0;
+      fg_valid <= 1'b0;
+    end else begin
+      bg_done <= bg_publish;
       if (bg_start | path_change) begin
         bg_valid <= 1'b0;
-      end else if (publish & engine_role) begin
+      end else if (bg_publish) begin
         bg_valid <= 1'b1;
       end
       if (path_change) begin
         fg_valid <= 1'b0;
-      end else if (publish & ~engine_role) begin
+      end else if (fg_publish) begin
         fg_valid <= 1'b1;
       end
     end
