@@ -228,6 +228,25 @@ tuner. After 4,095 cycles (34.8 us, about 32 frames) without a word it clears
 ``STATUS.TUNA_ALIVE`` or ``STATUS.TUNB_ALIVE`` and sets ``IRQ.TUNA_STOPPED`` or
 ``IRQ.TUNB_STOPPED``.
 
+Clock gating in these units follows one rule: a bank of 8 bits or more that
+loads on one condition is clocked through its own clock gate, opened by that
+condition, and every other register stays on the free clock of its domain.
+The registers of one receiver and its handoff are clocked as in the table
+below. The frame gate is also open while the tuner domain is in reset.
+
+================  ====  ==================================  =============================================
+clock             bits  registers                           gate enable, or reason for the free clock
+================  ====  ==================================  =============================================
+``u_frame_gate``  37    tuner_rx: shift, bit_count, active  registered frame sync, or a frame in progress
+``u_word_gate``   32    tuner_rx: word                      end of frame
+tuner clock       2     tuner_rx: fs_in, sd_in              port registers, loaded every cycle
+tuner clock       1     tuner_rx: word_toggle               crossing toggle
+``u_word_gate``   32    word_handoff: word                  synchronized toggle changed, handoff armed
+core clock        2     word_handoff: u_toggle_sync         synchronizer
+core clock        2     word_handoff: toggle_seen, valid    loaded every cycle
+core clock        2     word_handoff: settle                below 8 bits
+================  ====  ==================================  =============================================
+
 2.2  Channel filter
 ============================================================
 
@@ -255,6 +274,36 @@ window accesses fit in the 128 cycles of an output with more than 60 to spare.
 After the core datapath reset the filter writes 0 into its 64 words, one a
 cycle, and then raises its ready signal.
 
+Each stage of the multiply-accumulate datapath is clocked through its own gate,
+opened by the valid of that stage, and the older sample of a pair has a gate
+of its own. These gates are also open while the core datapath reset is
+asserted. The 398 gated and 97 free bits of one filter are listed in the table
+below.
+
+================  ====  ========================================  =========================================
+clock             bits  registers                                 gate enable, or reason for the free clock
+================  ====  ========================================  =========================================
+``u_low_gate``    32    low_sample                                first sample of a pair accepted
+``u_first_gate``  64    first_word                                word j of a tap pair read
+``u_pre_gate``    102   pre_even_i, pre_even_q, pre_odd_i,        word 63 - j of a tap pair read
+                        pre_odd_q, tap_even, tap_odd, pre_first,
+                        pre_last
+``u_mult_gate``   100   low_i, high_i, low_q, high_q              pre-added pair valid, even or odd tap
+``u_acc_gate``    68    acc_i, acc_q                              products valid
+``u_out_gate``    32    out_i, out_q                              last accumulate of a pass done
+core clock        12    ram_en, ram_we, ram_addr, mask_high,      SRAM port registers, loaded every cycle
+                        mask_low, write_pair, write_host
+core clock        21    kind_1 to kind_3, pair_1 to pair_3        read tags, loaded every cycle
+core clock        33    reg_ack, reg_rdata                        register response, loaded every cycle
+core clock        7     pre_valid_even, pre_valid_odd,            valid pipeline, loaded every cycle
+                        mult_valid, mult_first, mult_last,
+                        acc_done, out_valid
+core clock        2     sample_phase                              below 8 bits
+core clock        7     write_addr, ready                         below 8 bits
+core clock        12    step, base                                6 bits each, with loads of their own
+core clock        3     host_pending, compute_request, computing  below 8 bits
+================  ====  ========================================  =========================================
+
 2.3  CORDIC discriminator
 ============================================================
 
@@ -272,6 +321,21 @@ A sample takes 17 engine cycles, and the result appears 19 cycles after its
 input. When both paths present a sample in the same cycle, path A is served
 first and path B next, 36 cycles after its input. Both paths together use 34 of
 every 516 core cycles at the nominal rate.
+
+The iteration registers and the results of each path are clocked through
+gates of their own, which are also open while the core datapath reset is
+asserted. The table below lists the 160 gated and 11 free bits.
+
+===================  ====  ================================  =========================================
+clock                bits  registers                         gate enable, or reason for the free clock
+===================  ====  ================================  =========================================
+``u_engine_gate``    64    x, y, z                           start of a sample, or engine busy
+``u_a_result_gate``  48    a_mag, a_mpx, a_phase             last iteration of a path A sample
+``u_b_result_gate``  48    b_mag, b_mpx, b_phase             last iteration of a path B sample
+core clock           6     busy, path_b, step                below 8 bits
+core clock           2     a_pending, b_pending              below 8 bits
+core clock           3     finish, a_out_valid, b_out_valid  loaded every cycle
+===================  ====  ================================  =========================================
 
 2.4  Quality unit
 ============================================================
@@ -297,6 +361,44 @@ envelope average, and each window updates the strength and multipath sent on
 and cancels a background measurement. One shared engine computes the codes,
 the foreground first when both wait. The exact codes are given in the doris
 Interface Specification, section 8.3.
+
+The quality unit has 19 clock gates over 500 bits, and 70 bits stay on the
+core clock. A synchronous clear of a bank is part of its gate enable, and
+every gate is also open while the core datapath reset is asserted. The banks
+marked per role exist once for the foreground and once for the background
+role, each with its own gate, and the bit counts include both.
+
+=====================  ====  =======================================  ==============================================
+clock                  bits  registers                                gate enable, or reason for the free clock
+=====================  ====  =======================================  ==============================================
+``u_config_gate``      8     bg_window_cfg, fg_window_cfg             write of ``QUAL_CONFIG``
+``u_total_gate``       92    role_count, role_sum_mag (per role)      window cleared, or magnitude accepted
+``u_average_gate``     44    role_average (per role)                  magnitude accepted, window not cleared
+``u_deviation_gate``   60    role_sum_dev (per role)                  window cleared, or magnitude accepted after
+                                                                      the first of a restart
+``u_raw_count_gate``   18    raw_count                                ``bg_start``, or raw word accepted
+``u_filt_count_gate``  16    filt_count                               ``bg_start``, or filter output accepted
+``u_operand_gate``     17    operand, operand_filt                    squarer step
+``u_partial_gate``     49    partial_low, partial_high, partial_filt  operand valid
+``u_energy_gate``      49    sum_energy                               ``bg_start``, or partial products valid
+``u_job_gate``         35    engine_role, job_window, divisor         engine start
+``u_quotient_gate``    8     quotient                                 engine start, or divide step
+``u_work_gate``        48    work                                     engine start, divide step, or normalising step
+``u_strength_gate``    8     strength_result                          strength normalised
+``u_adjacent_gate``    8     adjacent_result                          adjacent-channel energy normalised
+``u_bg_result_gate``   24    bg_strength, bg_multipath, bg_adjacent   background result published
+``u_fg_result_gate``   16    fg_strength, fg_multipath                foreground result published
+core clock             2     fg_sel_seen, config_written              loaded every cycle
+core clock             10    role_fresh, role_window (per role)       below 8 bits
+core clock             5     raw_pending, filt_pending,               below 8 bits
+                             square_active, square_filt,
+                             square_second
+core clock             3     operand_valid, partial_valid, bg_done    loaded every cycle
+core clock             2     bg_measuring, bg_request                 below 8 bits
+core clock             13    engine_state, divide_step, shift_count   3, 4 and 6 bits, with loads of their own
+core clock             2     bg_valid, fg_valid                       below 8 bits
+core clock             33    reg_ack, reg_rdata                       register response, loaded every cycle
+=====================  ====  =======================================  ==============================================
 
 2.5  RDS demodulator
 ============================================================
@@ -400,6 +502,24 @@ The response is within 0.36 dB to 10 kHz, -3 dB at 14.0 kHz, -13.7 dB at the
 19 kHz pilot and below -60.7 dB from 28.5 kHz, the output Nyquist frequency.
 The filter has a transposed polyphase form with 12 accumulators and one
 multiplier, and an output appears 16 cycles after its fourth input.
+
+Each stage of the decimator is clocked through its own gate, which is also
+open while the core datapath reset is asserted. The table below lists the
+396 gated and 13 free bits of one decimator.
+
+==================  ====  ====================================  =========================================
+clock               bits  registers                             gate enable, or reason for the free clock
+==================  ====  ====================================  =========================================
+``u_sample_gate``   16    sample                                input valid
+``u_coeff_gate``    16    coeff                                 tap issued
+``u_product_gate``  48    low, high                             coefficient valid
+``u_ring_gate``     300   ring (12 accumulators)                products valid, or output emitted
+``u_out_gate``      16    out_audio                             output emitted
+core clock          3     phase, emit_round                     below 8 bits
+core clock          5     issuing, slot                         below 8 bits
+core clock          5     coeff_valid, coeff_emit, mult_valid,  loaded every cycle
+                          mult_emit, out_valid
+==================  ====  ====================================  =========================================
 
 2.10  Stamp counter and history
 ============================================================
@@ -542,6 +662,18 @@ next frame. The ring and the register file are reset only by ``rst_n``.
 The unit ``clk_rst`` contains the MPX and SPI clock dividers, the test clock
 multiplexers and one reset synchronizer for each reset signal. Sections 4 and
 5 give its clocks and resets.
+
+The unit has no clock gate. Its 28 register bits stay on free clocks for the
+reasons given in the table below.
+
+=============  ====  =======================================  =======================================
+clock          bits  registers                                reason for the free clock
+=============  ====  =======================================  =======================================
+tuner A clock  2     mpx_count                                MPX divider, counts every cycle
+core clock     4     spi_count, spi_clk_div                   SPI divider, counts every cycle
+own domain     18    meta, sync of the 9 reset synchronizers  synchronizers
+core clock     4     u_tuna_status, u_tunb_status             synchronizers of the tuner reset status
+=============  ====  =======================================  =======================================
 
 ------------------------------------------------------------
 3  Alternate-frequency switch
