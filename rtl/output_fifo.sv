@@ -31,7 +31,6 @@ module output_fifo (
   logic        rd_accept;
   logic [3:0]  wr_bin_next;
   logic [3:0]  rd_bin_next;
-  logic        store_clk;
 
   // ----------------------------------------------------------------------
   // Write side, core clock
@@ -45,6 +44,8 @@ module output_fifo (
   assign wr_accept   = wr_en & ~wr_level[3];
   assign wr_bin_next = wr_bin + 4'd1;
 
+  // 4-bit pointers: below the 8-bit gate minimum, and the Gray copy is
+  // a crossing source that stays on the free clock
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_bin  <= 4'd0;
@@ -55,16 +56,21 @@ module output_fifo (
     end
   end
 
-  // storage needs no reset, an entry is read only after it was written
-  clock_gate u_store_gate (
-    .clk       (wr_clk),
-    .enable    (wr_accept),
-    .scan_en   (scan_en),
-    .gated_clk (store_clk)
-  );
+  // one gate per entry; storage needs no reset, an entry is read only after
+  // it was written
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    logic entry_clk;
 
-  always_ff @(posedge store_clk) begin
-    entries[wr_bin[2:0]] <= wr_data;
+    clock_gate u_entry_gate (
+      .clk       (wr_clk),
+      .enable    (wr_accept & (wr_bin[2:0] == 3'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= wr_data;
+    end
   end
 
   // ----------------------------------------------------------------------
@@ -80,6 +86,7 @@ module output_fifo (
   assign rd_bin_next = rd_bin + 4'd1;
   assign rd_data     = entries[rd_bin[2:0]];
 
+  // same split as the write pointers
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_bin  <= 4'd0;
