@@ -61,23 +61,16 @@ module rds_demod (
   localparam logic [7:0] ADDR_CONFIG = 8'h04;
 
   // ----------------------------------------------------------------------
-  // clock gate
+  // clock gates
   // ----------------------------------------------------------------------
 
-  // Every register outside the register block changes only with a
-  // sample, a step of the pass, a bit, a pulse that must clear, a restart
-  // or a counter clear, so one gate opened by these stops the unit between
-  // samples. The gate is also open in reset, so that the unit resets when
-  // a reset is held from power-up and no reset edge is seen.
-  logic demod_clk;
-  logic demod_enable;
+  // Each bank below has its own gate at its load enable. Restart is a
+  // synchronous clear, so every enable contains it. Every gate is also open
+  // in reset, so that the unit resets when a reset is held from power-up
+  // and no reset edge is seen.
+  logic clear_or_reset;
 
-  clock_gate u_demod_gate (
-    .clk       (clk),
-    .enable    (demod_enable),
-    .scan_en   (scan_en),
-    .gated_clk (demod_clk)
-  );
+  assign clear_or_reset = restart | ~rst_n;
 
   // ----------------------------------------------------------------------
   // mixer and integrators
@@ -93,6 +86,14 @@ module rds_demod (
   logic        [25:0] integrator1_q;
   logic        [25:0] integrator2_i;
   logic        [25:0] integrator2_q;
+  logic        [12:0] integrator1_i_low;
+  logic        [12:0] integrator1_q_low;
+  logic        [12:0] integrator2_i_low;
+  logic        [12:0] integrator2_q_low;
+  logic        [12:0] integrator1_i_high;
+  logic        [12:0] integrator1_q_high;
+  logic        [12:0] integrator2_i_high;
+  logic        [12:0] integrator2_q_high;
   logic               high_pending;
   logic               high_target_q;
   logic               high_subtract;
@@ -114,6 +115,11 @@ module rds_demod (
   logic        [12:0] sample_high;
   logic        [12:0] sum1_high;
 
+  assign integrator1_i = {integrator1_i_high, integrator1_i_low};
+  assign integrator1_q = {integrator1_q_high, integrator1_q_low};
+  assign integrator2_i = {integrator2_i_high, integrator2_i_low};
+  assign integrator2_q = {integrator2_q_high, integrator2_q_low};
+
   assign target_q      = mixer_phase[0];
   assign subtract      = mixer_phase[0] ^ mixer_phase[1];
   assign operand1_low  = target_q ? integrator1_q[12:0] : integrator1_i[12:0];
@@ -126,77 +132,166 @@ module rds_demod (
                                        : {{10{high_sample[2]}}, high_sample};
   assign sum1_high     = operand1_high + sample_high + {12'd0, carry1};
 
-  always_ff @(posedge demod_clk or negedge rst_n) begin
+  // half-add strobes, free clock because they load every cycle
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mixer_phase      <= '0;
-      decimation_count <= '0;
-      integrator1_i    <= '0;
-      integrator1_q    <= '0;
-      integrator2_i    <= '0;
-      integrator2_q    <= '0;
-      high_pending     <= 1'b0;
-      high_target_q    <= 1'b0;
-      high_subtract    <= 1'b0;
-      high_sample      <= '0;
-      carry1           <= 1'b0;
-      carry2_i         <= 1'b0;
-      carry2_q         <= 1'b0;
-      decimation_last  <= 1'b0;
-      comb_go          <= 1'b0;
+      high_pending <= 1'b0;
+      comb_go      <= 1'b0;
     end else if (restart) begin
-      mixer_phase      <= '0;
-      decimation_count <= '0;
-      integrator1_i    <= '0;
-      integrator1_q    <= '0;
-      integrator2_i    <= '0;
-      integrator2_q    <= '0;
-      high_pending     <= 1'b0;
-      high_target_q    <= 1'b0;
-      high_subtract    <= 1'b0;
-      high_sample      <= '0;
-      carry1           <= 1'b0;
-      carry2_i         <= 1'b0;
-      carry2_q         <= 1'b0;
-      decimation_last  <= 1'b0;
-      comb_go          <= 1'b0;
+      high_pending <= 1'b0;
+      comb_go      <= 1'b0;
     end else begin
       high_pending <= in_valid;
       comb_go      <= high_pending && decimation_last;
+    end
+  end
 
-      // low halves
-      if (in_valid) begin
-        integrator2_i[12:0] <= sum2_low_i[12:0];
-        integrator2_q[12:0] <= sum2_low_q[12:0];
-        carry2_i            <= sum2_low_i[13];
-        carry2_q            <= sum2_low_q[13];
-        if (target_q) begin
-          integrator1_q[12:0] <= sum1_low[12:0];
-        end else begin
-          integrator1_i[12:0] <= sum1_low[12:0];
-        end
-        carry1          <= sum1_low[13];
-        high_target_q   <= target_q;
-        high_subtract   <= subtract;
-        high_sample     <= in_mpx[15:13];
-        decimation_last <= (decimation_count == 5'd23);
-        mixer_phase     <= mixer_phase + 2'd1;
-        if (decimation_count == 5'd23) begin
-          decimation_count <= '0;
-        end else begin
-          decimation_count <= decimation_count + 5'd1;
-        end
-      end
+  // low halves and input state
+  logic input_clk;
+  logic low_i_clk;
+  logic low_q_clk;
 
-      // high halves, integrator2 still sees the old integrator1
-      if (high_pending) begin
-        integrator2_i[25:13] <= integrator2_i[25:13] + integrator1_i[25:13] + {12'd0, carry2_i};
-        integrator2_q[25:13] <= integrator2_q[25:13] + integrator1_q[25:13] + {12'd0, carry2_q};
-        if (high_target_q) begin
-          integrator1_q[25:13] <= sum1_high;
-        end else begin
-          integrator1_i[25:13] <= sum1_high;
-        end
+  clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (in_valid | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  clock_gate u_low_i_gate (
+    .clk       (clk),
+    .enable    ((in_valid & ~target_q) | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (low_i_clk)
+  );
+
+  clock_gate u_low_q_gate (
+    .clk       (clk),
+    .enable    ((in_valid & target_q) | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (low_q_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mixer_phase       <= '0;
+      decimation_count  <= '0;
+      integrator2_i_low <= '0;
+      integrator2_q_low <= '0;
+      high_target_q     <= 1'b0;
+      high_subtract     <= 1'b0;
+      high_sample       <= '0;
+      carry1            <= 1'b0;
+      carry2_i          <= 1'b0;
+      carry2_q          <= 1'b0;
+      decimation_last   <= 1'b0;
+    end else if (restart) begin
+      mixer_phase       <= '0;
+      decimation_count  <= '0;
+      integrator2_i_low <= '0;
+      integrator2_q_low <= '0;
+      high_target_q     <= 1'b0;
+      high_subtract     <= 1'b0;
+      high_sample       <= '0;
+      carry1            <= 1'b0;
+      carry2_i          <= 1'b0;
+      carry2_q          <= 1'b0;
+      decimation_last   <= 1'b0;
+    end else begin
+      integrator2_i_low <= sum2_low_i[12:0];
+      integrator2_q_low <= sum2_low_q[12:0];
+      carry2_i          <= sum2_low_i[13];
+      carry2_q          <= sum2_low_q[13];
+      carry1            <= sum1_low[13];
+      high_target_q     <= target_q;
+      high_subtract     <= subtract;
+      high_sample       <= in_mpx[15:13];
+      decimation_last   <= (decimation_count == 5'd23);
+      mixer_phase       <= mixer_phase + 2'd1;
+      if (decimation_count == 5'd23) begin
+        decimation_count <= '0;
+      end else begin
+        decimation_count <= decimation_count + 5'd1;
       end
+    end
+  end
+
+  always_ff @(posedge low_i_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator1_i_low <= '0;
+    end else if (restart) begin
+      integrator1_i_low <= '0;
+    end else begin
+      integrator1_i_low <= sum1_low[12:0];
+    end
+  end
+
+  always_ff @(posedge low_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator1_q_low <= '0;
+    end else if (restart) begin
+      integrator1_q_low <= '0;
+    end else begin
+      integrator1_q_low <= sum1_low[12:0];
+    end
+  end
+
+  // high halves, integrator2 still sees the old integrator1
+  logic high_clk;
+  logic high_i_clk;
+  logic high_q_clk;
+
+  clock_gate u_high_gate (
+    .clk       (clk),
+    .enable    (high_pending | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (high_clk)
+  );
+
+  clock_gate u_high_i_gate (
+    .clk       (clk),
+    .enable    ((high_pending & ~high_target_q) | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (high_i_clk)
+  );
+
+  clock_gate u_high_q_gate (
+    .clk       (clk),
+    .enable    ((high_pending & high_target_q) | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (high_q_clk)
+  );
+
+  always_ff @(posedge high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator2_i_high <= '0;
+      integrator2_q_high <= '0;
+    end else if (restart) begin
+      integrator2_i_high <= '0;
+      integrator2_q_high <= '0;
+    end else begin
+      integrator2_i_high <= integrator2_i_high + integrator1_i_high + {12'd0, carry2_i};
+      integrator2_q_high <= integrator2_q_high + integrator1_q_high + {12'd0, carry2_q};
+    end
+  end
+
+  always_ff @(posedge high_i_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator1_i_high <= '0;
+    end else if (restart) begin
+      integrator1_i_high <= '0;
+    end else begin
+      integrator1_i_high <= sum1_high;
+    end
+  end
+
+  always_ff @(posedge high_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator1_q_high <= '0;
+    end else if (restart) begin
+      integrator1_q_high <= '0;
+    end else begin
+      integrator1_q_high <= sum1_high;
     end
   end
 
@@ -204,10 +299,11 @@ module rds_demod (
   // step sequencer, one pass per decimated sample
   // ----------------------------------------------------------------------
 
-  // one-hot, so that every step enable comes straight from a register
+  // one-hot, so that every step enable comes straight from a register;
+  // free clock because it shifts every cycle
   logic [STEP_BLOCK:0] stage;
 
-  always_ff @(posedge demod_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= '0;
     end else if (restart) begin
@@ -268,30 +364,53 @@ module rds_demod (
   logic [9:0]  decimated_i;
   logic [9:0]  decimated_q;
 
+  logic comb1_clk;
+  logic comb2_clk;
+
   assign comb2_value_i = comb1_value_i - comb2_delay_i;
   assign comb2_value_q = comb1_value_q - comb2_delay_q;
 
-  always_ff @(posedge demod_clk or negedge rst_n) begin
+  clock_gate u_comb1_gate (
+    .clk       (clk),
+    .enable    (in_comb1 | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (comb1_clk)
+  );
+
+  clock_gate u_comb2_gate (
+    .clk       (clk),
+    .enable    ((in_comb2 & ~in_comb1) | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (comb2_clk)
+  );
+
+  always_ff @(posedge comb1_clk or negedge rst_n) begin
     if (!rst_n) begin
       comb1_delay_i <= '0;
       comb1_delay_q <= '0;
-      comb2_delay_i <= '0;
-      comb2_delay_q <= '0;
       comb1_value_i <= '0;
       comb1_value_q <= '0;
     end else if (restart) begin
       comb1_delay_i <= '0;
       comb1_delay_q <= '0;
-      comb2_delay_i <= '0;
-      comb2_delay_q <= '0;
       comb1_value_i <= '0;
       comb1_value_q <= '0;
-    end else if (in_comb1) begin
+    end else begin
       comb1_value_i <= integrator2_i[25:8] - comb1_delay_i;
       comb1_value_q <= integrator2_q[25:8] - comb1_delay_q;
       comb1_delay_i <= integrator2_i[25:8];
       comb1_delay_q <= integrator2_q[25:8];
-    end else if (in_comb2) begin
+    end
+  end
+
+  always_ff @(posedge comb2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      comb2_delay_i <= '0;
+      comb2_delay_q <= '0;
+    end else if (restart) begin
+      comb2_delay_i <= '0;
+      comb2_delay_q <= '0;
+    end else begin
       comb2_delay_i <= comb1_value_i;
       comb2_delay_q <= comb1_value_q;
     end
@@ -328,10 +447,19 @@ module rds_demod (
   logic [12:0] head_i;
   logic [12:0] head_q;
 
+  logic rotate_clk;
+
   assign head_i = {{3{history_i[7][9]}}, history_i[7]};
   assign head_q = {{3{history_q[7][9]}}, history_q[7]};
 
-  always_ff @(posedge demod_clk or negedge rst_n) begin
+  clock_gate u_rotate_gate (
+    .clk       (clk),
+    .enable    (in_comb2 | in_rotate | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (rotate_clk)
+  );
+
+  always_ff @(posedge rotate_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 8; k++) begin
         history_i[k] <= '0;
@@ -342,7 +470,7 @@ module rds_demod (
         history_i[k] <= '0;
         history_q[k] <= '0;
       end
-    end else if (in_comb2 || in_rotate) begin
+    end else begin
       for (int k = 1; k < 8; k++) begin
         history_i[k] <= history_i[k-1];
         history_q[k] <= history_q[k-1];
@@ -352,14 +480,14 @@ module rds_demod (
     end
   end
 
-  always_ff @(posedge demod_clk or negedge rst_n) begin
+  always_ff @(posedge rotate_clk or negedge rst_n) begin
     if (!rst_n) begin
       filter_i <= '0;
       filter_q <= '0;
     end else if (restart || in_comb2) begin
       filter_i <= '0;
       filter_q <= '0;
-    end else if (in_rotate) begin
+    end else begin
       if (first_half) begin
         filter_i <= filter_i + head_i;
         filter_q <= filter_q + head_q;
@@ -399,34 +527,72 @@ module rds_demod (
     end
   end
 
+  logic abs_clk;
+  logic level_clk;
+  logic level_differ_clk;
+  logic in_abs;
+  logic swap;
+
+  assign in_abs = in_abs_filter || in_abs_same || in_abs_differ;
+  assign swap   = in_order && (abs_q > abs_i);
+
+  clock_gate u_abs_gate (
+    .clk       (clk),
+    .enable    (in_abs | swap | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (abs_clk)
+  );
+
+  clock_gate u_level_gate (
+    .clk       (clk),
+    .enable    (in_level_filter | in_level_same | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (level_clk)
+  );
+
+  clock_gate u_level_differ_gate (
+    .clk       (clk),
+    .enable    (in_level_differ | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (level_differ_clk)
+  );
+
   // The absolute value is taken as a ones' complement (-v - 1 for a
   // negative v), which saves a carry chain and biases the estimate by one.
-  always_ff @(posedge demod_clk or negedge rst_n) begin
+  // The order step swaps the pair when abs_q is the larger part.
+  always_ff @(posedge abs_clk or negedge rst_n) begin
     if (!rst_n) begin
-      abs_i        <= '0;
-      abs_q        <= '0;
-      level        <= '0;
+      abs_i <= '0;
+      abs_q <= '0;
+    end else if (restart) begin
+      abs_i <= '0;
+      abs_q <= '0;
+    end else if (in_order) begin
+      abs_i <= abs_q;
+      abs_q <= abs_i;
+    end else begin
+      abs_i <= vector_i[12:0] ^ {13{vector_i[13]}};
+      abs_q <= vector_q[12:0] ^ {13{vector_q[13]}};
+    end
+  end
+
+  always_ff @(posedge level_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level <= '0;
+    end else if (restart) begin
+      level <= '0;
+    end else begin
+      level <= magnitude;
+    end
+  end
+
+  always_ff @(posedge level_differ_clk or negedge rst_n) begin
+    if (!rst_n) begin
       level_differ <= '0;
     end else if (restart) begin
-      abs_i        <= '0;
-      abs_q        <= '0;
-      level        <= '0;
       level_differ <= '0;
     end else begin
-      if (in_abs_filter || in_abs_same || in_abs_differ) begin
-        abs_i <= vector_i[12:0] ^ {13{vector_i[13]}};
-        abs_q <= vector_q[12:0] ^ {13{vector_q[13]}};
-      end
-      if (in_order && (abs_q > abs_i)) begin
-        abs_i <= abs_q;
-        abs_q <= abs_i;
-      end
-      if (in_level_filter || in_level_same) begin
-        level <= magnitude;
-      end
-      if (in_level_differ) begin
-        level_differ <= magnitude;
-      end
+      level_differ <= magnitude;
     end
   end
 
@@ -443,11 +609,39 @@ module rds_demod (
   logic [15:0] hysteresis_limit;
   logic [3:0]  gap;
   logic        decide;
+  logic        energy_clk;
+  logic        best_clk;
+  logic        hysteresis_clk;
+  logic        best_load;
+  logic        hysteresis_load;
 
-  assign energy_new = energy[0] - {4'd0, energy[0][14:4]} + {3'd0, level[13:2]};
+  assign energy_new      = energy[0] - {4'd0, energy[0][14:4]} + {3'd0, level[13:2]};
+  assign best_load       = in_best && ((phase == 3'd0) || (energy[7] > best_value));
+  assign hysteresis_load = in_best && (phase == bit_phase);
+
+  clock_gate u_energy_gate (
+    .clk       (clk),
+    .enable    (in_energy | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (energy_clk)
+  );
+
+  clock_gate u_best_gate (
+    .clk       (clk),
+    .enable    (best_load | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (best_clk)
+  );
+
+  clock_gate u_hysteresis_gate (
+    .clk       (clk),
+    .enable    (hysteresis_load | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (hysteresis_clk)
+  );
 
   // energy[0] always belongs to the current phase, so the bank rotates once per sample
-  always_ff @(posedge demod_clk or negedge rst_n) begin
+  always_ff @(posedge energy_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 8; k++) begin
         energy[k] <= '0;
@@ -456,7 +650,7 @@ module rds_demod (
       for (int k = 0; k < 8; k++) begin
         energy[k] <= '0;
       end
-    end else if (in_energy) begin
+    end else begin
       for (int k = 0; k < 7; k++) begin
         energy[k] <= energy[k+1];
       end
@@ -464,38 +658,48 @@ module rds_demod (
     end
   end
 
-  always_ff @(posedge demod_clk or negedge rst_n) begin
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
-      best_value       <= '0;
-      best_phase       <= '0;
-      hysteresis_limit <= '0;
-      bit_phase        <= '0;
-      phase            <= '0;
-      gap              <= '0;
-      decide           <= 1'b0;
+      best_value <= '0;
+      best_phase <= '0;
     end else if (restart) begin
-      best_value       <= '0;
-      best_phase       <= '0;
+      best_value <= '0;
+      best_phase <= '0;
+    end else begin
+      best_value <= energy[7];
+      best_phase <= phase;
+    end
+  end
+
+  always_ff @(posedge hysteresis_clk or negedge rst_n) begin
+    if (!rst_n) begin
       hysteresis_limit <= '0;
-      bit_phase        <= '0;
-      phase            <= '0;
-      gap              <= '0;
-      decide           <= 1'b0;
+    end else if (restart) begin
+      hysteresis_limit <= '0;
+    end else begin
+      hysteresis_limit <= {1'b0, energy[7]} + {4'd0, energy[7][14:3]};
+    end
+  end
+
+  // phases, gap and decision: each below the 8-bit gate minimum, so they
+  // keep their enables
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bit_phase <= '0;
+      phase     <= '0;
+      gap       <= '0;
+      decide    <= 1'b0;
+    end else if (restart) begin
+      bit_phase <= '0;
+      phase     <= '0;
+      gap       <= '0;
+      decide    <= 1'b0;
     end else begin
       if (in_comb2 && (gap != 4'hF)) begin
         gap <= gap + 4'd1;
       end
       if (in_bit && decide) begin
         gap <= '0;
-      end
-      if (in_best) begin
-        if ((phase == 3'd0) || (energy[7] > best_value)) begin
-          best_value <= energy[7];
-          best_phase <= phase;
-        end
-        if (phase == bit_phase) begin
-          hysteresis_limit <= {1'b0, energy[7]} + {4'd0, energy[7][14:3]};
-        end
       end
       if (in_timing && (phase == 3'd7) && ({1'b0, best_value} > hysteresis_limit)) begin
         bit_phase <= best_phase;
@@ -533,27 +737,45 @@ module rds_demod (
     end
   end
 
-  always_ff @(posedge demod_clk or negedge rst_n) begin
+  logic bit_clk;
+  logic bit_take;
+
+  assign bit_take = in_bit && decide;
+
+  clock_gate u_bit_gate (
+    .clk       (clk),
+    .enable    (bit_take | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (bit_clk)
+  );
+
+  always_ff @(posedge bit_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_i <= '0;
       previous_q <= '0;
       window     <= '0;
       syndrome   <= '0;
-      bit_strobe <= 1'b0;
     end else if (restart) begin
       previous_i <= '0;
       previous_q <= '0;
       window     <= '0;
       syndrome   <= '0;
+    end else begin
+      previous_i <= filter_i;
+      previous_q <= filter_q;
+      window     <= {window[24:0], bit_value};
+      syndrome   <= syndrome_next;
+    end
+  end
+
+  // free clock because it loads every cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bit_strobe <= 1'b0;
+    end else if (restart) begin
       bit_strobe <= 1'b0;
     end else begin
-      bit_strobe <= in_bit && decide;
-      if (in_bit && decide) begin
-        previous_i <= filter_i;
-        previous_q <= filter_q;
-        window     <= {window[24:0], bit_value};
-        syndrome   <= syndrome_next;
-      end
+      bit_strobe <= bit_take;
     end
   end
 
@@ -619,23 +841,33 @@ module rds_demod (
     end
   end
 
-  always_ff @(posedge demod_clk or negedge rst_n) begin
+  logic candidate_clk;
+  logic candidate_load;
+
+  assign candidate_load = bit_strobe && !sync && !acquire && (!candidate || block_end) && match_valid;
+
+  clock_gate u_candidate_gate (
+    .clk       (clk),
+    .enable    (candidate_load | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (candidate_clk)
+  );
+
+  // Sync state: each register has its own load condition and is below the
+  // 8-bit gate minimum, so it keeps its enable.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sync               <= 1'b0;
-      candidate          <= 1'b0;
-      candidate_position <= '0;
-      candidate_pi       <= '0;
-      position           <= '0;
-      block_count        <= '0;
-      bad_run            <= '0;
+      sync        <= 1'b0;
+      candidate   <= 1'b0;
+      position    <= '0;
+      block_count <= '0;
+      bad_run     <= '0;
     end else if (restart) begin
-      sync               <= 1'b0;
-      candidate          <= 1'b0;
-      candidate_position <= '0;
-      candidate_pi       <= '0;
-      position           <= '0;
-      block_count        <= '0;
-      bad_run            <= '0;
+      sync        <= 1'b0;
+      candidate   <= 1'b0;
+      position    <= '0;
+      block_count <= '0;
+      bad_run     <= '0;
     end else if (bit_strobe) begin
       if (sync) begin
         if (block_end) begin
@@ -659,10 +891,8 @@ module rds_demod (
         block_count <= '0;
         bad_run     <= '0;
       end else if ((!candidate || block_end) && match_valid) begin
-        candidate          <= 1'b1;
-        candidate_position <= match_position;
-        candidate_pi       <= info;
-        block_count        <= '0;
+        candidate   <= 1'b1;
+        block_count <= '0;
       end else if (block_end) begin
         candidate <= 1'b0;
       end else if (candidate) begin
@@ -671,34 +901,77 @@ module rds_demod (
     end
   end
 
+  always_ff @(posedge candidate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_position <= '0;
+      candidate_pi       <= '0;
+    end else if (restart) begin
+      candidate_position <= '0;
+      candidate_pi       <= '0;
+    end else begin
+      candidate_position <= match_position;
+      candidate_pi       <= info;
+    end
+  end
+
   // ----------------------------------------------------------------------
   // PI decision
   // ----------------------------------------------------------------------
 
-  always_ff @(posedge demod_clk or negedge rst_n) begin
+  logic pi_last_clk;
+  logic pi_clk;
+  logic pi_load;
+
+  assign pi_load = good_a && have_last && (good_a_info == pi_last);
+
+  clock_gate u_pi_last_gate (
+    .clk       (clk),
+    .enable    (good_a | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (pi_last_clk)
+  );
+
+  clock_gate u_pi_gate (
+    .clk       (clk),
+    .enable    (pi_load | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (pi_clk)
+  );
+
+  always_ff @(posedge pi_last_clk or negedge rst_n) begin
     if (!rst_n) begin
       pi_last   <= '0;
       have_last <= 1'b0;
-      pi        <= '0;
-      pi_valid  <= 1'b0;
-      evt_pi    <= 1'b0;
     end else if (restart) begin
       pi_last   <= '0;
       have_last <= 1'b0;
-      pi        <= '0;
-      pi_valid  <= 1'b0;
-      evt_pi    <= 1'b0;
     end else begin
+      pi_last   <= good_a_info;
+      have_last <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pi       <= '0;
+      pi_valid <= 1'b0;
+    end else if (restart) begin
+      pi       <= '0;
+      pi_valid <= 1'b0;
+    end else begin
+      pi       <= good_a_info;
+      pi_valid <= 1'b1;
+    end
+  end
+
+  // event pulse, free clock because it loads every cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       evt_pi <= 1'b0;
-      if (good_a) begin
-        pi_last   <= good_a_info;
-        have_last <= 1'b1;
-        if (have_last && (good_a_info == pi_last)) begin
-          pi       <= good_a_info;
-          pi_valid <= 1'b1;
-          evt_pi   <= !pi_valid || (pi != good_a_info);
-        end
-      end
+    end else if (restart) begin
+      evt_pi <= 1'b0;
+    end else begin
+      evt_pi <= pi_load && (!pi_valid || (pi != good_a_info));
     end
   end
 
@@ -722,39 +995,85 @@ module rds_demod (
   assign count_good     = (sync && block_end && block_good) || acquire;
   assign count_bad      = sync && block_end && !block_good;
 
-  assign demod_enable = in_valid || high_pending || comb_go || (|stage) || bit_strobe || evt_pi
-                        || restart || counter_clear || !rst_n;
+  logic good_clk;
+  logic bad_clk;
+  logic acquisitions_clk;
+  logic losses_clk;
+
+  clock_gate u_good_gate (
+    .clk       (clk),
+    .enable    ((count_good && (good_blocks != 16'hFFFF)) | counter_clear | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (good_clk)
+  );
+
+  clock_gate u_bad_gate (
+    .clk       (clk),
+    .enable    ((count_bad && (bad_blocks != 16'hFFFF)) | counter_clear | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (bad_clk)
+  );
+
+  clock_gate u_acquisitions_gate (
+    .clk       (clk),
+    .enable    ((acquire && (acquisitions != 8'hFF)) | counter_clear | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (acquisitions_clk)
+  );
+
+  clock_gate u_losses_gate (
+    .clk       (clk),
+    .enable    ((lose && (losses != 8'hFF)) | counter_clear | clear_or_reset),
+    .scan_en   (scan_en),
+    .gated_clk (losses_clk)
+  );
 
   // a clear in the cycle of a count keeps that count
-  always_ff @(posedge demod_clk or negedge rst_n) begin
+  always_ff @(posedge good_clk or negedge rst_n) begin
     if (!rst_n) begin
-      good_blocks  <= '0;
-      bad_blocks   <= '0;
-      acquisitions <= '0;
-      losses       <= '0;
+      good_blocks <= '0;
     end else if (restart) begin
-      good_blocks  <= '0;
-      bad_blocks   <= '0;
-      acquisitions <= '0;
-      losses       <= '0;
+      good_blocks <= '0;
     end else if (counter_clear) begin
-      good_blocks  <= {15'd0, count_good};
-      bad_blocks   <= {15'd0, count_bad};
-      acquisitions <= {7'd0, acquire};
-      losses       <= {7'd0, lose};
+      good_blocks <= {15'd0, count_good};
     end else begin
-      if (count_good && (good_blocks != 16'hFFFF)) begin
-        good_blocks <= good_blocks + 16'd1;
-      end
-      if (count_bad && (bad_blocks != 16'hFFFF)) begin
-        bad_blocks <= bad_blocks + 16'd1;
-      end
-      if (acquire && (acquisitions != 8'hFF)) begin
-        acquisitions <= acquisitions + 8'd1;
-      end
-      if (lose && (losses != 8'hFF)) begin
-        losses <= losses + 8'd1;
-      end
+      good_blocks <= good_blocks + 16'd1;
+    end
+  end
+
+  always_ff @(posedge bad_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bad_blocks <= '0;
+    end else if (restart) begin
+      bad_blocks <= '0;
+    end else if (counter_clear) begin
+      bad_blocks <= {15'd0, count_bad};
+    end else begin
+      bad_blocks <= bad_blocks + 16'd1;
+    end
+  end
+
+  always_ff @(posedge acquisitions_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acquisitions <= '0;
+    end else if (restart) begin
+      acquisitions <= '0;
+    end else if (counter_clear) begin
+      acquisitions <= {7'd0, acquire};
+    end else begin
+      acquisitions <= acquisitions + 8'd1;
+    end
+  end
+
+  always_ff @(posedge losses_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      losses <= '0;
+    end else if (restart) begin
+      losses <= '0;
+    end else if (counter_clear) begin
+      losses <= {7'd0, lose};
+    end else begin
+      losses <= losses + 8'd1;
     end
   end
 
@@ -762,8 +1081,9 @@ module rds_demod (
   // register block
   // ----------------------------------------------------------------------
 
-  // address, write flag and data are held until the ack, so read data is
-  // taken from them in the ack cycle
+  // Address, write flag and data are held until the ack, so read data is
+  // taken from them in the ack cycle. loss_limit is 4 bits, below the gate
+  // minimum, and keeps its enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loss_limit <= 4'd8;
