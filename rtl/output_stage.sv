@@ -285,9 +285,48 @@ module output_stage (
   logic        lead_tuner;
   logic [15:0] lead_value;
 
-  // gated clocks
-  logic        sample_clk;
-  logic        tick_clk;
+  // gated clocks and their load terms
+  logic        period_clk;
+  logic        period_load;
+  logic        pickup_clk;
+  logic        b_arrival_clk;
+  logic        divider_clk;
+  logic        s1_clk;
+  logic        m0_clk;
+  logic        m1_clk;
+  logic        m2_clk;
+  logic        acc_clk;
+  logic        acc_load;
+  logic        dividend_clk;
+  logic        b_live_clk;
+  logic        b_live_fail;
+  logic        b_live_done;
+  logic        b_taps_ok;
+  logic        applied_clk;
+  logic        offset_clk;
+  logic        count_clk;
+  logic        count_load;
+  logic        write_pointer_clk;
+  logic        recorded_clk;
+  logic        setup_accept;
+  logic        line_written;
+  logic        read_base_clk;
+  logic        line_value_clk;
+  logic        address_clk;
+  logic        wdata_clk;
+  logic        record_start;
+  logic        read_issue;
+  logic        ops_done;
+  logic        level_clk;
+  logic        gained_clk;
+  logic        mix_clk;
+  logic        out_value_clk;
+  logic        depth_gain_clk;
+  logic        accept_clk;
+  logic        shift_clk;
+  logic        config_clk;
+  logic        depth_clk;
+  logic        slip_clk;
 
   // register bus
   logic [7:0]  reg_offset;
@@ -312,7 +351,8 @@ module output_stage (
     .q     (under_sync)
   );
 
-  // each receiver reloads its last-seen value in the first cycle after reset
+  // Each receiver reloads its last-seen value in the first cycle after
+  // reset. The receivers load every cycle and stay on the free clock.
   assign tick           = frame_primed & (frame_sync != frame_seen);
   assign underrun_event = under_primed & (under_sync != under_seen);
   assign pickup         = (step == ST_IDLE) & (tick | tick_pending);
@@ -342,11 +382,31 @@ module output_stage (
   // Frame period, measured over 16 ticks
   // ----------------------------------------------------------------------
 
-  assign measure_ok = (measure >= 15'd1024) & (measure < 15'd16384);
+  assign measure_ok  = (measure >= 15'd1024) & (measure < 15'd16384);
+  assign period_load = pickup & armed & (block_count == 4'd15) & measure_ok;
 
+  // Every gate with reset registers behind it is also open in reset, so
+  // that they reset when a reset is held from power-up and no reset edge
+  // is seen.
+  clock_gate u_period_gate (
+    .clk       (clk),
+    .enable    (period_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (period_clk)
+  );
+
+  always_ff @(posedge period_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period <= PERIOD_NOMINAL;
+    end else begin
+      period <= {measure[13:0], 4'd0};
+    end
+  end
+
+  // The measure counter counts every cycle, and armed and block_count are
+  // below the 8-bit gate minimum, so they stay on the free clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      period      <= PERIOD_NOMINAL;
       armed       <= 1'b0;
       block_count <= 4'd0;
       measure     <= 15'd0;
@@ -355,9 +415,6 @@ module output_stage (
       block_count <= 4'd0;
       measure     <= 15'd1;
     end else if (pickup & (block_count == 4'd15)) begin
-      if (measure_ok) begin
-        period <= {measure[13:0], 4'd0};
-      end
       block_count <= 4'd0;
       measure     <= 15'd1;
     end else begin
@@ -378,21 +435,34 @@ module output_stage (
   assign tick_error  = {stamp16, 8'd0} - tick_pred;
   assign tick_reseed = ~tick_lock | ($signed(tick_error) < -24'sd16384) | ($signed(tick_error) >= 24'sd16384);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // every register loaded at pickup shares one gate
+  clock_gate u_pickup_gate (
+    .clk       (clk),
+    .enable    (pickup | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (pickup_clk)
+  );
+
+  always_ff @(posedge pickup_clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_time <= 24'd0;
-      tick_pred <= 24'd0;
       tick_lock <= 1'b0;
     end else begin
-      tick_pred <= tick_time + {6'd0, period};
-      if (pickup) begin
-        tick_lock <= 1'b1;
-        if (tick_reseed) begin
-          tick_time <= {stamp16, 8'd0};
-        end else begin
-          tick_time <= tick_pred + {{5{tick_error[23]}}, tick_error[23:5]};
-        end
+      tick_lock <= 1'b1;
+      if (tick_reseed) begin
+        tick_time <= {stamp16, 8'd0};
+      end else begin
+        tick_time <= tick_pred + {{5{tick_error[23]}}, tick_error[23:5]};
       end
+    end
+  end
+
+  // the prediction loads every cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_pred <= 24'd0;
+    end else begin
+      tick_pred <= tick_time + {6'd0, period};
     end
   end
 
@@ -404,21 +474,28 @@ module output_stage (
   assign a_count_popped = a_count - {2'd0, a_pop};
   assign a_flush        = a_valid & (a_count_popped == 3'd4);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pickup_clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_wr         <= 2'd0;
-      a_rd         <= 2'd0;
-      a_count      <= 3'd0;
-      a_run        <= 1'b0;
       a_live       <= 16'd0;
       a_stamp_live <= 16'd0;
       a_live_valid <= 1'b0;
     end else begin
+      a_live       <= a_samples[a_rd];
+      a_stamp_live <= a_stamps[a_rd];
+      a_live_valid <= a_pop;
+    end
+  end
+
+  // pointers and count, below the 8-bit gate minimum
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_wr    <= 2'd0;
+      a_rd    <= 2'd0;
+      a_count <= 3'd0;
+      a_run   <= 1'b0;
+    end else begin
       if (pickup) begin
-        a_run        <= a_pop;
-        a_live       <= a_samples[a_rd];
-        a_stamp_live <= a_stamps[a_rd];
-        a_live_valid <= a_pop;
+        a_run <= a_pop;
       end
       if (a_flush) begin
         a_run   <= 1'b0;
@@ -443,27 +520,41 @@ module output_stage (
   assign b_error  = {stamp16, 8'd0} - b_pred;
   assign b_reseed = ~b_lock | ($signed(b_error) < -24'sd16384) | ($signed(b_error) >= 24'sd16384);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_b_arrival_gate (
+    .clk       (clk),
+    .enable    (b_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (b_arrival_clk)
+  );
+
+  always_ff @(posedge b_arrival_clk or negedge rst_n) begin
     if (!rst_n) begin
       b_newest <= 4'd0;
-      b_count  <= 5'd0;
       b_lock   <= 1'b0;
       b_time   <= 24'd0;
-      b_pred   <= 24'd0;
+    end else begin
+      b_newest <= b_next;
+      b_lock   <= 1'b1;
+      if (b_reseed) begin
+        b_time <= {stamp16, 8'd0};
+      end else begin
+        b_time <= b_pred + {{5{b_error[23]}}, b_error[23:5]};
+      end
+    end
+  end
+
+  // The prediction loads every cycle. The count saturates at 16 and, at 5
+  // bits, keeps its enable below the 8-bit gate minimum.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_pred  <= 24'd0;
+      b_count <= 5'd0;
     end else begin
       b_pred <= b_time + {6'd0, period};
-      if (b_valid) begin
-        b_newest <= b_next;
-        b_lock   <= 1'b1;
-        if (b_reseed) begin
-          b_time  <= {stamp16, 8'd0};
-          b_count <= 5'd1;
-        end else begin
-          b_time  <= b_pred + {{5{b_error[23]}}, b_error[23:5]};
-          if (b_count != 5'd16) begin
-            b_count <= b_count + 5'd1;
-          end
-        end
+      if (b_valid & b_reseed) begin
+        b_count <= 5'd1;
+      end else if (b_valid & (b_count != 5'd16)) begin
+        b_count <= b_count + 5'd1;
       end
     end
   end
@@ -472,21 +563,37 @@ module output_stage (
   // Sample storage, A buffer and B ring
   // ----------------------------------------------------------------------
 
-  // storage needs no reset, an entry is read only after it was written
-  clock_gate u_sample_gate (
-    .clk       (clk),
-    .enable    (a_valid | b_valid),
-    .scan_en   (scan_en),
-    .gated_clk (sample_clk)
-  );
+  // One gate per entry. Storage needs no reset, an entry is read only
+  // after it was written.
+  for (genvar entry = 0; entry < 4; entry++) begin : g_a_entry
+    logic entry_clk;
 
-  always_ff @(posedge sample_clk) begin
-    if (a_valid) begin
-      a_samples[a_wr] <= a_mpx;
-      a_stamps[a_wr]  <= stamp16;
+    clock_gate u_a_entry_gate (
+      .clk       (clk),
+      .enable    (a_valid & (a_wr == 2'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      a_samples[entry] <= a_mpx;
+      a_stamps[entry]  <= stamp16;
     end
-    if (b_valid) begin
-      b_ring[b_next] <= b_mpx;
+  end
+
+  // entry n is written when b_newest is n - 1
+  for (genvar entry = 0; entry < 16; entry++) begin : g_b_entry
+    logic entry_clk;
+
+    clock_gate u_b_entry_gate (
+      .clk       (clk),
+      .enable    (b_valid & (b_newest == 4'(entry - 1))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      b_ring[entry] <= b_mpx;
     end
   end
 
@@ -498,7 +605,14 @@ module output_stage (
   assign div_take = (div_rem >= div_four);
   assign div_left = div_take ? (div_rem - div_four) : div_rem;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_divider_gate (
+    .clk       (clk),
+    .enable    (div_load | (div_count != 4'd0) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (divider_clk)
+  );
+
+  always_ff @(posedge divider_clk or negedge rst_n) begin
     if (!rst_n) begin
       div_rem   <= 21'd0;
       div_quot  <= 13'd0;
@@ -507,7 +621,7 @@ module output_stage (
       div_rem   <= div_value;
       div_quot  <= 13'd0;
       div_count <= 4'd13;
-    end else if (div_count != 4'd0) begin
+    end else begin
       div_rem   <= {div_left[19:0], 1'b0};
       div_quot  <= {div_quot[11:0], div_take};
       div_count <= div_count - 4'd1;
@@ -616,6 +730,7 @@ module output_stage (
   assign s1_scaled = 18'(($signed(s1_slope) * $signed({1'b0, s1_rest})) >>> 6);
   assign coef      = 16'(s1_value + s1_scaled);
 
+  // valid bits, free clock because they load every cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -636,27 +751,74 @@ module output_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage is gated by the valid that it loads. Stage data needs no
+  // reset, it is used only under its valid.
+  clock_gate u_s1_gate (
+    .clk       (clk),
+    .enable    (tap_issue),
+    .scan_en   (scan_en),
+    .gated_clk (s1_clk)
+  );
+
+  clock_gate u_m0_gate (
+    .clk       (clk),
+    .enable    (s1_valid | op_load),
+    .scan_en   (scan_en),
+    .gated_clk (m0_clk)
+  );
+
+  clock_gate u_m1_gate (
+    .clk       (clk),
+    .enable    (m0_valid),
+    .scan_en   (scan_en),
+    .gated_clk (m1_clk)
+  );
+
+  clock_gate u_m2_gate (
+    .clk       (clk),
+    .enable    (m1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (m2_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     s1_value  <= kernel_entry[27:12];
     s1_slope  <= kernel_entry[11:0];
     s1_rest   <= tap_distance[5:0];
     s1_sample <= tap_sample;
-    mul_a   <= s1_valid ? 17'(coef) : op_a;
-    mul_b   <= s1_valid ? 17'($signed(s1_sample)) : op_b;
+  end
+
+  always_ff @(posedge m0_clk) begin
+    mul_a <= s1_valid ? 17'(coef) : op_a;
+    mul_b <= s1_valid ? 17'($signed(s1_sample)) : op_b;
+  end
+
+  always_ff @(posedge m1_clk) begin
     pp_low  <= mul_a * $signed({1'b0, mul_b[7:0]});
     pp_high <= mul_a * $signed(mul_b[16:8]);
+  end
+
+  always_ff @(posedge m2_clk) begin
     product <= (36'(pp_high) <<< 8) + 36'(pp_low);
   end
 
   assign pipe_busy = s1_valid | m0_valid | m1_valid | m2_valid;
   assign acc_clear = (step == ST_BPREP) | (step == ST_LWRITE);
+  assign acc_load  = acc_clear | (m2_valid & m2_tap);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_acc_gate (
+    .clk       (clk),
+    .enable    (acc_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc <= 36'sd0;
     end else if (acc_clear) begin
       acc <= 36'sd0;
-    end else if (m2_valid & m2_tap) begin
+    end else begin
       acc <= acc + product;
     end
   end
@@ -760,6 +922,25 @@ module output_stage (
     end
   end
 
+  // load terms of the gated banks
+  assign b_taps_ok    = (div_quot[12:10] != 3'd0) & (div_quot[12:10] != 3'd7)
+                        & ({2'd0, div_quot[12:10]} + snap_count >= 5'd14);
+  assign b_live_fail  = ((step == ST_BCHK) & ~(snap_lock & dividend_ok))
+                        | ((step == ST_BDIV) & (div_count == 4'd0) & ~b_taps_ok);
+  assign b_live_done  = (step == ST_BDRAIN) & ~pipe_busy;
+  assign setup_accept = (step == ST_WRITE) & (sstate == SW_SETUP) & setup_ok;
+  assign line_written = (step == ST_LWRITE) & dl_ack;
+  assign record_start = (step == ST_SHIFT) & ((sstate == SW_FILL) | (sstate == SW_DOWN) | (sstate == SW_XFADE));
+  assign read_issue   = (step == ST_LREAD) & ~req_q;
+  assign ops_done     = (step == ST_OPS) & op_wait & m2_valid;
+  assign count_load   = (step == ST_WRITE)
+                        & (((sstate == SW_FILL) & (recorded >= need))
+                           | (sstate == SW_DOWN)
+                           | (sstate == SW_XFADE)
+                           | ((sstate == SW_UP) & (count != count_limit)));
+
+  // Control state: every register here is below the 8-bit gate minimum
+  // and keeps its enable, except gap, which counts every cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step          <= ST_IDLE;
@@ -768,34 +949,15 @@ module output_stage (
       sw_done       <= 1'b0;
       sw_fail       <= 1'b0;
       gap           <= 13'd0;
-      dividend      <= 24'd0;
       b_base        <= 4'd0;
       tap_count     <= 3'd0;
-      b_live        <= 16'd0;
-      b_live_valid  <= 1'b0;
-      depth_gain    <= 16'd0;
       setup_ok      <= 1'b0;
-      applied       <= 23'd0;
-      lag           <= 1'b0;
-      whole         <= 10'd0;
-      fraction      <= 10'd0;
-      count         <= 16'd0;
       borrow        <= 1'b0;
-      write_pointer <= 10'd0;
-      recorded      <= 11'd0;
-      read_base     <= 10'd0;
       line_index    <= 3'd0;
-      line_value    <= 16'd0;
       req_q         <= 1'b0;
       write_q       <= 1'b0;
-      addr_q        <= 10'd0;
-      wdata_q       <= 16'd0;
       op_index      <= 3'd0;
       op_wait       <= 1'b0;
-      level_q       <= 16'd0;
-      gained        <= 16'd0;
-      mix           <= 16'd0;
-      out_value     <= 16'd0;
     end else begin
       sw_done    <= 1'b0;
       sw_fail    <= 1'b0;
@@ -831,17 +993,14 @@ module output_stage (
 
         // path B position, dividend below 8 periods
         ST_BPREP : begin
-          dividend <= tick_time - snap_b_time + {4'd0, period, 2'd0};
-          step     <= ST_BCHK;
+          step <= ST_BCHK;
         end
 
         ST_BCHK : begin
           if (snap_lock & dividend_ok) begin
             step <= ST_BDIV;
           end else begin
-            b_live       <= 16'd0;
-            b_live_valid <= 1'b0;
-            step         <= (sstate == SW_SETUP) ? ST_APREP : ST_SHIFT;
+            step <= (sstate == SW_SETUP) ? ST_APREP : ST_SHIFT;
           end
         end
 
@@ -849,12 +1008,10 @@ module output_stage (
           if (div_count == 4'd0) begin
             b_base    <= snap_newest + 4'd3 + {1'b0, div_quot[12:10]};
             tap_count <= 3'd0;
-            if ((div_quot[12:10] != 3'd0) & (div_quot[12:10] != 3'd7) & ({2'd0, div_quot[12:10]} + snap_count >= 5'd14)) begin
+            if (b_taps_ok) begin
               step <= ST_BTAP;
             end else begin
-              b_live       <= 16'd0;
-              b_live_valid <= 1'b0;
-              step         <= (sstate == SW_SETUP) ? ST_APREP : ST_SHIFT;
+              step <= (sstate == SW_SETUP) ? ST_APREP : ST_SHIFT;
             end
           end
         end
@@ -868,16 +1025,13 @@ module output_stage (
 
         ST_BDRAIN : begin
           if (~pipe_busy) begin
-            b_live       <= saturate((acc + 36'sd8192) >>> 14);
-            b_live_valid <= 1'b1;
-            step         <= (sstate == SW_SETUP) ? ST_APREP : ST_SHIFT;
+            step <= (sstate == SW_SETUP) ? ST_APREP : ST_SHIFT;
           end
         end
 
         // switch setup: offset of path A, delay to apply
         ST_APREP : begin
-          dividend <= tick_time - {a_stamp_live, 8'd0};
-          step     <= ST_ACHK;
+          step <= ST_ACHK;
         end
 
         ST_ACHK : begin
@@ -891,32 +1045,22 @@ module output_stage (
 
         ST_ADIV : begin
           if (div_count == 4'd0) begin
-            if (target_q) begin
-              applied <= 23'($signed(delay_q)) * 23'sd4 + 23'(B_OFFSET) - 23'(div_quot);
-            end else begin
-              applied <= 23'($signed(delay_q)) * 23'sd4 - 23'(B_OFFSET) + 23'(div_quot);
-            end
             step <= ST_SETUP2;
           end
         end
 
         ST_SETUP2 : begin
-          lag      <= ~applied[22];
-          whole    <= 10'(magnitude(applied) >> 10);
-          fraction <= 10'(magnitude(applied));
           setup_ok <= (magnitude(applied) <= MAX_DELAY);
           step     <= ST_SHIFT;
         end
 
         // direct paths, 4 ticks late
         ST_SHIFT : begin
-          op_index      <= 3'd0;
-          op_wait       <= 1'b0;
-          if ((sstate == SW_FILL) | (sstate == SW_DOWN) | (sstate == SW_XFADE)) begin
+          op_index <= 3'd0;
+          op_wait  <= 1'b0;
+          if (record_start) begin
             req_q   <= 1'b1;
             write_q <= 1'b1;
-            addr_q  <= write_pointer;
-            wdata_q <= lead_value;
             step    <= ST_LWRITE;
           end else begin
             step <= ST_OPS;
@@ -926,14 +1070,9 @@ module output_stage (
         // record the leading path
         ST_LWRITE : begin
           if (dl_ack) begin
-            req_q         <= 1'b0;
-            write_pointer <= write_pointer + 10'd1;
-            read_base     <= write_pointer - 10'd7 - whole - {9'd0, fraction_nz};
-            line_index    <= 3'd0;
-            if (recorded != 11'd1024) begin
-              recorded <= recorded + 11'd1;
-            end
-            step <= (sstate == SW_XFADE) ? ST_LREAD : ST_OPS;
+            req_q      <= 1'b0;
+            line_index <= 3'd0;
+            step       <= (sstate == SW_XFADE) ? ST_LREAD : ST_OPS;
           end
         end
 
@@ -942,7 +1081,6 @@ module output_stage (
           if (~req_q) begin
             req_q   <= 1'b1;
             write_q <= 1'b0;
-            addr_q  <= read_base + {7'd0, line_index};
           end else if (dl_ack) begin
             req_q      <= 1'b0;
             line_index <= line_index + 3'd1;
@@ -954,8 +1092,7 @@ module output_stage (
 
         ST_LDRAIN : begin
           if (~pipe_busy) begin
-            line_value <= saturate((acc + 36'sd8192) >>> 14);
-            step       <= ST_OPS;
+            step <= ST_OPS;
           end
         end
 
@@ -966,45 +1103,9 @@ module output_stage (
           end else if (m2_valid) begin
             op_wait  <= 1'b0;
             op_index <= op_index + 3'd1;
-            case (op_index)
-              3'd0 : begin
-                if (sstate == SW_DOWN) begin
-                  level_q <= UNITY - level_term;
-                end else if (sstate == SW_UP) begin
-                  level_q <= depth_gain + level_term;
-                end else if (sstate == SW_XFADE) begin
-                  level_q <= depth_q;
-                end else begin
-                  level_q <= UNITY;
-                end
-              end
-              3'd1 : begin
-                if (use_gain_q & (sstate == SW_XFADE)) begin
-                  gained <= saturate((product + 36'sd2048) >>> 12);
-                end else begin
-                  gained <= other_value;
-                end
-              end
-              3'd2 : begin
-                mix <= saturate(36'($signed(fore_value)) + ((product + 36'sd16384) >>> 15));
-              end
-              3'd3 : begin
-                out_value <= saturate((product + 36'sd16384) >>> 15);
-                if (sstate != SW_SETUP) begin
-                  step <= ST_WRITE;
-                end
-              end
-              default : begin
-                if (~use_gain_q) begin
-                  depth_gain <= depth_q;
-                end else if (((product + 36'sd2048) >>> 12) > 36'sd32768) begin
-                  depth_gain <= UNITY;
-                end else begin
-                  depth_gain <= 16'((product + 36'sd2048) >>> 12);
-                end
-                step <= ST_WRITE;
-              end
-            endcase
+            if (((op_index == 3'd3) & (sstate != SW_SETUP)) | op_index[2]) begin
+              step <= ST_WRITE;
+            end
           end
         end
 
@@ -1014,10 +1115,8 @@ module output_stage (
           case (sstate)
             SW_SETUP : begin
               if (setup_ok) begin
-                sstate        <= SW_FILL;
-                borrow        <= 1'b1;
-                write_pointer <= 10'd0;
-                recorded      <= 11'd0;
+                sstate <= SW_FILL;
+                borrow <= 1'b1;
               end else begin
                 sstate  <= SW_IDLE;
                 sw_fail <= 1'b1;
@@ -1026,32 +1125,23 @@ module output_stage (
             SW_FILL : begin
               if (recorded >= need) begin
                 sstate <= SW_DOWN;
-                count  <= 16'd1;
               end
             end
             SW_DOWN : begin
               if (count == count_limit) begin
                 sstate <= SW_XFADE;
-                count  <= 16'd1;
-              end else begin
-                count <= count + 16'd1;
               end
             end
             SW_XFADE : begin
               if (count == count_limit) begin
                 sstate <= SW_UP;
-                count  <= 16'd1;
                 borrow <= 1'b0;
-              end else begin
-                count <= count + 16'd1;
               end
             end
             SW_UP : begin
               if (count == count_limit) begin
                 sstate  <= SW_WAIT_FG;
                 sw_done <= 1'b1;
-              end else begin
-                count <= count + 16'd1;
               end
             end
             default : begin
@@ -1068,20 +1158,305 @@ module output_stage (
     end
   end
 
+  // division setup
+  clock_gate u_dividend_gate (
+    .clk       (clk),
+    .enable    ((step == ST_BPREP) | (step == ST_APREP) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (dividend_clk)
+  );
+
+  always_ff @(posedge dividend_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dividend <= 24'd0;
+    end else if (step == ST_BPREP) begin
+      dividend <= tick_time - snap_b_time + {4'd0, period, 2'd0};
+    end else begin
+      dividend <= tick_time - {a_stamp_live, 8'd0};
+    end
+  end
+
+  // interpolated path B sample
+  clock_gate u_b_live_gate (
+    .clk       (clk),
+    .enable    (b_live_fail | b_live_done | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (b_live_clk)
+  );
+
+  always_ff @(posedge b_live_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_live       <= 16'd0;
+      b_live_valid <= 1'b0;
+    end else if (b_live_done) begin
+      b_live       <= saturate((acc + 36'sd8192) >>> 14);
+      b_live_valid <= 1'b1;
+    end else begin
+      b_live       <= 16'd0;
+      b_live_valid <= 1'b0;
+    end
+  end
+
+  // applied delay and its parts
+  clock_gate u_applied_gate (
+    .clk       (clk),
+    .enable    (((step == ST_ADIV) & (div_count == 4'd0)) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (applied_clk)
+  );
+
+  always_ff @(posedge applied_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      applied <= 23'd0;
+    end else if (target_q) begin
+      applied <= 23'($signed(delay_q)) * 23'sd4 + 23'(B_OFFSET) - 23'(div_quot);
+    end else begin
+      applied <= 23'($signed(delay_q)) * 23'sd4 - 23'(B_OFFSET) + 23'(div_quot);
+    end
+  end
+
+  clock_gate u_offset_gate (
+    .clk       (clk),
+    .enable    ((step == ST_SETUP2) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag      <= 1'b0;
+      whole    <= 10'd0;
+      fraction <= 10'd0;
+    end else begin
+      lag      <= ~applied[22];
+      whole    <= 10'(magnitude(applied) >> 10);
+      fraction <= 10'(magnitude(applied));
+    end
+  end
+
+  // ramp and crossfade step count
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (count_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 16'd0;
+    end else if ((sstate == SW_FILL) | (count == count_limit)) begin
+      count <= 16'd1;
+    end else begin
+      count <= count + 16'd1;
+    end
+  end
+
+  // delay line pointers
+  clock_gate u_write_pointer_gate (
+    .clk       (clk),
+    .enable    (line_written | setup_accept | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_pointer_clk)
+  );
+
+  clock_gate u_recorded_gate (
+    .clk       (clk),
+    .enable    ((line_written & (recorded != 11'd1024)) | setup_accept | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (recorded_clk)
+  );
+
+  clock_gate u_read_base_gate (
+    .clk       (clk),
+    .enable    (line_written | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (read_base_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 10'd0;
+    end else if (setup_accept) begin
+      write_pointer <= 10'd0;
+    end else begin
+      write_pointer <= write_pointer + 10'd1;
+    end
+  end
+
+  always_ff @(posedge recorded_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recorded <= 11'd0;
+    end else if (setup_accept) begin
+      recorded <= 11'd0;
+    end else begin
+      recorded <= recorded + 11'd1;
+    end
+  end
+
+  always_ff @(posedge read_base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_base <= 10'd0;
+    end else begin
+      read_base <= write_pointer - 10'd7 - whole - {9'd0, fraction_nz};
+    end
+  end
+
+  // delay line request and its sum
+  clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (record_start | read_issue | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  clock_gate u_wdata_gate (
+    .clk       (clk),
+    .enable    (record_start | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (wdata_clk)
+  );
+
+  clock_gate u_line_value_gate (
+    .clk       (clk),
+    .enable    (((step == ST_LDRAIN) & ~pipe_busy) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (line_value_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_q <= 10'd0;
+    end else if (record_start) begin
+      addr_q <= write_pointer;
+    end else begin
+      addr_q <= read_base + {7'd0, line_index};
+    end
+  end
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wdata_q <= 16'd0;
+    end else begin
+      wdata_q <= lead_value;
+    end
+  end
+
+  always_ff @(posedge line_value_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_value <= 16'd0;
+    end else begin
+      line_value <= saturate((acc + 36'sd8192) >>> 14);
+    end
+  end
+
+  // mixer results, one gate per operation
+  clock_gate u_level_gate (
+    .clk       (clk),
+    .enable    ((ops_done & (op_index == 3'd0)) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (level_clk)
+  );
+
+  clock_gate u_gained_gate (
+    .clk       (clk),
+    .enable    ((ops_done & (op_index == 3'd1)) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (gained_clk)
+  );
+
+  clock_gate u_mix_gate (
+    .clk       (clk),
+    .enable    ((ops_done & (op_index == 3'd2)) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (mix_clk)
+  );
+
+  clock_gate u_out_value_gate (
+    .clk       (clk),
+    .enable    ((ops_done & (op_index == 3'd3)) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (out_value_clk)
+  );
+
+  clock_gate u_depth_gain_gate (
+    .clk       (clk),
+    .enable    ((ops_done & op_index[2]) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (depth_gain_clk)
+  );
+
+  always_ff @(posedge level_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_q <= 16'd0;
+    end else if (sstate == SW_DOWN) begin
+      level_q <= UNITY - level_term;
+    end else if (sstate == SW_UP) begin
+      level_q <= depth_gain + level_term;
+    end else if (sstate == SW_XFADE) begin
+      level_q <= depth_q;
+    end else begin
+      level_q <= UNITY;
+    end
+  end
+
+  always_ff @(posedge gained_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gained <= 16'd0;
+    end else if (use_gain_q & (sstate == SW_XFADE)) begin
+      gained <= saturate((product + 36'sd2048) >>> 12);
+    end else begin
+      gained <= other_value;
+    end
+  end
+
+  always_ff @(posedge mix_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mix <= 16'd0;
+    end else begin
+      mix <= saturate(36'($signed(fore_value)) + ((product + 36'sd16384) >>> 15));
+    end
+  end
+
+  always_ff @(posedge out_value_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_value <= 16'd0;
+    end else begin
+      out_value <= saturate((product + 36'sd16384) >>> 15);
+    end
+  end
+
+  always_ff @(posedge depth_gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      depth_gain <= 16'd0;
+    end else if (~use_gain_q) begin
+      depth_gain <= depth_q;
+    end else if (((product + 36'sd2048) >>> 12) > 36'sd32768) begin
+      depth_gain <= UNITY;
+    end else begin
+      depth_gain <= 16'((product + 36'sd2048) >>> 12);
+    end
+  end
+
   // ----------------------------------------------------------------------
   // Register groups loaded at pickup, accept and shift
   // ----------------------------------------------------------------------
 
-  // The gate is also open in reset, so that these registers reset when a
-  // reset is held from power-up and no reset edge is seen.
-  clock_gate u_tick_gate (
+  clock_gate u_accept_gate (
     .clk       (clk),
-    .enable    (pickup | (step == ST_SHIFT) | ~rst_n),
+    .enable    (accept | ~rst_n),
     .scan_en   (scan_en),
-    .gated_clk (tick_clk)
+    .gated_clk (accept_clk)
   );
 
-  always_ff @(posedge tick_clk or negedge rst_n) begin
+  clock_gate u_shift_gate (
+    .clk       (clk),
+    .enable    ((step == ST_SHIFT) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (shift_clk)
+  );
+
+  always_ff @(posedge pickup_clk or negedge rst_n) begin
     if (!rst_n) begin
       fg_q        <= 1'b0;
       enable_q    <= 1'b0;
@@ -1090,7 +1465,7 @@ module output_stage (
       snap_newest <= 4'd0;
       snap_count  <= 5'd0;
       snap_lock   <= 1'b0;
-    end else if (pickup) begin
+    end else begin
       fg_q        <= fg_sel;
       enable_q    <= mpx_enable;
       quality_q   <= {fg_strength, fg_multipath};
@@ -1101,7 +1476,7 @@ module output_stage (
     end
   end
 
-  always_ff @(posedge tick_clk or negedge rst_n) begin
+  always_ff @(posedge accept_clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_q    <= 20'd0;
       gain_q     <= 16'd0;
@@ -1111,7 +1486,7 @@ module output_stage (
       xfade_q    <= 4'd0;
       use_gain_q <= 1'b0;
       depth_q    <= 16'd0;
-    end else if (accept) begin
+    end else begin
       delay_q    <= sw_delay;
       gain_q     <= sw_gain;
       target_q   <= sw_target;
@@ -1123,7 +1498,7 @@ module output_stage (
     end
   end
 
-  always_ff @(posedge tick_clk or negedge rst_n) begin
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       dir_a         <= 16'd0;
       dir_a_valid   <= 1'b0;
@@ -1131,7 +1506,7 @@ module output_stage (
       dir_b_valid   <= 1'b0;
       a_delay_valid <= 4'd0;
       b_delay_valid <= 4'd0;
-    end else if (step == ST_SHIFT) begin
+    end else begin
       dir_a         <= a_delay[3];
       dir_a_valid   <= a_delay_valid[3];
       dir_b         <= b_delay[3];
@@ -1142,17 +1517,15 @@ module output_stage (
   end
 
   // delay data needs no reset, its valid bits follow it
-  always_ff @(posedge tick_clk) begin
-    if (step == ST_SHIFT) begin
-      a_delay[0] <= a_live;
-      a_delay[1] <= a_delay[0];
-      a_delay[2] <= a_delay[1];
-      a_delay[3] <= a_delay[2];
-      b_delay[0] <= b_live;
-      b_delay[1] <= b_delay[0];
-      b_delay[2] <= b_delay[1];
-      b_delay[3] <= b_delay[2];
-    end
+  always_ff @(posedge shift_clk) begin
+    a_delay[0] <= a_live;
+    a_delay[1] <= a_delay[0];
+    a_delay[2] <= a_delay[1];
+    a_delay[3] <= a_delay[2];
+    b_delay[0] <= b_live;
+    b_delay[1] <= b_delay[0];
+    b_delay[2] <= b_delay[1];
+    b_delay[3] <= b_delay[2];
   end
 
   // FIFO entry, written in the last step of a tick
@@ -1186,34 +1559,68 @@ module output_stage (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    ((reg_wr & (reg_offset == 8'h00)) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  clock_gate u_depth_gate (
+    .clk       (clk),
+    .enable    ((reg_wr & (reg_offset == 8'h01)) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (depth_clk)
+  );
+
+  clock_gate u_slip_gate (
+    .clk       (clk),
+    .enable    ((reg_wr & (reg_offset == 8'h03)) | (slip_event & (slip_count != 16'hffff)) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (slip_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       ramp_log    <= 4'd9;
       xfade_log   <= 4'd8;
       gain_enable <= 1'b1;
-      mute_depth  <= 16'd0;
-      slip_count  <= 16'd0;
-      evt_slip    <= 1'b0;
-      reg_ack     <= 1'b0;
-      reg_rdata   <= 32'd0;
+    end else begin
+      ramp_log    <= reg_wdata[3:0];
+      xfade_log   <= reg_wdata[7:4];
+      gain_enable <= reg_wdata[8];
+    end
+  end
+
+  always_ff @(posedge depth_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mute_depth <= 16'd0;
+    end else begin
+      mute_depth <= (reg_wdata[15:0] > UNITY) ? UNITY : reg_wdata[15:0];
+    end
+  end
+
+  // a slip in the clearing cycle is counted
+  always_ff @(posedge slip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slip_count <= 16'd0;
+    end else if (reg_wr & (reg_offset == 8'h03)) begin
+      slip_count <= {15'd0, slip_event};
+    end else begin
+      slip_count <= slip_count + 16'd1;
+    end
+  end
+
+  // event, ack and read data load every cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evt_slip  <= 1'b0;
+      reg_ack   <= 1'b0;
+      reg_rdata <= 32'd0;
     end else begin
       evt_slip  <= slip_event;
       reg_ack   <= reg_req;
       reg_rdata <= (reg_req & ~reg_write) ? read_value : 32'd0;
-      if (reg_wr & (reg_offset == 8'h00)) begin
-        ramp_log    <= reg_wdata[3:0];
-        xfade_log   <= reg_wdata[7:4];
-        gain_enable <= reg_wdata[8];
-      end
-      if (reg_wr & (reg_offset == 8'h01)) begin
-        mute_depth <= (reg_wdata[15:0] > UNITY) ? UNITY : reg_wdata[15:0];
-      end
-      // a slip in the clearing cycle is counted
-      if (reg_wr & (reg_offset == 8'h03)) begin
-        slip_count <= {15'd0, slip_event};
-      end else if (slip_event & (slip_count != 16'hffff)) begin
-        slip_count <= slip_count + 16'd1;
-      end
     end
   end
 
