@@ -316,6 +316,53 @@ A retune restarts the demodulator. A PI code is then confirmed 24,900 to
 44,900 MPX samples later (109 to 197 ms), depending on where the stream starts
 in a group. The demodulator accepts one sample every two core cycles at most.
 
+Each register bank of the demodulator is clocked through its own gate on
+``clk``, opened by the bank's load condition, by a retune (a synchronous
+clear) and during reset. The 23 gates hold 784 bits, and 56 bits run on the
+free clock. The gates are listed below.
+
+=============================  ==============================================  =======  ========================================
+gate                           registers                                       bits     opened by
+=============================  ==============================================  =======  ========================================
+``u_input_gate``               mixer phase, decimation count, low halves of    42       ``in_valid``
+                               integrator 2, carries, high-half operands
+``u_low_i_gate``               low half of integrator 1, I                     13       ``in_valid`` on an I sample
+``u_low_q_gate``               low half of integrator 1, Q                     13       ``in_valid`` on a Q sample
+``u_high_gate``                high halves of integrator 2                     26       ``high_pending``
+``u_high_i_gate``              high half of integrator 1, I                    13       ``high_pending`` on an I sample
+``u_high_q_gate``              high half of integrator 1, Q                    13       ``high_pending`` on a Q sample
+``u_comb1_gate``               first comb values and delays                    72       first comb step
+``u_comb2_gate``               second comb delays                              36       second comb step
+``u_rotate_gate``              bit history and matched filter                  186      second comb step or a rotation
+``u_abs_gate``                 ``abs_i``, ``abs_q``                            26       absolute-value steps, or an order step
+                                                                                        that swaps
+``u_level_gate``               ``level``                                       14       level steps
+``u_level_differ_gate``        ``level_differ``                                14       differential level step
+``u_energy_gate``              timing energy of the 8 phases                   120      energy step
+``u_best_gate``                ``best_value``, ``best_phase``                  18       best step with a new best phase
+``u_hysteresis_gate``          ``hysteresis_limit``                            16       best step at the bit phase
+``u_bit_gate``                 previous symbol, bit window, syndrome           62       bit decision
+``u_candidate_gate``           candidate position and word                     18       new candidate block
+``u_pi_last_gate``             last A-block word and its flag                  17       good A block
+``u_pi_gate``                  ``pi``, ``pi_valid``                            17       A block equal to the last one
+``u_good_gate``                ``good_blocks``                                 16       count below saturation, or counter clear
+``u_bad_gate``                 ``bad_blocks``                                  16       count below saturation, or counter clear
+``u_acquisitions_gate``        ``acquisitions``                                8        count below saturation, or counter clear
+``u_losses_gate``              ``losses``                                      8        count below saturation, or counter clear
+=============================  ==============================================  =======  ========================================
+
+The registers on the free clock are listed below with their reasons.
+
+=====  ==================================================  ==================================================
+bits   registers                                           reason for the free clock
+=====  ==================================================  ==================================================
+28     ``stage``, ``high_pending``, ``comb_go``,           load every cycle (step shift register and strobes)
+       ``bit_strobe``, ``evt_pi``, ``reg_ack``
+28     ``sync``, ``candidate``, ``position``,              each below the 8-bit gate minimum, so each keeps
+       ``block_count``, ``bad_run``, ``phase``,            its own load enable
+       ``bit_phase``, ``gap``, ``decide``, ``loss_limit``
+=====  ==================================================  ==================================================
+
 2.6  Hop sequencer and SPI master
 ============================================================
 
@@ -526,6 +573,93 @@ sample written at the tick of frame n is sent in frame n + 4.
 
 The MPX transmitter runs on ``mpx_clk``. Its four output registers run on the
 falling edge, so every output changes on the falling edge of ``mpx_sck``.
+
+The output stage is clocked through 50 gates on ``clk``. Each bank has its
+own gate, opened by its load condition and also during reset where the bank
+has a reset. Each entry of the path A buffer and the path B ring has a gate
+for its write. The four stages of the tap and multiplier pipeline are gated
+by the valid bit that they load, and their data bits have no reset. The gates hold 1,315 bits, and
+172 bits run on the free clock. The gates are listed below.
+
+=============================  ==============================================  =======  ========================================
+gate                           registers                                       bits     opened by
+=============================  ==============================================  =======  ========================================
+``u_period_gate``              ``period``                                      18       end of a 16-tick block with a valid
+                                                                                        measure
+``u_pickup_gate``              tick time and lock, live path A sample and      110      tick pickup
+                               stamp, foreground and ``mpx_enable`` snapshot,
+                               quality word, path B snapshot
+``u_b_arrival_gate``           ``b_time``, ``b_lock``, ``b_newest``            29       ``b_valid``
+``u_a_entry_gate`` (x4)        path A buffer entry, sample and stamp           4 x 32   ``a_valid`` at that entry
+``u_b_entry_gate`` (x16)       path B ring entry                               16 x 16  ``b_valid`` at that entry
+``u_divider_gate``             divider remainder, quotient and count           38       divider load or a divider step
+``u_s1_gate``                  kernel value, slope and rest, tap sample        50       tap issue
+``u_m0_gate``                  multiplier operands                             34       ``s1_valid`` or an operation load
+``u_m1_gate``                  partial products                                52       ``m0_valid``
+``u_m2_gate``                  ``product``                                     36       ``m1_valid``
+``u_acc_gate``                 ``acc``                                         36       tap product, or accumulator clear
+``u_dividend_gate``            ``dividend``                                    24       path B or path A preparation step
+``u_b_live_gate``              ``b_live``, ``b_live_valid``                    17       end of the path B interpolation
+``u_applied_gate``             ``applied``                                     23       end of the path A division
+``u_offset_gate``              ``lag``, ``whole``, ``fraction``                21       second setup step
+``u_count_gate``               ramp and crossfade step ``count``               16       a step of the switch state at the FIFO
+                                                                                        write
+``u_write_pointer_gate``       ``write_pointer``                               10       line write, or switch setup
+``u_recorded_gate``            ``recorded``                                    11       line write below saturation, or switch
+                                                                                        setup
+``u_read_base_gate``           ``read_base``                                   10       line write
+``u_address_gate``             delay line address                              10       line write start or line read
+``u_wdata_gate``               delay line write data                           16       line write start
+``u_line_value_gate``          ``line_value``                                  16       end of the delay line interpolation
+``u_level_gate``               ``level_q``                                     16       end of operation 0
+``u_gained_gate``              ``gained``                                      16       end of operation 1
+``u_mix_gate``                 ``mix``                                         16       end of operation 2
+``u_out_value_gate``           ``out_value``                                   16       end of operation 3
+``u_depth_gain_gate``          ``depth_gain``                                  16       end of operation 4
+``u_accept_gate``              switch parameters taken at accept               63       switch accept
+``u_shift_gate``               4-tick delays of both paths and their outputs   170      shift step
+``u_config_gate``              ``ramp_log``, ``xfade_log``, ``gain_enable``    9        register write at offset 0x00
+``u_depth_gate``               ``mute_depth``                                  16       register write at offset 0x01
+``u_slip_gate``                ``slip_count``                                  16       slip below saturation, or register write
+                                                                                        at offset 0x03
+=============================  ==============================================  =======  ========================================
+
+The output stage's registers on the free clock are listed below with their
+reasons.
+
+=====  ==================================================  ==================================================
+bits   registers                                           reason for the free clock
+=====  ==================================================  ==================================================
+8      frame and underrun synchronizers, ``frame_seen``,   crossing from ``mpx_clk`` (synchronizers and
+       ``frame_primed``, ``under_seen``, ``under_primed``  toggle receivers)
+28     ``measure``, ``gap``                                count every cycle up to saturation
+91     ``tick_pred``, ``b_pred``, pipeline valid and tap   load every cycle
+       bits, ``sw_done``, ``sw_fail``, ``evt_slip``,
+       ``reg_ack``, ``reg_rdata``
+45     ``step``, ``sstate``, ``b_count``, path A           each below the 8-bit gate minimum, so each keeps
+       pointers, count and run flag, and the other         its own load enable
+       sequencer and switch control bits
+=====  ==================================================  ==================================================
+
+The output FIFO has one gate on the core clock for each of its 8 entries of 33
+bits (``u_entry_gate``), opened by an accepted write at that entry, so 264
+bits are gated. The MPX transmitter has no gate. The bits of the FIFO and the
+transmitter on free clocks are listed below.
+
+=====  ==================================================  ==================================================
+bits   registers                                           reason for the free clock
+=====  ==================================================  ==================================================
+8      ``wr_gray``, ``rd_gray``                            crossing sources into the other clock's
+                                                           synchronizers
+16     pointer synchronizers                               synchronizers
+8      ``wr_bin``, ``rd_bin``                              4 bits each, below the 8-bit gate minimum
+2      ``frame_toggle``, ``underrun_toggle``               crossing sources into the core clock's
+                                                           synchronizers
+5      ``bit_count``                                       counts every ``mpx_clk`` cycle
+32     ``sample_shift``, ``quality_shift``                 shift every cycle
+4      ``mpx_fs``, ``mpx_sd``, ``mpx_qd``, ``mpx_mute``    port registers, load on every falling edge
+3      ``started``, ``running``, ``frame_mute``            below the 8-bit gate minimum
+=====  ==================================================  ==================================================
 
 2.14  Host ring and register file
 ============================================================
