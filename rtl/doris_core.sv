@@ -5,7 +5,7 @@
 module doris_core
   import doris_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic       clk_core,
   input  logic       rst_n,
@@ -868,6 +868,7 @@ module doris_core
   ) u_corr (
     .clk         (clk),
     .rst_n       (dp_rst_n),
+    .scan_en     (scan_en),
     .start       (corr_start),
     .fg_sel      (fg_sel),
     .threshold   (threshold),
