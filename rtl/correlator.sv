@@ -276,7 +276,7 @@ module correlator #(
 
   logic [3:0] fill_pipe;
   logic [3:0] run_pipe;
-  flags_t     flags_pipe [4];
+  flags_t     flags_pipe [3];
   flags_t     data_flags;
   flags_t     lane_flags;
   logic       data_fill;
@@ -299,7 +299,6 @@ module correlator #(
 
   // flags of the cycle in which read data arrives, and of the lane cycle
   assign data_flags = flags_pipe[2];
-  assign lane_flags = flags_pipe[3];
   assign data_fill  = fill_pipe[2];
   assign data_run   = run_pipe[2];
   assign lane_fill  = fill_pipe[3];
@@ -352,8 +351,8 @@ module correlator #(
     end
   end
 
-  // fetch flags, one gate per stage
-  for (genvar stage = 0; stage < 4; stage++) begin : g_flags
+  // fetch flags, one gate per stage; the lane stage is loaded with y_entry
+  for (genvar stage = 0; stage < 3; stage++) begin : g_flags
     logic   flags_clk;
     logic   flags_load;
     flags_t flags_in;
@@ -403,7 +402,7 @@ module correlator #(
   logic signed [15:0] y_shadow  [LANES];
   logic               x_hold_clk;
   logic               y_hold_clk;
-  logic               y_entry_clk;
+  logic               entry_clk;
 
   always_comb begin
     if (!data_flags.x_fresh) begin
@@ -445,15 +444,24 @@ module correlator #(
     y_high_hold <= b_rdata[31:16];
   end
 
-  clock_gate u_y_entry_gate (
+  // y entry and the lane stage of the flags
+  clock_gate u_entry_gate (
     .clk       (clk),
     .enable    (data_fill | data_run),
     .scan_en   (scan_en),
-    .gated_clk (y_entry_clk)
+    .gated_clk (entry_clk)
   );
 
-  always_ff @(posedge y_entry_clk) begin
+  always_ff @(posedge entry_clk) begin
     y_entry <= y_sample;
+  end
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_flags <= '0;
+    end else begin
+      lane_flags <= data_flags;
+    end
   end
 
   // ----------------------------------------------------------------------
@@ -895,7 +903,6 @@ module correlator #(
   logic correction_clk;
   logic divisor_clk;
   logic remainder_clk;
-  logic dividend_tail_clk;
   logic ratio_clk;
   logic fraction_clk;
   logic delay_clk;
@@ -967,6 +974,8 @@ module correlator #(
     .gated_clk (divisor_clk)
   );
 
+  // The dividend tail shares the remainder's gate. Its extra shift in the
+  // curve state is overwritten by the fraction setup.
   clock_gate u_remainder_gate (
     .clk       (clk),
     .enable    ((calc_state == CALC_RATIO_SETUP) | (calc_state == CALC_RATIO)
@@ -974,14 +983,6 @@ module correlator #(
               | (calc_state == CALC_FRACTION_SETUP) | (calc_state == CALC_FRACTION)),
     .scan_en   (scan_en),
     .gated_clk (remainder_clk)
-  );
-
-  clock_gate u_dividend_tail_gate (
-    .clk       (clk),
-    .enable    ((calc_state == CALC_RATIO_SETUP) | (calc_state == CALC_RATIO)
-              | (calc_state == CALC_FRACTION_SETUP) | (calc_state == CALC_FRACTION)),
-    .scan_en   (scan_en),
-    .gated_clk (dividend_tail_clk)
   );
 
   clock_gate u_ratio_gate (
@@ -1240,7 +1241,7 @@ module correlator #(
     end
   end
 
-  always_ff @(posedge dividend_tail_clk or negedge rst_n) begin
+  always_ff @(posedge remainder_clk or negedge rst_n) begin
     if (!rst_n) begin
       dividend_tail <= '0;
     end else if (calc_state == CALC_RATIO_SETUP) begin
