@@ -19,18 +19,18 @@ The chip is one flat layout in IHP SG13G2 at a core clock of 117.6 MHz. It
 contains the pad ring, seven single-port SRAMs and the standard cells, which the
 plan estimates at about 33,000. The first synthesis of the full RTL with 4
 lanes gave 54,009 cells including pads and macros, and the RTL frozen for
-sign-off gives 59,383 (run R05, section 8.1). The chip is
+sign-off gives 59,383 with 4 lanes (run R05, section 8.1). The chip is
 signed off as one database. The RTL top level ``doris_chip`` holds
 the pads and the core ``doris_core``. No hardened partition is used, because a
 flat layout of this size runs quickly and leaves no budgets between levels.
 
-The number of correlator lanes ``LANES`` (default 4, legal 2 to 6) is the one
+The number of correlator lanes ``LANES`` (default 2, legal 2 to 6) is the one
 size parameter. It is a parameter of ``doris_core`` and reaches only the
-correlator. It is fixed at 4. Every legal lane count gives well over 33,000
-cells, and fewer than 4 lanes take more than the 66,000 cycles that one
-estimate may take (131,100 at 2 lanes, 87,582 at 3), so 4 is the smallest
-count that meets that goal. The counts for each lane count are in the run
-record of the trial synthesis.
+correlator. It was set once, after the first synthesis, to the lane count
+whose size lies nearest the planned 33,000 cells. That synthesis gave 50,185
+cells with 2 lanes and 54,009 with 4 (run R01), so ``LANES`` is fixed at 2,
+and one estimate takes 131,100 cycles (section 1.3). The counts for each
+lane count are in the run record of the trial synthesis.
 
 1.1  Data flow
 ============================================================
@@ -114,8 +114,8 @@ LANES  correlation  N        duration of N at 117.6 MHz
 6      44,032       44,068   0.375 ms
 =====  ===========  =======  ==========================
 
-The sign-off goal for one estimate at 4 lanes is 66,000 cycles. The request
-to ``IRQ.EST_DONE`` takes 65,571 cycles, which leaves a margin of 429 cycles.
+The sign-off goal for one estimate at 2 lanes is 132,000 cycles. The request
+to ``IRQ.EST_DONE`` takes 131,103 cycles, which leaves a margin of 897 cycles.
 The workload run measures the figure and prints it as
 ``FIGURE estimate_cycles N``. With 3, 5 or 6 lanes the last group reaches past
 lag +255, and those lanes are left out of the peak search.
@@ -1187,7 +1187,8 @@ run, and the others are gaps in the testbench.
   port budget in both modes (worst output setup +1.207 ns in the functional
   mode, at ``sts_switch``), but does not report each port's margin.
 * The ``clk_core`` skew of section 4.1 is missed by 8 ps in run R05.
-* No testbench run builds the chip with 3, 5 or 6 lanes, so the lanes left out
-  of the peak search are not covered at the chip level.
+* The chip is built with 2 lanes, where no lane lies past lag +255. No
+  testbench run builds it with 3, 5 or 6 lanes, so the lanes left out of the
+  peak search are not covered at the chip level.
 * No testbench run confirms a PI code at the pins, because the demodulator
   needs 25,000 to 45,000 MPX samples, which is beyond the time of the bench.

@@ -6,6 +6,7 @@
 
 from dataclasses import dataclass
 
+LANES = 2
 HISTORY_SAMPLES = 1024
 WINDOW = 512
 WINDOW_START = 256
@@ -167,7 +168,7 @@ def logical_order(words, oldest):
             for index in range(HISTORY_SAMPLES)]
 
 
-def estimate_cycles(lanes):
+def estimate_cycles(lanes=LANES):
     """Clock edges from the one that takes start to the one that sets done.
 
     Start and fetch lead take 5, the y-register fill one per lane, every

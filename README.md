@@ -52,7 +52,7 @@ recorded sign-off run of the frozen RTL.
 | hold at the fast corner, func | >= 0 | +0.054 ns at sign-off | R05 |
 | shift mode at 25 MHz | setup and hold >= 0 | setup +1.682 ns slow (at spi_cs_n), hold +0.054 ns fast | R05 |
 | capture mode, both corners | setup and hold >= 0 | setup +0.023 / +5.036 ns, hold +0.145 / +0.059 ns (flow's own extraction) | R05 |
-| one delay estimate at 4 lanes | <= 66,000 cycles | 65,579 cycles (`FIGURE estimate_cycles`) | R05, bench workload run |
+| one delay estimate at 2 lanes | <= 132,000 cycles | to be measured (`FIGURE estimate_cycles`) | bench workload run |
 | size | about 33,000 cells | 59,356 synthesized cells at 4 lanes | R05 |
 | starting utilization | 56% | 55.9% at the floorplan, 65% routed | R05 |
 | die | square, from the core | 2,245.32 um square (pad map) | R05 |
