@@ -480,6 +480,43 @@ by a sequential unit while later groups run. The estimate is valid when the lag
 lies within -254 to +253, the level check passes, the stamp difference is in
 range and the magnitude of the delay is at most 1,016 MPX samples.
 
+Every register bank of the correlator is clocked through a clock gate of its
+own, opened by the condition on which the bank loads. Each lane's accumulator
+has a gate opened by the accumulate enable (``sum_valid``), and each lane's
+operand, shift, shadow, multiplier and result registers have gates of their
+own. The enables are derived from registers and a few gates, the peak gate
+aside, whose enable contains the 40-bit compare of the next result with the
+peak. Every enable is 0 between estimates, so no bank is clocked while the
+correlator is idle. The sequencer's state and ``busy`` wait for the energies
+and the peak, so these 6 bits keep a hold inside their gate. The gates and
+flip-flops at 2 lanes are listed below. Each further lane adds 7 gates and
+208 bits.
+
+================  =====  ====  ===============================================================
+banks             gates  bits  load condition or reason
+================  =====  ====  ===============================================================
+fetch counters    5      57    start accepted, fill, run, end of the fill, end of a group
+control pipeline  1      23    fill or run, or any valid bit still in the pipeline
+fetch flags       3      30    valid of the stage before (fill or run)
+sample streams    3      54    a fresh x word, a fresh y word, read data in fill or run
+                               (``y_entry`` with the lane-stage flags)
+each lane         7      208   read data in run (operand), lane stage in fill or run (shift),
+                               first LANES steps of a group (shadow), lane stage in run
+                               (first multiplier stage), ``product_valid``, ``sum_valid``
+                               (accumulator), group end or a search step (result)
+energy            3      120   energy group in run, ``square_part_valid``, ``square_valid`` or
+                               a root step
+peak search       4      180   start or a search step (``walk_lag``), unmasked step
+                               (``previous``), a better candidate (``peak``, ``lag``,
+                               ``left_value``), right neighbour wanted (``right_value``)
+sequencer         13     316   start or not idle (state, step count, ``busy``), start (stamp
+                               difference and foreground), and the states in which each
+                               datapath register loads
+free clock        0      17    fetch state (2 bits), peak-search count and flags (7), single-bit
+                               sequencer flags, ``done`` and result flags (8): each group is
+                               below the 8-bit gate minimum and keeps its enable
+================  =====  ====  ===============================================================
+
 2.12  Switch control
 ============================================================
 
