@@ -484,13 +484,14 @@ Every register bank of the correlator is clocked through a clock gate of its
 own, opened by the condition on which the bank loads. Each lane's accumulator
 has a gate opened by the accumulate enable (``sum_valid``), and each lane's
 operand, shift, shadow, multiplier and result registers have gates of their
-own. The enables are derived from registers and a few gates, the peak gate
-aside, whose enable contains the 40-bit compare of the next result with the
-peak. Every enable is 0 between estimates, so no bank is clocked while the
-correlator is idle. The sequencer's state and ``busy`` wait for the energies
-and the peak, so these 6 bits keep a hold inside their gate. The gates and
-flip-flops at 2 lanes are listed below. Each further lane adds 7 gates and
-208 bits.
+own. The enables are derived from registers through short logic, except that
+of the peak gate, which contains the 40-bit compare of the next result with
+the peak. Every enable is 0 between estimates, so no bank is clocked while
+the correlator is idle. The sequencer's state and ``busy`` wait for the
+energies and the peak, so these 6 bits keep a hold inside their gate. The
+gates and flip-flops at 2 lanes are listed below, counted in the elaborated
+RTL with unused bits removed. In all, 46 gates clock 1,196 flip-flops and 17
+stay on the free clock. Each further lane adds 7 gates and 208 bits.
 
 ================  =====  ====  ===============================================================
 banks             gates  bits  load condition or reason
@@ -513,8 +514,8 @@ sequencer         13     316   start or not idle (state, step count, ``busy``), 
                                difference and foreground), and the states in which each
                                datapath register loads
 free clock        0      17    fetch state (2 bits), peak-search count and flags (7), single-bit
-                               sequencer flags, ``done`` and result flags (8): each group is
-                               below the 8-bit gate minimum and keeps its enable
+                               sequencer flags, ``done`` and result flags (8). Each group is
+                               below the 8-bit gate minimum and keeps its enable.
 ================  =====  ====  ===============================================================
 
 2.12  Switch control
