@@ -487,11 +487,12 @@ operand, shift, shadow, multiplier and result registers have gates of their
 own. The enables are derived from registers through short logic, except that
 of the peak gate, which contains the 40-bit compare of the next result with
 the peak. Every enable is 0 between estimates, so no bank is clocked while
-the correlator is idle. The sequencer's state and ``busy`` wait for the
-energies and the peak, so these 6 bits keep a hold inside their gate. The
-gates and flip-flops at 2 lanes are listed below, counted in the elaborated
-RTL with unused bits removed. In all, 46 gates clock 1,196 flip-flops and 17
-stay on the free clock. Each further lane adds 7 gates and 208 bits.
+the correlator is idle. The sequencer's state, step counter and ``busy`` stay
+on the free clock, because the state holds while it waits, and behind a bank
+gate synthesis would give it a second gate. The gates and flip-flops at 2
+lanes are listed below, counted in the elaborated RTL with unused bits
+removed. In all, 45 gates clock 1,184 flip-flops and 29 stay on the free
+clock. Each further lane adds 7 gates and 208 bits.
 
 ================  =====  ====  ===============================================================
 banks             gates  bits  load condition or reason
@@ -510,12 +511,12 @@ energy            3      120   energy group in run, ``square_part_valid``, ``squ
 peak search       4      180   start or a search step (``walk_lag``), unmasked step
                                (``previous``), a better candidate (``peak``, ``lag``,
                                ``left_value``), right neighbour wanted (``right_value``)
-sequencer         13     316   start or not idle (state, step count, ``busy``), start (stamp
-                               difference and foreground), and the states in which each
-                               datapath register loads
-free clock        0      17    fetch state (2 bits), peak-search count and flags (7), single-bit
-                               sequencer flags, ``done`` and result flags (8). Each group is
-                               below the 8-bit gate minimum and keeps its enable.
+sequencer         12     304   start (stamp difference and foreground), and the states in which
+                               each datapath register loads
+free clock        0      29    fetch state (2 bits), peak-search count and flags (7), single-bit
+                               sequencer flags, ``done`` and result flags (8), each group below
+                               the 8-bit gate minimum with its enable kept. Sequencer state,
+                               step counter and ``busy`` (12), as given above.
 ================  =====  ====  ===============================================================
 
 2.12  Switch control

@@ -893,7 +893,6 @@ module correlator #(
   assign root_back = fore_b ? root_a : root_b;
 
   // Sequencer gates
-  logic calc_clk;
   logic launch_clk;
   logic multiplicand_clk;
   logic multiply_clk;
@@ -906,13 +905,6 @@ module correlator #(
   logic ratio_clk;
   logic fraction_clk;
   logic delay_clk;
-
-  clock_gate u_calc_gate (
-    .clk       (clk),
-    .enable    (start | (calc_state != CALC_IDLE)),
-    .scan_en   (scan_en),
-    .gated_clk (calc_clk)
-  );
 
   clock_gate u_launch_gate (
     .clk       (clk),
@@ -1008,8 +1000,9 @@ module correlator #(
     .gated_clk (delay_clk)
   );
 
-  // state, step count and busy
-  always_ff @(posedge calc_clk or negedge rst_n) begin
+  // State, step count and busy stay on the free clock. Behind a bank gate,
+  // synthesis would give the waiting state a second gate of its own.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       calc_state <= CALC_IDLE;
       calc_step  <= '0;
