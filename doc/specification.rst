@@ -19,18 +19,18 @@ The chip is one flat layout in IHP SG13G2 at a core clock of 117.6 MHz. It
 contains the pad ring, seven single-port SRAMs and the standard cells, which the
 plan estimates at about 33,000. The first synthesis of the full RTL with 4
 lanes gave 54,009 cells including pads and macros, and the RTL frozen for
-sign-off gives 59,383 (run R05, section 8.1). The chip is
+sign-off gives 59,383 with 4 lanes (run R05, section 8.1). The chip is
 signed off as one database. The RTL top level ``doris_chip`` holds
 the pads and the core ``doris_core``. No hardened partition is used, because a
 flat layout of this size runs quickly and leaves no budgets between levels.
 
-The number of correlator lanes ``LANES`` (default 4, legal 2 to 6) is the one
+The number of correlator lanes ``LANES`` (default 2, legal 2 to 6) is the one
 size parameter. It is a parameter of ``doris_core`` and reaches only the
-correlator. It is fixed at 4. Every legal lane count gives well over 33,000
-cells, and fewer than 4 lanes take more than the 66,000 cycles that one
-estimate may take (131,100 at 2 lanes, 87,582 at 3), so 4 is the smallest
-count that meets that goal. The counts for each lane count are in the run
-record of the trial synthesis.
+correlator. It was set once, after the first synthesis, to the lane count
+whose size lies nearest the planned 33,000 cells. That synthesis gave 50,185
+cells with 2 lanes and 54,009 with 4 (run R01), so ``LANES`` is fixed at 2,
+and one estimate takes 131,100 cycles (section 1.3). The counts for each
+lane count are in the run record of the trial synthesis.
 
 1.1  Data flow
 ============================================================
@@ -114,8 +114,8 @@ LANES  correlation  N        duration of N at 117.6 MHz
 6      44,032       44,068   0.375 ms
 =====  ===========  =======  ==========================
 
-The sign-off goal for one estimate at 4 lanes is 66,000 cycles. The request
-to ``IRQ.EST_DONE`` takes 65,571 cycles, which leaves a margin of 429 cycles.
+The sign-off goal for one estimate at 2 lanes is 132,000 cycles. The request
+to ``IRQ.EST_DONE`` takes 131,103 cycles, which leaves a margin of 897 cycles.
 The workload run measures the figure and prints it as
 ``FIGURE estimate_cycles N``. With 3, 5 or 6 lanes the last group reaches past
 lag +255, and those lanes are left out of the peak search.
@@ -646,6 +646,45 @@ products for the level check, the stamp correction and the ratio are computed
 by a sequential unit while later groups run. The estimate is valid when the lag
 lies within -254 to +253, the level check passes, the stamp difference is in
 range and the magnitude of the delay is at most 1,016 MPX samples.
+
+Every register bank of the correlator is clocked through a clock gate of its
+own, opened by the condition on which the bank loads. Each lane's accumulator
+has a gate opened by the accumulate enable (``sum_valid``), and each lane's
+operand, shift, shadow, multiplier and result registers have gates of their
+own. The enables are derived from registers through short logic, except that
+of the peak gate, which contains the 40-bit compare of the next result with
+the peak. Every enable is 0 between estimates, so no bank is clocked while
+the correlator is idle. The sequencer's state, step counter and ``busy`` stay
+on the free clock, because the state holds while it waits, and behind a bank
+gate synthesis would give it a second gate. The gates and flip-flops at 2
+lanes are listed below, counted in the elaborated RTL with unused bits
+removed. In all, 45 gates clock 1,184 flip-flops and 29 stay on the free
+clock. Each further lane adds 7 gates and 208 bits.
+
+================  =====  ====  ===============================================================
+banks             gates  bits  load condition or reason
+================  =====  ====  ===============================================================
+fetch counters    5      57    start accepted, fill, run, end of the fill, end of a group
+control pipeline  1      23    fill or run, or any valid bit still in the pipeline
+fetch flags       3      30    valid of the stage before (fill or run)
+sample streams    3      54    a fresh x word, a fresh y word, read data in fill or run
+                               (``y_entry`` with the lane-stage flags)
+each lane         7      208   read data in run (operand), lane stage in fill or run (shift),
+                               first LANES steps of a group (shadow), lane stage in run
+                               (first multiplier stage), ``product_valid``, ``sum_valid``
+                               (accumulator), group end or a search step (result)
+energy            3      120   energy group in run, ``square_part_valid``, ``square_valid`` or
+                               a root step
+peak search       4      180   start or a search step (``walk_lag``), unmasked step
+                               (``previous``), a better candidate (``peak``, ``lag``,
+                               ``left_value``), right neighbour wanted (``right_value``)
+sequencer         12     304   start (stamp difference and foreground), and the states in which
+                               each datapath register loads
+free clock        0      29    fetch state (2 bits), peak-search count and flags (7), single-bit
+                               sequencer flags, ``done`` and result flags (8), each group below
+                               the 8-bit gate minimum with its enable kept. Sequencer state,
+                               step counter and ``busy`` (12), as given above.
+================  =====  ====  ===============================================================
 
 2.12  Switch control
 ============================================================
@@ -1453,7 +1492,8 @@ run, and the others are gaps in the testbench.
   port budget in both modes (worst output setup +1.207 ns in the functional
   mode, at ``sts_switch``), but does not report each port's margin.
 * The ``clk_core`` skew of section 4.1 is missed by 8 ps in run R05.
-* No testbench run builds the chip with 3, 5 or 6 lanes, so the lanes left out
-  of the peak search are not covered at the chip level.
+* The chip is built with 2 lanes, where no lane lies past lag +255. No
+  testbench run builds it with 3, 5 or 6 lanes, so the lanes left out of the
+  peak search are not covered at the chip level.
 * No testbench run confirms a PI code at the pins, because the demodulator
   needs 25,000 to 45,000 MPX samples, which is beyond the time of the bench.
