@@ -14,7 +14,8 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci bench coverage mutants early equiv four-state check-scan check-scan-case picture signoff clean
+.PHONY: all ci bench coverage mutants early equiv four-state check-scan check-scan-case picture signoff clean \
+        check-correlator check-correlator-case
 
 all: place
 
@@ -76,6 +77,35 @@ check-scan-case: $(SCAN_NETLIST)
 	@grep "scan_shift: FAIL" $(SCAN_DIR)/cut.log
 
 # ----------------------------------------------------------------------
+# Unit testbenches
+# ----------------------------------------------------------------------
+
+UNIT_DIR         := build/unit
+CORRELATOR_LANES := 3 6
+CORRELATOR_DIR   := $(UNIT_DIR)/correlator
+
+check-correlator:
+	@mkdir -p $(CORRELATOR_DIR)
+	@for lanes in $(CORRELATOR_LANES); do \
+	  printf '%s\n' -G LANES=$$lanes rtl/correlator.sv tb/correlator_tb.sv > $(CORRELATOR_DIR)/lanes$$lanes.f; \
+	  $(call run_simulator,$(CORRELATOR_DIR)/lanes$$lanes.f,correlator_tb,1,$(CORRELATOR_DIR)/lanes$$lanes.log) || \
+	  { tail -8 $(CORRELATOR_DIR)/lanes$$lanes.log; exit 1; }; \
+	  grep "correlator_tb: LANES=$$lanes PASS" $(CORRELATOR_DIR)/lanes$$lanes.log; \
+	done
+
+# the same bench on a correlator without the mask above lag +255 must fail
+check-correlator-case:
+	@mkdir -p $(CORRELATOR_DIR)
+	sed 's/assign walk_masked *= .*;/assign walk_masked = 1'"'"'b0;/' rtl/correlator.sv > $(CORRELATOR_DIR)/unmasked.sv
+	! cmp -s rtl/correlator.sv $(CORRELATOR_DIR)/unmasked.sv
+	@for lanes in $(CORRELATOR_LANES); do \
+	  printf '%s\n' -G LANES=$$lanes $(CORRELATOR_DIR)/unmasked.sv tb/correlator_tb.sv > $(CORRELATOR_DIR)/unmasked$$lanes.f; \
+	  ! $(call run_simulator,$(CORRELATOR_DIR)/unmasked$$lanes.f,correlator_tb,1,$(CORRELATOR_DIR)/unmasked$$lanes.log) || \
+	  { echo "check-correlator-case: the bench passed with lanes above +255 in the peak search"; exit 1; }; \
+	  grep "correlator_tb: LANES=$$lanes FAIL" $(CORRELATOR_DIR)/unmasked$$lanes.log; \
+	done
+
+# ----------------------------------------------------------------------
 # Layout picture for the README
 # ----------------------------------------------------------------------
 
@@ -104,7 +134,7 @@ signoff: gds
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: bench coverage mutants four-state place check-place-case early check-floorplan check-floorplan-case check-scan check-scan-case equiv
+ci: bench coverage mutants four-state check-correlator check-correlator-case place check-place-case early check-floorplan check-floorplan-case check-scan check-scan-case equiv
 
 early: $(FLOW_DIR)/8_detail_place.def
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/early --early $<
