@@ -15,7 +15,7 @@ include flow/flow.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all ci bench coverage mutants early equiv four-state check-scan check-scan-case picture signoff clean \
-        check-correlator check-correlator-case
+        check-correlator check-correlator-case check-rds check-rds-case
 
 all: place
 
@@ -81,8 +81,12 @@ check-scan-case: $(SCAN_NETLIST)
 # ----------------------------------------------------------------------
 
 UNIT_DIR         := build/unit
+UNIT_CELLS       := +define+FUNCTIONAL -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                    -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CORRELATOR_LANES := 3 6
+
 CORRELATOR_DIR   := $(UNIT_DIR)/correlator
+RDS_DIR          := $(UNIT_DIR)/rds
 
 check-correlator:
 	@mkdir -p $(CORRELATOR_DIR)
@@ -104,6 +108,22 @@ check-correlator-case:
 	  { echo "check-correlator-case: the bench passed with lanes above +255 in the peak search"; exit 1; }; \
 	  grep "correlator_tb: LANES=$$lanes FAIL" $(CORRELATOR_DIR)/unmasked$$lanes.log; \
 	done
+
+check-rds:
+	@mkdir -p $(RDS_DIR)
+	@printf '%s\n' $(UNIT_CELLS) rtl/clock_gate.sv rtl/rds_demod.sv tb/rds_demod_tb.sv > $(RDS_DIR)/rds.f
+	@$(call run_simulator,$(RDS_DIR)/rds.f,rds_demod_tb,1,$(RDS_DIR)/rds.log) || { tail -8 $(RDS_DIR)/rds.log; exit 1; }
+	@grep "^rds_demod_tb:" $(RDS_DIR)/rds.log
+
+# the bench must fail on a demodulator that loses sync one bad block early
+check-rds-case:
+	@mkdir -p $(RDS_DIR)
+	sed "s/bad_run + 4'd1 >= loss_threshold/bad_run + 4'd2 >= loss_threshold/" rtl/rds_demod.sv > $(RDS_DIR)/early_loss.sv
+	! cmp -s rtl/rds_demod.sv $(RDS_DIR)/early_loss.sv
+	@printf '%s\n' $(UNIT_CELLS) rtl/clock_gate.sv $(RDS_DIR)/early_loss.sv tb/rds_demod_tb.sv > $(RDS_DIR)/early_loss.f
+	@! $(call run_simulator,$(RDS_DIR)/early_loss.f,rds_demod_tb,1,$(RDS_DIR)/early_loss.log) || \
+	{ echo "check-rds-case: the bench passed on a demodulator that loses sync early"; exit 1; }
+	@grep "rds_demod_tb: FAIL" $(RDS_DIR)/early_loss.log
 
 # ----------------------------------------------------------------------
 # Layout picture for the README
@@ -134,7 +154,7 @@ signoff: gds
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: bench coverage mutants four-state check-correlator check-correlator-case place check-place-case early check-floorplan check-floorplan-case check-scan check-scan-case equiv
+ci: bench coverage mutants four-state check-correlator check-correlator-case check-rds check-rds-case place check-place-case early check-floorplan check-floorplan-case check-scan check-scan-case equiv
 
 early: $(FLOW_DIR)/8_detail_place.def
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/early --early $<
