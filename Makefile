@@ -15,7 +15,7 @@ include flow/flow.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all ci bench coverage mutants early equiv four-state check-scan check-scan-case picture signoff clean \
-        check-correlator check-correlator-case check-rds check-rds-case
+        check-correlator check-correlator-case check-rds check-rds-case check-rds-chip
 
 all: place
 
@@ -126,6 +126,25 @@ check-rds-case:
 	@grep "rds_demod_tb: FAIL" $(RDS_DIR)/early_loss.log
 
 # ----------------------------------------------------------------------
+# PI code through the host ring, chip level
+# ----------------------------------------------------------------------
+
+# The demodulator needs 25,000 to 45,000 MPX samples for a PI code, beyond
+# the time of the sign-off bench, so this run stands outside it.
+RDS_CHIP_DIR := $(UNIT_DIR)/rds_chip
+
+check-rds-chip:
+	@mkdir -p $(RDS_CHIP_DIR)
+	@{ echo +define+FUNCTIONAL; for file in $(KIT_MODELS); do echo -v; echo $$file; done; \
+	  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
+	  printf '%s\n' tb/tuner_source.sv tb/ring_master.sv tb/spi_tuner.sv tb/rds_chip_tb.sv; } > $(RDS_CHIP_DIR)/files.f
+	@start=$$(date +%s); status=0; \
+	$(call run_simulator,$(RDS_CHIP_DIR)/files.f,rds_chip_tb,1,$(RDS_CHIP_DIR)/sim.log) || status=$$?; \
+	echo "check-rds-chip: run time $$(( $$(date +%s) - start )) s, simulator exit $$status" >> $(RDS_CHIP_DIR)/sim.log; \
+	grep "rds_chip_tb" $(RDS_CHIP_DIR)/sim.log; tail -1 $(RDS_CHIP_DIR)/sim.log; \
+	test $$status -eq 0 && grep -q "^rds_chip_tb: PASS" $(RDS_CHIP_DIR)/sim.log
+
+# ----------------------------------------------------------------------
 # Layout picture for the README
 # ----------------------------------------------------------------------
 
@@ -142,7 +161,7 @@ picture: $(FLOW_DIR)/final/$(FLOW_TOP).def
 
 OWN_CHECKS := four-state check-scan check-scan-case check-floorplan clock-report timing-capture pad-map equiv-final
 
-signoff: gds
+signoff: gds check-rds-chip
 	@failed=""; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target TIMING_STAGE=14_final SCAN_NETLIST=$(FLOW_DIR)/final/$(FLOW_TOP).v || failed="$$failed $$target"; \
