@@ -1236,6 +1236,11 @@ module doris_tb;
   // Switch helpers
   // ----------------------------------------------------------------------
 
+  // One estimate at 2 lanes takes N = 512 x 256 + 2 x 2 + 24 correlator
+  // cycles (1.115 ms), and sts_irq rises N + 3 cycles after sts_switch.
+  localparam longint ESTIMATE_CYCLES  = 131100;
+  localparam real    ESTIMATE_WAIT_US = 1500.0;
+
   // pin times for the estimate figure
   realtime switch_rise_time = 0.0;
   realtime irq_rise_time    = 0.0;
@@ -1406,19 +1411,31 @@ module doris_tb;
     int          mute_runs;
     int          blocks;
     realtime     done_time;
+    realtime     edge_time;
+    longint      estimate_cycles;
 
     reg_write(OUT_CTRL, 32'h0000_0164);
     reg_write(MUTE_DEPTH, 32'h0);
     irq_enable_only(EST_DONE);
     request_frame = u_dsp.frames.size();
     reg_write(SW_COMMAND, 32'h1);
-    wait_irq_pin(1000.0, $sformatf("%s estimate", what));
+    wait_irq_pin(ESTIMATE_WAIT_US, $sformatf("%s estimate", what));
     done_time = irq_rise_time;
+
+    // The simulator rounds the half period to its precision (8.504 ns for
+    // 8.503), so the pin interval is divided by the period it runs.
+    @(posedge clk_core);
+    edge_time = $realtime;
+    @(posedge clk_core);
+    estimate_cycles = longint'((irq_rise_time - switch_rise_time) / ($realtime - edge_time));
     if (measure) begin
-      $display("FIGURE estimate_cycles %0d", longint'((irq_rise_time - switch_rise_time) / core_period + 0.5));
+      $display("FIGURE estimate_cycles %0d", estimate_cycles);
     end
     note($sformatf("%s: estimate took %0d core cycles from sts_switch to EST_DONE on sts_irq", what,
-                   longint'((irq_rise_time - switch_rise_time) / core_period + 0.5)));
+                   estimate_cycles));
+    if (estimate_cycles != ESTIMATE_CYCLES + 3)
+      fail($sformatf("%s: estimate of %0d core cycles at the pins, expected N + 3 = %0d", what, estimate_cycles,
+                     ESTIMATE_CYCLES + 3));
 
     // S2: the end of the estimate clears both fill counters
     reg_read(HIST_STATUS, data);
@@ -1750,7 +1767,7 @@ module doris_tb;
         reg_expect(HIST_B_WINDOW + 15'd7, 32'h0, 32'hFFFF_FFFF, "history B word after a refused write");
       end
 
-      wait_irq_pin(1000.0, $sformatf("lag_edges case %0d", number));
+      wait_irq_pin(ESTIMATE_WAIT_US, $sformatf("lag_edges case %0d", number));
       addresses = '{SW_FLAGS, SW_LAG, SW_FRACTION, SW_DELAY, SW_RATIO, SW_PEAK, SW_ROOT_A, SW_ROOT_B,
                     SW_FG_SEL, IRQ_ADDR, SW_STATUS};
       u_host.read_many(addresses, values);
@@ -1981,7 +1998,7 @@ module doris_tb;
       "host":       limit_us = 6000.0;
       "workload":   limit_us = 40000.0;
       "switch_lag": limit_us = 15000.0;
-      "lag_edges":  limit_us = 6000.0;
+      "lag_edges":  limit_us = 8000.0;
       "qd_follow":  limit_us = 4000.0;
       "twin":       limit_us = 3000.0;
       default: begin
