@@ -81,6 +81,8 @@ check-scan-case: $(SCAN_NETLIST)
 # ----------------------------------------------------------------------
 
 UNIT_DIR         := build/unit
+
+# the clock gate's kit cell, which any unit may instantiate
 UNIT_CELLS       := +define+FUNCTIONAL -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                     -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CORRELATOR_LANES := 3 6
@@ -91,7 +93,7 @@ RDS_DIR          := $(UNIT_DIR)/rds
 check-correlator:
 	@mkdir -p $(CORRELATOR_DIR)
 	@for lanes in $(CORRELATOR_LANES); do \
-	  printf '%s\n' -G LANES=$$lanes rtl/correlator.sv tb/correlator_tb.sv > $(CORRELATOR_DIR)/lanes$$lanes.f; \
+	  printf '%s\n' -G LANES=$$lanes $(UNIT_CELLS) rtl/clock_gate.sv rtl/correlator.sv tb/correlator_tb.sv > $(CORRELATOR_DIR)/lanes$$lanes.f; \
 	  $(call run_simulator,$(CORRELATOR_DIR)/lanes$$lanes.f,correlator_tb,1,$(CORRELATOR_DIR)/lanes$$lanes.log) || \
 	  { tail -8 $(CORRELATOR_DIR)/lanes$$lanes.log; exit 1; }; \
 	  grep "correlator_tb: LANES=$$lanes PASS" $(CORRELATOR_DIR)/lanes$$lanes.log; \
@@ -103,7 +105,7 @@ check-correlator-case:
 	sed 's/assign walk_masked *= .*;/assign walk_masked = 1'"'"'b0;/' rtl/correlator.sv > $(CORRELATOR_DIR)/unmasked.sv
 	! cmp -s rtl/correlator.sv $(CORRELATOR_DIR)/unmasked.sv
 	@for lanes in $(CORRELATOR_LANES); do \
-	  printf '%s\n' -G LANES=$$lanes $(CORRELATOR_DIR)/unmasked.sv tb/correlator_tb.sv > $(CORRELATOR_DIR)/unmasked$$lanes.f; \
+	  printf '%s\n' -G LANES=$$lanes $(UNIT_CELLS) rtl/clock_gate.sv $(CORRELATOR_DIR)/unmasked.sv tb/correlator_tb.sv > $(CORRELATOR_DIR)/unmasked$$lanes.f; \
 	  ! $(call run_simulator,$(CORRELATOR_DIR)/unmasked$$lanes.f,correlator_tb,1,$(CORRELATOR_DIR)/unmasked$$lanes.log) || \
 	  { echo "check-correlator-case: the bench passed with lanes above +255 in the peak search"; exit 1; }; \
 	  grep "correlator_tb: LANES=$$lanes FAIL" $(CORRELATOR_DIR)/unmasked$$lanes.log; \
