@@ -53,40 +53,12 @@ module correlator_tb #(
   logic [19:0]        root_a;
   logic [19:0]        root_b;
 
+  // by name, so that a scan_en port, where the correlator has one, is tied low
+  logic scan_en = 1'b0;
+
   correlator #(
     .LANES (LANES)
-  ) dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (start),
-    .fg_sel      (fg_sel),
-    .threshold   (threshold),
-    .busy        (busy),
-    .done        (done),
-    .a_oldest    (a_oldest),
-    .a_stamp     (a_stamp),
-    .a_req       (a_req),
-    .a_addr      (a_addr),
-    .a_rdata     (a_rdata),
-    .b_oldest    (b_oldest),
-    .b_stamp     (b_stamp),
-    .b_req       (b_req),
-    .b_addr      (b_addr),
-    .b_rdata     (b_rdata),
-    .valid       (valid),
-    .lag_fault   (lag_fault),
-    .level_fault (level_fault),
-    .stamp_fault (stamp_fault),
-    .delay_fault (delay_fault),
-    .lag         (lag),
-    .fraction    (fraction),
-    .correction  (correction),
-    .delay       (delay),
-    .ratio       (ratio),
-    .peak        (peak),
-    .root_a      (root_a),
-    .root_b      (root_b)
-  );
+  ) dut (.*);
 
   // ----------------------------------------------------------------------
   // Histories
