@@ -14,7 +14,8 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci bench coverage mutants early equiv four-state check-scan check-scan-case gating-report picture signoff clean
+.PHONY: all ci bench coverage mutants early equiv four-state check-scan check-scan-case gating-report picture signoff clean \
+        check-correlator check-correlator-case check-rds check-rds-case check-rds-chip
 
 all: place
 
@@ -84,6 +85,76 @@ gating-report: $(FLOW_NETLIST)
 	    --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib | tee $(FLOW_DIR)/gating.rpt
 
 # ----------------------------------------------------------------------
+# Unit testbenches
+# ----------------------------------------------------------------------
+
+UNIT_DIR         := build/unit
+
+# the clock gate's kit cell, which any unit may instantiate
+UNIT_CELLS       := +define+FUNCTIONAL -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                    -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CORRELATOR_LANES := 3 6
+
+CORRELATOR_DIR   := $(UNIT_DIR)/correlator
+RDS_DIR          := $(UNIT_DIR)/rds
+
+check-correlator:
+	@mkdir -p $(CORRELATOR_DIR)
+	@for lanes in $(CORRELATOR_LANES); do \
+	  printf '%s\n' -G LANES=$$lanes $(UNIT_CELLS) rtl/clock_gate.sv rtl/correlator.sv tb/correlator_tb.sv > $(CORRELATOR_DIR)/lanes$$lanes.f; \
+	  $(call run_simulator,$(CORRELATOR_DIR)/lanes$$lanes.f,correlator_tb,1,$(CORRELATOR_DIR)/lanes$$lanes.log) || \
+	  { tail -8 $(CORRELATOR_DIR)/lanes$$lanes.log; exit 1; }; \
+	  grep "correlator_tb: LANES=$$lanes PASS" $(CORRELATOR_DIR)/lanes$$lanes.log; \
+	done
+
+# the same bench on a correlator without the mask above lag +255 must fail
+check-correlator-case:
+	@mkdir -p $(CORRELATOR_DIR)
+	sed 's/assign walk_masked *= .*;/assign walk_masked = 1'"'"'b0;/' rtl/correlator.sv > $(CORRELATOR_DIR)/unmasked.sv
+	! cmp -s rtl/correlator.sv $(CORRELATOR_DIR)/unmasked.sv
+	@for lanes in $(CORRELATOR_LANES); do \
+	  printf '%s\n' -G LANES=$$lanes $(UNIT_CELLS) rtl/clock_gate.sv $(CORRELATOR_DIR)/unmasked.sv tb/correlator_tb.sv > $(CORRELATOR_DIR)/unmasked$$lanes.f; \
+	  ! $(call run_simulator,$(CORRELATOR_DIR)/unmasked$$lanes.f,correlator_tb,1,$(CORRELATOR_DIR)/unmasked$$lanes.log) || \
+	  { echo "check-correlator-case: the bench passed with lanes above +255 in the peak search"; exit 1; }; \
+	  grep "correlator_tb: LANES=$$lanes FAIL" $(CORRELATOR_DIR)/unmasked$$lanes.log; \
+	done
+
+check-rds:
+	@mkdir -p $(RDS_DIR)
+	@printf '%s\n' $(UNIT_CELLS) rtl/clock_gate.sv rtl/rds_demod.sv tb/rds_demod_tb.sv > $(RDS_DIR)/rds.f
+	@$(call run_simulator,$(RDS_DIR)/rds.f,rds_demod_tb,1,$(RDS_DIR)/rds.log) || { tail -8 $(RDS_DIR)/rds.log; exit 1; }
+	@grep "^rds_demod_tb:" $(RDS_DIR)/rds.log
+
+# the bench must fail on a demodulator that loses sync one bad block early
+check-rds-case:
+	@mkdir -p $(RDS_DIR)
+	sed "s/bad_run + 4'd1 >= loss_threshold/bad_run + 4'd2 >= loss_threshold/" rtl/rds_demod.sv > $(RDS_DIR)/early_loss.sv
+	! cmp -s rtl/rds_demod.sv $(RDS_DIR)/early_loss.sv
+	@printf '%s\n' $(UNIT_CELLS) rtl/clock_gate.sv $(RDS_DIR)/early_loss.sv tb/rds_demod_tb.sv > $(RDS_DIR)/early_loss.f
+	@! $(call run_simulator,$(RDS_DIR)/early_loss.f,rds_demod_tb,1,$(RDS_DIR)/early_loss.log) || \
+	{ echo "check-rds-case: the bench passed on a demodulator that loses sync early"; exit 1; }
+	@grep "rds_demod_tb: FAIL" $(RDS_DIR)/early_loss.log
+
+# ----------------------------------------------------------------------
+# PI code through the host ring, chip level
+# ----------------------------------------------------------------------
+
+# The demodulator needs 25,000 to 45,000 MPX samples for a PI code, beyond
+# the time of the sign-off bench, so this run stands outside it.
+RDS_CHIP_DIR := $(UNIT_DIR)/rds_chip
+
+check-rds-chip:
+	@mkdir -p $(RDS_CHIP_DIR)
+	@{ echo +define+FUNCTIONAL; for file in $(KIT_MODELS); do echo -v; echo $$file; done; \
+	  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
+	  printf '%s\n' tb/tuner_source.sv tb/ring_master.sv tb/spi_tuner.sv tb/rds_chip_tb.sv; } > $(RDS_CHIP_DIR)/files.f
+	@start=$$(date +%s); status=0; \
+	$(call run_simulator,$(RDS_CHIP_DIR)/files.f,rds_chip_tb,1,$(RDS_CHIP_DIR)/sim.log) || status=$$?; \
+	echo "check-rds-chip: run time $$(( $$(date +%s) - start )) s, simulator exit $$status" >> $(RDS_CHIP_DIR)/sim.log; \
+	grep "rds_chip_tb" $(RDS_CHIP_DIR)/sim.log; tail -1 $(RDS_CHIP_DIR)/sim.log; \
+	test $$status -eq 0 && grep -q "^rds_chip_tb: PASS" $(RDS_CHIP_DIR)/sim.log
+
+# ----------------------------------------------------------------------
 # Layout picture for the README
 # ----------------------------------------------------------------------
 
@@ -100,7 +171,7 @@ picture: $(FLOW_DIR)/final/$(FLOW_TOP).def
 
 OWN_CHECKS := gating-report four-state check-scan check-scan-case check-floorplan clock-report timing-capture pad-map equiv-final
 
-signoff: gds
+signoff: gds check-rds-chip
 	@failed=""; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target TIMING_STAGE=14_final SCAN_NETLIST=$(FLOW_DIR)/final/$(FLOW_TOP).v || failed="$$failed $$target"; \
@@ -112,7 +183,7 @@ signoff: gds
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: bench coverage mutants four-state place check-place-case early check-floorplan check-floorplan-case check-scan check-scan-case equiv
+ci: bench coverage mutants four-state check-correlator check-correlator-case check-rds check-rds-case place check-place-case early check-floorplan check-floorplan-case check-scan check-scan-case equiv
 
 early: $(FLOW_DIR)/8_detail_place.def
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/early --early $<
