@@ -461,13 +461,14 @@ module doris_core
   );
 
   sram_64x64 u_filt_a_ram (
-    .clk   (clk),
-    .en    (filt_a_ram_en),
-    .we    (filt_a_ram_we),
-    .addr  (filt_a_ram_addr),
-    .wdata (filt_a_ram_wdata),
-    .wmask (filt_a_ram_wmask),
-    .rdata (filt_a_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (filt_a_ram_en),
+    .we      (filt_a_ram_we),
+    .addr    (filt_a_ram_addr),
+    .wdata   (filt_a_ram_wdata),
+    .wmask   (filt_a_ram_wmask),
+    .rdata   (filt_a_ram_rdata)
   );
 
   chan_filter #(
@@ -498,13 +499,14 @@ module doris_core
   );
 
   sram_64x64 u_filt_b_ram (
-    .clk   (clk),
-    .en    (filt_b_ram_en),
-    .we    (filt_b_ram_we),
-    .addr  (filt_b_ram_addr),
-    .wdata (filt_b_ram_wdata),
-    .wmask (filt_b_ram_wmask),
-    .rdata (filt_b_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (filt_b_ram_en),
+    .we      (filt_b_ram_we),
+    .addr    (filt_b_ram_addr),
+    .wdata   (filt_b_ram_wdata),
+    .wmask   (filt_b_ram_wmask),
+    .rdata   (filt_b_ram_rdata)
   );
 
   cordic_disc u_cordic (
@@ -673,13 +675,14 @@ module doris_core
   );
 
   sram_256x64 u_table_ram (
-    .clk   (clk),
-    .en    (table_ram_en),
-    .we    (table_ram_we),
-    .addr  (table_ram_addr),
-    .wdata (table_ram_wdata),
-    .wmask (table_ram_wmask),
-    .rdata (table_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (table_ram_en),
+    .we      (table_ram_we),
+    .addr    (table_ram_addr),
+    .wdata   (table_ram_wdata),
+    .wmask   (table_ram_wmask),
+    .rdata   (table_ram_rdata)
   );
 
   sorter u_sorter (
@@ -714,23 +717,25 @@ module doris_core
   );
 
   sram_256x16 u_rank0_ram (
-    .clk   (clk),
-    .en    (rank0_ram_en),
-    .we    (rank0_ram_we),
-    .addr  (rank0_ram_addr),
-    .wdata (rank0_ram_wdata),
-    .wmask (rank0_ram_wmask),
-    .rdata (rank0_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (rank0_ram_en),
+    .we      (rank0_ram_we),
+    .addr    (rank0_ram_addr),
+    .wdata   (rank0_ram_wdata),
+    .wmask   (rank0_ram_wmask),
+    .rdata   (rank0_ram_rdata)
   );
 
   sram_256x16 u_rank1_ram (
-    .clk   (clk),
-    .en    (rank1_ram_en),
-    .we    (rank1_ram_we),
-    .addr  (rank1_ram_addr),
-    .wdata (rank1_ram_wdata),
-    .wmask (rank1_ram_wmask),
-    .rdata (rank1_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (rank1_ram_en),
+    .we      (rank1_ram_we),
+    .addr    (rank1_ram_addr),
+    .wdata   (rank1_ram_wdata),
+    .wmask   (rank1_ram_wmask),
+    .rdata   (rank1_ram_rdata)
   );
 
   // ----------------------------------------------------------------------
@@ -804,13 +809,14 @@ module doris_core
   );
 
   sram_512x32 u_hist_a_ram (
-    .clk   (clk),
-    .en    (hist_a_ram_en),
-    .we    (hist_a_ram_we),
-    .addr  (hist_a_ram_addr),
-    .wdata (hist_a_ram_wdata),
-    .wmask (hist_a_ram_wmask),
-    .rdata (hist_a_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (hist_a_ram_en),
+    .we      (hist_a_ram_we),
+    .addr    (hist_a_ram_addr),
+    .wdata   (hist_a_ram_wdata),
+    .wmask   (hist_a_ram_wmask),
+    .rdata   (hist_a_ram_rdata)
   );
 
   history #(
@@ -854,13 +860,14 @@ module doris_core
   );
 
   sram_512x32 u_hist_b_ram (
-    .clk   (clk),
-    .en    (hist_b_ram_en),
-    .we    (hist_b_ram_we),
-    .addr  (hist_b_ram_addr),
-    .wdata (hist_b_ram_wdata),
-    .wmask (hist_b_ram_wmask),
-    .rdata (hist_b_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (hist_b_ram_en),
+    .we      (hist_b_ram_we),
+    .addr    (hist_b_ram_addr),
+    .wdata   (hist_b_ram_wdata),
+    .wmask   (hist_b_ram_wmask),
+    .rdata   (hist_b_ram_rdata)
   );
 
   correlator #(
