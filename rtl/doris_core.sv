@@ -329,6 +329,7 @@ module doris_core
   host_ring u_ring (
     .clk          (ring_domain_clk),
     .rst_n        (ring_rst_n),
+    .scan_en      (scan_en),
     .ring_cs_n    (ring_cs_n),
     .ring_sdi     (ring_sdi),
     .ring_sdo     (ring_sdo),
@@ -342,6 +343,7 @@ module doris_core
   reg_file u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .dp_rst_n        (dp_rst_n),
     .cmd_frame       (cmd_frame),
     .cmd_toggle      (cmd_toggle),
@@ -589,6 +591,7 @@ module doris_core
   hop_seq u_hop (
     .clk           (clk),
     .rst_n         (dp_rst_n),
+    .scan_en       (scan_en),
     .scan_run      (scan_run),
     .fg_sel        (fg_sel),
     .switch_hold   (switch_hold),
@@ -622,6 +625,7 @@ module doris_core
   spi_master u_spi (
     .clk            (clk),
     .rst_n          (dp_rst_n),
+    .scan_en        (scan_en),
     .spi_phase0     (spi_phase0),
     .spi_clk        (spi_clk),
     .spi_rst_n      (spi_rst_n),
@@ -649,6 +653,7 @@ module doris_core
   station_table u_table (
     .clk           (clk),
     .rst_n         (dp_rst_n),
+    .scan_en       (scan_en),
     .ready         (table_ready),
     .tw_req        (tw_req),
     .tw_channel    (tw_channel),
@@ -688,6 +693,7 @@ module doris_core
   sorter u_sorter (
     .clk           (clk),
     .rst_n         (dp_rst_n),
+    .scan_en       (scan_en),
     .ready         (sorter_ready),
     .table_changed (table_changed),
     .table_refused (table_refused),
@@ -773,6 +779,7 @@ module doris_core
   ) u_hist_a (
     .clk            (clk),
     .rst_n          (dp_rst_n),
+    .scan_en        (scan_en),
     .ready          (hist_a_ready),
     .in_valid       (audio_a_valid),
     .in_sample      (audio_a),
@@ -824,6 +831,7 @@ module doris_core
   ) u_hist_b (
     .clk            (clk),
     .rst_n          (dp_rst_n),
+    .scan_en        (scan_en),
     .ready          (hist_b_ready),
     .in_valid       (audio_b_valid),
     .in_sample      (audio_b),
@@ -908,6 +916,7 @@ module doris_core
   switch_ctrl u_switch (
     .clk              (clk),
     .rst_n            (dp_rst_n),
+    .scan_en          (scan_en),
     .reg_req          (unit_req[SWITCH]),
     .reg_write        (unit_write),
     .reg_addr         (unit_addr),

@@ -7,6 +7,7 @@ module history #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        ready,
 
   // audio capture
@@ -67,6 +68,15 @@ module history #(
   logic        window_read;
   logic        delay_grant;
   logic        clear_grant;
+  logic        request_load;
+  logic        data_load;
+  logic        fill_clear;
+
+  logic        request_clk;
+  logic        data_clk;
+  logic        clear_clk;
+  logic        capture_clk;
+  logic        fill_clk;
 
   logic [2:0]  window_read_pipe;
   logic [2:0]  delay_read_pipe;
@@ -92,39 +102,71 @@ module history #(
   assign delay_grant          = dl_borrow & dl_req & ~delay_busy & ~window_grant & ~correlator_grant;
   assign clear_grant          = ~ready & ~(correlator_grant | window_grant | delay_grant);
 
+  assign request_load = correlator_grant | capture | window_grant | delay_grant | clear_grant;
+  assign data_load    = capture | window_grant | delay_grant | clear_grant;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ram_en    <= 1'b0;
-      ram_we    <= 1'b0;
-      ram_addr  <= '0;
-      ram_wdata <= '0;
-      ram_wmask <= '0;
+      ram_en <= 1'b0;
     end else begin
       ram_en <= correlator_grant | capture | window_write | window_read | delay_grant | clear_grant;
-      if (correlator_grant) begin
-        ram_we   <= 1'b0;
-        ram_addr <= cr_addr;
-      end else if (capture) begin
-        ram_we    <= 1'b1;
-        ram_addr  <= write_index[9:1];
-        ram_wdata <= {in_sample, in_sample};
-        ram_wmask <= write_index[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
-      end else if (window_grant) begin
-        ram_we    <= reg_write;
-        ram_addr  <= reg_addr[8:0];
-        ram_wdata <= reg_wdata;
-        ram_wmask <= 32'hFFFF_FFFF;
-      end else if (delay_grant) begin
-        ram_we    <= dl_write;
-        ram_addr  <= dl_addr[9:1];
-        ram_wdata <= {dl_wdata, dl_wdata};
-        ram_wmask <= dl_addr[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
-      end else if (clear_grant) begin
-        ram_we    <= 1'b1;
-        ram_addr  <= clear_address;
-        ram_wdata <= '0;
-        ram_wmask <= 32'hFFFF_FFFF;
-      end
+    end
+  end
+
+  // request address
+  clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (request_load),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_we   <= 1'b0;
+      ram_addr <= '0;
+    end else if (correlator_grant) begin
+      ram_we   <= 1'b0;
+      ram_addr <= cr_addr;
+    end else if (capture) begin
+      ram_we   <= 1'b1;
+      ram_addr <= write_index[9:1];
+    end else if (window_grant) begin
+      ram_we   <= reg_write;
+      ram_addr <= reg_addr[8:0];
+    end else if (delay_grant) begin
+      ram_we   <= dl_write;
+      ram_addr <= dl_addr[9:1];
+    end else begin
+      ram_we   <= 1'b1;
+      ram_addr <= clear_address;
+    end
+  end
+
+  // write data and mask, kept through correlator reads
+  clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (data_load),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_wdata <= '0;
+      ram_wmask <= '0;
+    end else if (capture) begin
+      ram_wdata <= {in_sample, in_sample};
+      ram_wmask <= write_index[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
+    end else if (window_grant) begin
+      ram_wdata <= reg_wdata;
+      ram_wmask <= 32'hFFFF_FFFF;
+    end else if (delay_grant) begin
+      ram_wdata <= {dl_wdata, dl_wdata};
+      ram_wmask <= dl_addr[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
+    end else begin
+      ram_wdata <= '0;
+      ram_wmask <= 32'hFFFF_FFFF;
     end
   end
 
@@ -132,15 +174,20 @@ module history #(
   // Clearing after reset
   // ----------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_clear_gate (
+    .clk       (clk),
+    .enable    (clear_grant),
+    .scan_en   (scan_en),
+    .gated_clk (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_address <= '0;
       ready         <= 1'b0;
-    end else if (clear_grant) begin
+    end else begin
       clear_address <= clear_address + 9'd1;
-      if (clear_address == 9'd511) begin
-        ready <= 1'b1;
-      end
+      ready         <= (clear_address == 9'd511);
     end
   end
 
@@ -152,25 +199,49 @@ module history #(
   assign oldest     = write_index;
   assign fill_full  = fill_count[10];
 
+  assign fill_clear = clear_fill | window_write | borrow_end;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      borrow_seen <= 1'b0;
+    end else begin
+      borrow_seen <= dl_borrow;
+    end
+  end
+
+  // write index and newest stamp
+  clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index  <= '0;
       newest_stamp <= '0;
-      fill_count   <= '0;
-      borrow_seen  <= 1'b0;
     end else begin
-      borrow_seen <= dl_borrow;
+      write_index  <= write_index + 10'd1;
+      newest_stamp <= stamp;
+    end
+  end
 
-      if (capture) begin
-        write_index  <= write_index + 10'd1;
-        newest_stamp <= stamp;
-      end
+  // fill counter
+  clock_gate u_fill_gate (
+    .clk       (clk),
+    .enable    (fill_clear | (capture & ~fill_full)),
+    .scan_en   (scan_en),
+    .gated_clk (fill_clk)
+  );
 
-      if (clear_fill | window_write | borrow_end) begin
-        fill_count <= '0;
-      end else if (capture & ~fill_full) begin
-        fill_count <= fill_count + 11'd1;
-      end
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_count <= '0;
+    end else if (fill_clear) begin
+      fill_count <= '0;
+    end else begin
+      fill_count <= fill_count + 11'd1;
     end
   end
 
@@ -189,6 +260,7 @@ module history #(
       window_refused_ack <= 1'b0;
       delay_write_ack    <= 1'b0;
     end else begin
+      // 1 bit each: below the 8-bit gate minimum, keep their enables
       if (reg_req) begin
         window_pending <= 1'b1;
       end else if (window_grant) begin

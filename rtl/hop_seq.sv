@@ -5,6 +5,7 @@
 module hop_seq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        scan_run,
   input  logic        fg_sel,
@@ -78,6 +79,8 @@ module hop_seq (
   logic        register_write;
   logic [7:0]  register_index;
   logic        write_range;
+  logic        write_settle;
+  logic        write_dwell;
   logic        write_host;
   logic        write_flags;
   logic        host_accept;
@@ -91,9 +94,16 @@ module hop_seq (
   logic [19:0] dwell_units;
   logic [7:0]  host_channel;
 
+  logic        range_clk;
+  logic        settle_clk;
+  logic        dwell_clk;
+  logic        host_clk;
+
   assign register_index = reg_addr[7:0];
   assign register_write = reg_req && reg_write;
   assign write_range    = register_write && (register_index == ADDR_RANGE);
+  assign write_settle   = register_write && (register_index == ADDR_SETTLE);
+  assign write_dwell    = register_write && (register_index == ADDR_DWELL);
   assign write_host     = register_write && (register_index == ADDR_HOST_TUNE);
   assign write_flags    = register_write && (register_index == ADDR_FLAGS);
   assign host_accept    = write_host && !switch_hold && (reg_wdata[7:0] <= CHANNEL_LAST);
@@ -101,27 +111,69 @@ module hop_seq (
   assign write_first    = (reg_wdata[7:0] > CHANNEL_LAST) ? CHANNEL_LAST : reg_wdata[7:0];
   assign write_last     = (reg_wdata[15:8] > CHANNEL_LAST) ? CHANNEL_LAST : reg_wdata[15:8];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // scan range
+  clock_gate u_range_gate (
+    .clk       (clk),
+    .enable    (write_range),
+    .scan_en   (scan_en),
+    .gated_clk (range_clk)
+  );
+
+  always_ff @(posedge range_clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_first   <= 8'd0;
-      scan_last    <= CHANNEL_LAST;
+      scan_first <= 8'd0;
+      scan_last  <= CHANNEL_LAST;
+    end else begin
+      scan_first <= write_first;
+      scan_last  <= write_last;
+    end
+  end
+
+  // settle time
+  clock_gate u_settle_gate (
+    .clk       (clk),
+    .enable    (write_settle),
+    .scan_en   (scan_en),
+    .gated_clk (settle_clk)
+  );
+
+  always_ff @(posedge settle_clk or negedge rst_n) begin
+    if (!rst_n) begin
       settle_units <= 16'h01C0;
-      dwell_units  <= 20'h1C000;
+    end else begin
+      settle_units <= reg_wdata[15:0];
+    end
+  end
+
+  // dwell time
+  clock_gate u_dwell_gate (
+    .clk       (clk),
+    .enable    (write_dwell),
+    .scan_en   (scan_en),
+    .gated_clk (dwell_clk)
+  );
+
+  always_ff @(posedge dwell_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_units <= 20'h1C000;
+    end else begin
+      dwell_units <= reg_wdata[19:0];
+    end
+  end
+
+  // host retune channel
+  clock_gate u_host_gate (
+    .clk       (clk),
+    .enable    (host_accept),
+    .scan_en   (scan_en),
+    .gated_clk (host_clk)
+  );
+
+  always_ff @(posedge host_clk or negedge rst_n) begin
+    if (!rst_n) begin
       host_channel <= 8'd0;
-    end else if (register_write) begin
-      if (register_index == ADDR_RANGE) begin
-        scan_first <= write_first;
-        scan_last  <= write_last;
-      end
-      if (register_index == ADDR_SETTLE) begin
-        settle_units <= reg_wdata[15:0];
-      end
-      if (register_index == ADDR_DWELL) begin
-        dwell_units <= reg_wdata[19:0];
-      end
-      if (host_accept) begin
-        host_channel <= reg_wdata[7:0];
-      end
+    end else begin
+      host_channel <= reg_wdata[7:0];
     end
   end
 
@@ -135,22 +187,36 @@ module hop_seq (
   logic        timer_clear;
   logic        settle_over;
   logic        dwell_over;
+  logic        timer_clk;
 
   assign settle_over = (timer >= {4'd0, settle_units});
   assign dwell_over  = (timer >= dwell_units);
 
+  // the prescaler counts every cycle, cleared or not
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prescale <= '0;
-      timer    <= '0;
     end else if (timer_clear) begin
       prescale <= '0;
-      timer    <= '0;
     end else begin
       prescale <= prescale + 8'd1;
-      if ((prescale == 8'hFF) && (timer != 20'hFFFFF)) begin
-        timer <= timer + 20'd1;
-      end
+    end
+  end
+
+  clock_gate u_timer_gate (
+    .clk       (clk),
+    .enable    (timer_clear | ((prescale == 8'hFF) & (timer != 20'hFFFFF))),
+    .scan_en   (scan_en),
+    .gated_clk (timer_clk)
+  );
+
+  always_ff @(posedge timer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timer <= '0;
+    end else if (timer_clear) begin
+      timer <= '0;
+    end else begin
+      timer <= timer + 20'd1;
     end
   end
 
@@ -186,6 +252,19 @@ module hop_seq (
   logic        enter_hold;
   logic        leave_step;
   logic        quality_arrives;
+  logic        step_clk;
+  logic        next_clk;
+  logic        pass_clk;
+  logic        status_clk;
+  logic        quality_clk;
+  logic        held_clk;
+  logic        begin_step;
+  logic        record_done;
+  logic        pass_done;
+  logic        next_load;
+  logic        status_load;
+  logic        quality_load;
+  logic        enter_record;
 
   // a scan step begins once scan_run has been 1 for two cycles, so that
   // its rising edge has already marked the pass to start at the first channel
@@ -203,36 +282,33 @@ module hop_seq (
                            || (state == STATE_RETUNE)
                            || ((state == STATE_DWELL) && dwell_over);
 
+  assign begin_step   = begin_host || begin_scan;
+  assign record_done  = (state == STATE_RECORD) && tw_ack && !step_host;
+  assign pass_done    = record_done && (step_channel == scan_last);
+  assign next_load    = (begin_scan && restart_pass) || record_done;
+  assign status_load  = (state == STATE_STATUS) && spi_done;
+  assign quality_load = quality_arrives || (state == STATE_RETUNE);
+  assign enter_record = !enter_hold && !leave_step
+                        && (((state == STATE_DWELL) && dwell_over && (quality_seen || bg_done))
+                            || ((state == STATE_QUALITY) && (bg_done || dwell_over)));
+
+  // 1 bit each or the 4-bit state: below the 8-bit gate minimum, keep their enables
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= STATE_IDLE;
-      step_host      <= 1'b0;
-      step_tuner     <= 1'b0;
-      step_channel   <= '0;
-      scan_next      <= '0;
       restart_pass   <= 1'b0;
       scan_run_last  <= 1'b0;
-      pass_count     <= '0;
       host_request   <= 1'b0;
       status_command <= 1'b0;
       spi_start      <= 1'b0;
       bg_retune      <= 1'b0;
       bg_start       <= 1'b0;
-      settled        <= 1'b0;
-      tuner_status   <= '0;
-      quality_seen   <= 1'b0;
-      strength       <= '0;
-      multipath      <= '0;
-      adjacent       <= '0;
-      held_sync      <= 1'b0;
-      held_pi_valid  <= 1'b0;
-      held_pi        <= '0;
       evt_scan_pass  <= 1'b0;
     end else begin
       spi_start     <= 1'b0;
       bg_retune     <= 1'b0;
       bg_start      <= 1'b0;
-      evt_scan_pass <= 1'b0;
+      evt_scan_pass <= pass_done;
       scan_run_last <= scan_run;
 
       if ((scan_run && !scan_run_last) || write_range) begin
@@ -242,34 +318,19 @@ module hop_seq (
         host_request <= 1'b1;
       end
 
-      if (quality_arrives) begin
-        quality_seen <= 1'b1;
-        strength     <= bg_strength;
-        multipath    <= bg_multipath;
-        adjacent     <= bg_adjacent;
-      end
-
       case (state)
         STATE_IDLE: begin
-          if (begin_host || begin_scan) begin
-            state      <= STATE_PREPARE;
-            bg_retune  <= 1'b1;
-            step_tuner <= !fg_sel;
-            step_host  <= begin_host;
+          if (begin_step) begin
+            state     <= STATE_PREPARE;
+            bg_retune <= 1'b1;
           end
           if (begin_host) begin
-            step_channel <= host_channel;
             if (!host_accept) begin
               host_request <= 1'b0;
             end
           end else if (begin_scan) begin
-            step_channel <= restart_pass ? scan_first : scan_next;
             if (!write_range) begin
               restart_pass <= 1'b0;
-            end
-            // a dropped first step of a pass resumes at its own channel
-            if (restart_pass) begin
-              scan_next <= scan_first;
             end
           end
         end
@@ -312,10 +373,6 @@ module hop_seq (
         end
 
         STATE_STATUS: begin
-          if (spi_done) begin
-            tuner_status <= spi_status;
-            settled      <= spi_status[0];
-          end
           if (enter_hold) begin
             state <= STATE_HOLD;
           end else if (leave_step) begin
@@ -327,12 +384,8 @@ module hop_seq (
         end
 
         STATE_RETUNE: begin
-          state        <= STATE_DWELL;
-          bg_start     <= 1'b1;
-          quality_seen <= 1'b0;
-          strength     <= '0;
-          multipath    <= '0;
-          adjacent     <= '0;
+          state    <= STATE_DWELL;
+          bg_start <= 1'b1;
         end
 
         STATE_DWELL: begin
@@ -342,10 +395,7 @@ module hop_seq (
             state <= STATE_IDLE;
           end else if (dwell_over) begin
             if (quality_seen || bg_done) begin
-              state         <= STATE_RECORD;
-              held_sync     <= rds_sync;
-              held_pi_valid <= rds_pi_valid;
-              held_pi       <= rds_pi_valid ? rds_pi : 16'd0;
+              state <= STATE_RECORD;
             end else begin
               state <= STATE_QUALITY;
             end
@@ -358,25 +408,13 @@ module hop_seq (
           end else if (leave_step) begin
             state <= STATE_IDLE;
           end else if (bg_done || dwell_over) begin
-            state         <= STATE_RECORD;
-            held_sync     <= rds_sync;
-            held_pi_valid <= rds_pi_valid;
-            held_pi       <= rds_pi_valid ? rds_pi : 16'd0;
+            state <= STATE_RECORD;
           end
         end
 
         STATE_RECORD: begin
           if (tw_ack) begin
             state <= STATE_IDLE;
-            if (!step_host) begin
-              if (step_channel == scan_last) begin
-                scan_next     <= scan_first;
-                pass_count    <= pass_count + 8'd1;
-                evt_scan_pass <= 1'b1;
-              end else begin
-                scan_next <= channel_after;
-              end
-            end
           end
         end
 
@@ -395,6 +433,126 @@ module hop_seq (
       if (enter_hold && step_host) begin
         host_request <= 1'b1;
       end
+    end
+  end
+
+  // step channel, tuner and kind
+  clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (begin_step),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_host    <= 1'b0;
+      step_tuner   <= 1'b0;
+      step_channel <= '0;
+    end else begin
+      step_host    <= begin_host;
+      step_tuner   <= !fg_sel;
+      step_channel <= begin_host ? host_channel : (restart_pass ? scan_first : scan_next);
+    end
+  end
+
+  // A dropped first step of a pass resumes at its own channel, so the next
+  // channel is set to SCAN_FIRST as that step begins.
+  clock_gate u_next_gate (
+    .clk       (clk),
+    .enable    (next_load),
+    .scan_en   (scan_en),
+    .gated_clk (next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_next <= '0;
+    end else if (begin_scan || (step_channel == scan_last)) begin
+      scan_next <= scan_first;
+    end else begin
+      scan_next <= channel_after;
+    end
+  end
+
+  // pass counter
+  clock_gate u_pass_gate (
+    .clk       (clk),
+    .enable    (pass_done),
+    .scan_en   (scan_en),
+    .gated_clk (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_count <= '0;
+    end else begin
+      pass_count <= pass_count + 8'd1;
+    end
+  end
+
+  // tuner status
+  clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (status_load),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tuner_status <= '0;
+      settled      <= 1'b0;
+    end else begin
+      tuner_status <= spi_status;
+      settled      <= spi_status[0];
+    end
+  end
+
+  // quality figures, cleared as the dwell starts
+  clock_gate u_quality_gate (
+    .clk       (clk),
+    .enable    (quality_load),
+    .scan_en   (scan_en),
+    .gated_clk (quality_clk)
+  );
+
+  always_ff @(posedge quality_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quality_seen <= 1'b0;
+      strength     <= '0;
+      multipath    <= '0;
+      adjacent     <= '0;
+    end else if (quality_arrives) begin
+      quality_seen <= 1'b1;
+      strength     <= bg_strength;
+      multipath    <= bg_multipath;
+      adjacent     <= bg_adjacent;
+    end else begin
+      quality_seen <= 1'b0;
+      strength     <= '0;
+      multipath    <= '0;
+      adjacent     <= '0;
+    end
+  end
+
+  // RDS state, held for the record
+  clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (enter_record),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_sync     <= 1'b0;
+      held_pi_valid <= 1'b0;
+      held_pi       <= '0;
+    end else begin
+      held_sync     <= rds_sync;
+      held_pi_valid <= rds_pi_valid;
+      held_pi       <= rds_pi_valid ? rds_pi : 16'd0;
     end
   end
 

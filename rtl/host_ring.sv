@@ -5,6 +5,7 @@
 module host_ring (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        ring_cs_n,
   input  logic        ring_sdi,
@@ -30,6 +31,9 @@ module host_ring (
   logic        started;
   logic        frame_ok;
   logic        resp_new;
+  logic        shift_in;
+  logic        frame_end;
+  logic        shift_clk;
 
   // ----------------------------------------------------------------------
   // Response toggle synchroniser
@@ -63,9 +67,13 @@ module host_ring (
   // in a chain of devices this device keeps the last 48 bits
   assign frame_ok = whole & (bit_count == 6'd0);
 
+  assign shift_in  = ~ring_cs_n & (in_frame | cs_was_high);
+  assign frame_end = ring_cs_n & in_frame;
+
+  // Frame state and toggles keep their enables on the free clock, because the
+  // banks are under 8 bits and the toggles are crossing sources.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shift        <= 48'd0;
       in_frame     <= 1'b0;
       cs_was_high  <= 1'b0;
       bit_count    <= 6'd0;
@@ -81,38 +89,53 @@ module host_ring (
         resp_seen <= resp_sync;
       end
 
-      if (!ring_cs_n) begin
-        if (in_frame | cs_was_high) begin
-          shift    <= {shift[46:0], ring_sdi};
-          in_frame <= 1'b1;
-          if (!in_frame) begin
-            bit_count <= 6'd1;
-            whole     <= 1'b0;
-          end else if (bit_count == 6'd47) begin
-            bit_count <= 6'd0;
-            whole     <= 1'b1;
-          end else begin
-            bit_count <= bit_count + 6'd1;
-          end
+      if (shift_in) begin
+        in_frame <= 1'b1;
+        if (!in_frame) begin
+          bit_count <= 6'd1;
+          whole     <= 1'b0;
+        end else if (bit_count == 6'd47) begin
+          bit_count <= 6'd0;
+          whole     <= 1'b1;
+        end else begin
+          bit_count <= bit_count + 6'd1;
         end
-      end else if (in_frame) begin
+      end else if (frame_end) begin
         in_frame <= 1'b0;
-        shift    <= 48'd0;
         if (frame_ok & ~outstanding) begin
           cmd_toggle  <= ~cmd_toggle;
           outstanding <= 1'b1;
         end else begin
           error_toggle <= ~error_toggle;
         end
-      end else if (resp_new) begin
-        shift       <= resp_frame;
+      end else if (ring_cs_n & resp_new) begin
         resp_seen   <= resp_sync;
         outstanding <= 1'b0;
       end
     end
   end
 
-  // held command frame
+  // shift register: ring data in, cleared at the frame end, response loaded
+  clock_gate u_shift_gate (
+    .clk       (clk),
+    .enable    (shift_in | frame_end | (ring_cs_n & resp_new)),
+    .scan_en   (scan_en),
+    .gated_clk (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= 48'd0;
+    end else if (shift_in) begin
+      shift <= {shift[46:0], ring_sdi};
+    end else if (frame_end) begin
+      shift <= 48'd0;
+    end else begin
+      shift <= resp_frame;
+    end
+  end
+
+  // held command frame, a crossing source: stays on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_frame <= 48'd0;

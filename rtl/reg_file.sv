@@ -7,6 +7,7 @@ module reg_file
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   dp_rst_n,
 
   // host ring handoff
@@ -105,6 +106,13 @@ module reg_file
   logic                     tunb_alive_q;
   logic [WATCHDOG_BITS-1:0] tuna_idle;
   logic [WATCHDOG_BITS-1:0] tunb_idle;
+  logic                     command_load;
+  logic                     irq_write;
+  logic                     command_clk;
+  logic                     irq_enable_clk;
+  logic                     irq_clk;
+  logic                     tuna_idle_clk;
+  logic                     tunb_idle_clk;
 
   // ----------------------------------------------------------------------
   // Command handoff from the ring domain
@@ -174,12 +182,32 @@ module reg_file
     end
   end
 
+  assign command_load = (state == IDLE) & new_command;
+
+  // command held for the access
+  clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (command_load),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write <= 1'b0;
+      addr  <= '0;
+      wdata <= '0;
+    end else begin
+      write <= cmd_frame[47];
+      addr  <= cmd_frame[46:32];
+      wdata <= cmd_frame[31:0];
+    end
+  end
+
+  // the response frame is a crossing source and stays on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
-      write       <= 1'b0;
-      addr        <= '0;
-      wdata       <= '0;
       unit_req    <= '0;
       resp_frame  <= '0;
       resp_toggle <= 1'b0;
@@ -188,9 +216,6 @@ module reg_file
       case (state)
         IDLE: begin
           if (new_command) begin
-            write <= cmd_frame[47];
-            addr  <= cmd_frame[46:32];
-            wdata <= cmd_frame[31:0];
             state <= ISSUE;
           end
         end
@@ -237,17 +262,28 @@ module reg_file
 
   assign global_write = (state == ISSUE) & global_hit & write;
 
+  // CTRL drives the soft resets, a crossing, so it stays on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl       <= '0;
+      ctrl <= '0;
+    end else if (global_write && addr == ADDR_CTRL) begin
+      ctrl <= wdata[7:0];
+    end
+  end
+
+  // interrupt enables
+  clock_gate u_irq_enable_gate (
+    .clk       (clk),
+    .enable    (global_write & (addr == ADDR_IRQ_EN)),
+    .scan_en   (scan_en),
+    .gated_clk (irq_enable_clk)
+  );
+
+  always_ff @(posedge irq_enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
       irq_enable <= '0;
-    end else if (global_write) begin
-      if (addr == ADDR_CTRL) begin
-        ctrl <= wdata[7:0];
-      end
-      if (addr == ADDR_IRQ_EN) begin
-        irq_enable <= wdata[9:0];
-      end
+    end else begin
+      irq_enable <= wdata[9:0];
     end
   end
 
@@ -259,10 +295,19 @@ module reg_file
   assign srst_core  = ctrl[7];
 
   // hardware set wins over a host clear in the same cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign irq_write = global_write & (addr == ADDR_IRQ);
+
+  clock_gate u_irq_gate (
+    .clk       (clk),
+    .enable    (irq_write | (|irq_events)),
+    .scan_en   (scan_en),
+    .gated_clk (irq_clk)
+  );
+
+  always_ff @(posedge irq_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq <= '0;
-    end else if (global_write && addr == ADDR_IRQ) begin
+    end else if (irq_write) begin
       irq <= (irq & ~wdata[9:0]) | irq_events;
     end else begin
       irq <= irq | irq_events;
@@ -306,23 +351,46 @@ module reg_file
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tuna_idle    <= '1;
-      tunb_idle    <= '1;
       tuna_alive_q <= 1'b0;
       tunb_alive_q <= 1'b0;
     end else begin
       tuna_alive_q <= tuna_alive;
       tunb_alive_q <= tunb_alive;
-      if (tuna_word) begin
-        tuna_idle <= '0;
-      end else if (tuna_alive) begin
-        tuna_idle <= tuna_idle + 1'b1;
-      end
-      if (tunb_word) begin
-        tunb_idle <= '0;
-      end else if (tunb_alive) begin
-        tunb_idle <= tunb_idle + 1'b1;
-      end
+    end
+  end
+
+  // each idle counter stops once it saturates
+  clock_gate u_tuna_idle_gate (
+    .clk       (clk),
+    .enable    (tuna_word | tuna_alive),
+    .scan_en   (scan_en),
+    .gated_clk (tuna_idle_clk)
+  );
+
+  always_ff @(posedge tuna_idle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tuna_idle <= '1;
+    end else if (tuna_word) begin
+      tuna_idle <= '0;
+    end else begin
+      tuna_idle <= tuna_idle + 1'b1;
+    end
+  end
+
+  clock_gate u_tunb_idle_gate (
+    .clk       (clk),
+    .enable    (tunb_word | tunb_alive),
+    .scan_en   (scan_en),
+    .gated_clk (tunb_idle_clk)
+  );
+
+  always_ff @(posedge tunb_idle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tunb_idle <= '1;
+    end else if (tunb_word) begin
+      tunb_idle <= '0;
+    end else begin
+      tunb_idle <= tunb_idle + 1'b1;
     end
   end
 

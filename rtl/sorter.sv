@@ -5,6 +5,7 @@
 module sorter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        ready,
 
   input  logic        table_changed,
@@ -58,6 +59,17 @@ module sorter (
 
   logic [7:0]  clear_addr;
   logic        clearing;
+
+  logic        fetch_clk;
+  logic        sum_clk;
+  logic        key_clk;
+  logic        index_clk;
+  logic        step_clk;
+  logic        carry_clk;
+  logic        swap_clk;
+  logic        clear_clk;
+  logic        write_clk;
+  logic        read_clk;
 
   // ----------------------------------------------------------------------
   // Host access decode
@@ -118,19 +130,31 @@ module sorter (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // fetch counter
+  clock_gate u_fetch_gate (
+    .clk       (clk),
+    .enable    (sort_start | sr_ack),
+    .scan_en   (scan_en),
+    .gated_clk (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_count <= 9'd0;
-      sr_req      <= 1'b0;
-      sum_valid   <= 1'b0;
-      next_valid  <= 1'b0;
+    end else if (sort_start) begin
+      fetch_count <= 9'd0;
     end else begin
-      if (sort_start) begin
-        fetch_count <= 9'd0;
-      end else if (sr_ack) begin
-        fetch_count <= fetch_count + 9'd1;
-      end
+      fetch_count <= fetch_count + 9'd1;
+    end
+  end
 
+  // 1 bit each: below the 8-bit gate minimum, keep their enables
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sr_req     <= 1'b0;
+      sum_valid  <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
       if (sr_ack) begin
         sr_req <= 1'b0;
       end else if (state == SORT & ~fetch_count[8] & ~sr_req & ~sum_valid & ~next_valid) begin
@@ -149,15 +173,30 @@ module sorter (
 
   assign sr_channel = fetch_count[7:0];
 
-  always_ff @(posedge clk) begin
-    if (sr_ack) begin
-      sum          <= record_sum;
-      sum_measured <= sr_record[41];
-      sum_channel  <= fetch_count[7:0];
-    end
-    if (sum_valid) begin
-      next_key <= {clamped, ~sum_channel};
-    end
+  // score stage, loaded with each record
+  clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (sr_ack),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum          <= record_sum;
+    sum_measured <= sr_record[41];
+    sum_channel  <= fetch_count[7:0];
+  end
+
+  // key stage
+  clock_gate u_key_gate (
+    .clk       (clk),
+    .enable    (sum_valid),
+    .scan_en   (scan_en),
+    .gated_clk (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    next_key <= {clamped, ~sum_channel};
   end
 
   // ----------------------------------------------------------------------
@@ -182,6 +221,7 @@ module sorter (
   logic        engine_write;
   logic [7:0]  engine_addr;
   logic [7:0]  compare_addr;
+  logic        pass_end;
 
   assign pass_start = (state == SORT) & ~pass_active & next_valid;
   assign last_step  = (step == {1'b0, pass_index, 1'b1} + 10'd2);
@@ -195,36 +235,68 @@ module sorter (
   assign engine_addr  = step[0] ? compare_addr : step[8:1];
   assign compare_addr = step[8:1] - 8'd1;
 
+  assign pass_end = pass_active & last_step;
+
+  // 1 bit: below the 8-bit gate minimum, keeps its enable
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_active <= 1'b0;
-      pass_index  <= 8'd0;
-      step        <= 10'd0;
-    end else begin
-      if (sort_start) begin
-        pass_index <= 8'd0;
-      end else if (pass_active & last_step) begin
-        pass_index <= pass_index + 8'd1;
-      end
-
-      if (pass_start) begin
-        pass_active <= 1'b1;
-      end else if (pass_active & last_step) begin
-        pass_active <= 1'b0;
-      end
-
-      if (pass_active & last_step) begin
-        step <= 10'd0;
-      end else if (pass_start | pass_active) begin
-        step <= step + 10'd1;
-      end
+    end else if (pass_start) begin
+      pass_active <= 1'b1;
+    end else if (pass_end) begin
+      pass_active <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // pass index
+  clock_gate u_index_gate (
+    .clk       (clk),
+    .enable    (sort_start | pass_end),
+    .scan_en   (scan_en),
+    .gated_clk (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_index <= 8'd0;
+    end else if (sort_start) begin
+      pass_index <= 8'd0;
+    end else begin
+      pass_index <= pass_index + 8'd1;
+    end
+  end
+
+  // step counter
+  clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (pass_start | pass_active),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 10'd0;
+    end else if (pass_end) begin
+      step <= 10'd0;
+    end else begin
+      step <= step + 10'd1;
+    end
+  end
+
+  // The compare now ends at the carry's gate enable, whose clock arrives
+  // early. The loop stays one cycle and must not be pipelined.
+  clock_gate u_carry_gate (
+    .clk       (clk),
+    .enable    (pass_start | engine_write),
+    .scan_en   (scan_en),
+    .gated_clk (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
     if (pass_start) begin
       carry <= next_key;
-    end else if (compare & better) begin
+    end else begin
       carry <= entry_key;
     end
   end
@@ -243,7 +315,6 @@ module sorter (
       pending    <= 1'b0;
       hold       <= 1'b0;
       refused    <= 1'b0;
-      swap_count <= 16'd0;
       evt_swap   <= 1'b0;
     end else begin
       case (state)
@@ -264,9 +335,6 @@ module sorter (
         end
       endcase
 
-      if (swap_now) begin
-        swap_count <= swap_count + 16'd1;
-      end
       evt_swap <= swap_now;
 
       if (table_changed | sort_command) begin
@@ -287,21 +355,42 @@ module sorter (
     end
   end
 
+  // swap counter
+  clock_gate u_swap_gate (
+    .clk       (clk),
+    .enable    (swap_now),
+    .scan_en   (scan_en),
+    .gated_clk (swap_clk)
+  );
+
+  always_ff @(posedge swap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_count <= 16'd0;
+    end else begin
+      swap_count <= swap_count + 16'd1;
+    end
+  end
+
   // ----------------------------------------------------------------------
   // Rank list clear after reset
   // ----------------------------------------------------------------------
 
   assign clearing = ~ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_clear_gate (
+    .clk       (clk),
+    .enable    (clearing),
+    .scan_en   (scan_en),
+    .gated_clk (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_addr <= 8'd0;
       ready      <= 1'b0;
-    end else if (clearing) begin
+    end else begin
       clear_addr <= clear_addr + 8'd1;
-      if (clear_addr == 8'd255) begin
-        ready <= 1'b1;
-      end
+      ready      <= (clear_addr == 8'd255);
     end
   end
 
@@ -353,10 +442,17 @@ module sorter (
   // write data is zero from reset until the first insertion write
   logic [15:0] write_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (engine_write),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_data <= 16'd0;
-    end else if (engine_write) begin
+    end else begin
       write_data <= {~carry[7:0], carry[15:8]};
     end
   end
@@ -389,19 +485,32 @@ module sorter (
       host_read_2 <= 1'b0;
       host_read_3 <= 1'b0;
       reg_ack     <= 1'b0;
-      reg_rdata   <= 32'd0;
     end else begin
       host_read_1 <= window_read;
       host_read_2 <= host_read_1;
       host_read_3 <= host_read_2;
       reg_ack     <= (reg_req & ~window_read) | host_read_3;
-      if (host_read_3) begin
-        reg_rdata <= {16'd0, front ? rank1_rdata : rank0_rdata};
-      end else if (block_read) begin
-        reg_rdata <= block_data;
-      end else begin
-        reg_rdata <= 32'd0;
-      end
+    end
+  end
+
+  // Read data is nonzero only in the cycle after a read, which always raises
+  // reg_ack, so the gate also opens on reg_ack to return it to zero.
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (host_read_3 | block_read | reg_ack),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= 32'd0;
+    end else if (host_read_3) begin
+      reg_rdata <= {16'd0, front ? rank1_rdata : rank0_rdata};
+    end else if (block_read) begin
+      reg_rdata <= block_data;
+    end else begin
+      reg_rdata <= 32'd0;
     end
   end
 

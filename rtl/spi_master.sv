@@ -5,6 +5,7 @@
 module spi_master (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        spi_phase0,
 
   input  logic        spi_clk,
@@ -38,13 +39,22 @@ module spi_master (
   logic        mosi_next;
   logic        spi_phase1;
   logic        miso_sampled;
+  logic        command_load;
+  logic        shift_out;
+  logic        status_shift;
+  logic        shift_clk;
+  logic        status_clk;
 
+  assign command_load = command_start && !pending && !active;
+  assign shift_out    = spi_phase0 && (pending || (active && (step != 5'd24) && (step != 5'd25)));
+  assign status_shift = spi_phase1 && active && (step >= 5'd10) && (step <= 5'd25);
+
+  // control, 5 bits and less: below the 8-bit gate minimum, keeps its enables
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending      <= 1'b0;
       active       <= 1'b0;
       step         <= '0;
-      shift        <= '0;
       select_next  <= 1'b0;
       mosi_next    <= 1'b0;
       command_done <= 1'b0;
@@ -53,9 +63,8 @@ module spi_master (
       command_done <= 1'b0;
       spi_phase1   <= spi_phase0;
 
-      if (command_start && !pending && !active) begin
+      if (command_load) begin
         pending <= 1'b1;
-        shift   <= command_word;
       end
 
       if (spi_phase0 && pending) begin
@@ -64,7 +73,6 @@ module spi_master (
         step        <= 5'd1;
         select_next <= 1'b1;
         mosi_next   <= shift[23];
-        shift       <= {shift[22:0], 1'b0};
       end else if (spi_phase0 && active) begin
         step <= step + 5'd1;
         if (step == 5'd24) begin
@@ -76,17 +84,41 @@ module spi_master (
           command_done <= 1'b1;
         end else begin
           mosi_next <= shift[23];
-          shift     <= {shift[22:0], 1'b0};
         end
       end
     end
   end
 
+  // command shift register
+  clock_gate u_shift_gate (
+    .clk       (clk),
+    .enable    (command_load | shift_out),
+    .scan_en   (scan_en),
+    .gated_clk (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= '0;
+    end else if (command_load) begin
+      shift <= command_word;
+    end else begin
+      shift <= {shift[22:0], 1'b0};
+    end
+  end
+
   // status bits arrive on the rising edges of steps 9 to 24
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (status_shift),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_status <= '0;
-    end else if (spi_phase1 && active && (step >= 5'd10) && (step <= 5'd25)) begin
+    end else begin
       command_status <= {command_status[14:0], miso_sampled};
     end
   end
@@ -95,6 +127,7 @@ module spi_master (
   // boundary registers on spi_clk
   // ----------------------------------------------------------------------
 
+  // single bits at the pins: below the 8-bit gate minimum, on the free spi_clk
   logic select_out;
   logic mosi_out;
 

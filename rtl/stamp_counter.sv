@@ -8,6 +8,7 @@ module stamp_counter (
   output logic [31:0] stamp
 );
 
+  // counts every cycle, so it stays on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stamp <= '0;

@@ -5,6 +5,7 @@
 module station_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        ready,
 
   input  logic        tw_req,
@@ -57,6 +58,11 @@ module station_table (
   logic       half_3;
   logic       mask_low;
   logic       mask_high;
+  logic       data_load;
+
+  logic       clear_clk;
+  logic       data_clk;
+  logic       read_clk;
 
   assign clearing    = ~ready;
   assign host_take   = reg_req & ready;
@@ -66,15 +72,20 @@ module station_table (
   assign read_take   = sr_req & ~sorter_busy & ready & ~reg_req & ~write_take;
 
   // clear after reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_clear_gate (
+    .clk       (clk),
+    .enable    (clearing),
+    .scan_en   (scan_en),
+    .gated_clk (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_addr <= 8'd0;
       ready      <= 1'b0;
-    end else if (clearing) begin
+    end else begin
       clear_addr <= clear_addr + 8'd1;
-      if (clear_addr == 8'd255) begin
-        ready <= 1'b1;
-      end
+      ready      <= (clear_addr == 8'd255);
     end
   end
 
@@ -108,13 +119,22 @@ module station_table (
     end
   end
 
-  // write data, loaded only for writes; zero while clearing
-  always_ff @(posedge clk) begin
+  // write data, loaded only for writes and zero while clearing
+  assign data_load = clearing | (host_take & reg_write) | write_take;
+
+  clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (data_load),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (clearing) begin
       ram_wdata <= 64'd0;
     end else if (host_take & reg_write) begin
       ram_wdata <= {reg_wdata, reg_wdata};
-    end else if (write_take) begin
+    end else begin
       ram_wdata <= tw_record;
     end
   end
@@ -159,15 +179,28 @@ module station_table (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= 32'd0;
+      reg_ack <= 1'b0;
     end else begin
       reg_ack <= (host_take & reg_write) | host_refuse | host_read_3;
-      if (host_read_3) begin
-        reg_rdata <= half_3 ? ram_rdata[63:32] : ram_rdata[31:0];
-      end else begin
-        reg_rdata <= 32'd0;
-      end
+    end
+  end
+
+  // Read data is nonzero only in the cycle after host_read_3, which always
+  // raises reg_ack, so the gate also opens on reg_ack to return it to zero.
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (host_read_3 | reg_ack),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= 32'd0;
+    end else if (host_read_3) begin
+      reg_rdata <= half_3 ? ram_rdata[63:32] : ram_rdata[31:0];
+    end else begin
+      reg_rdata <= 32'd0;
     end
   end
 

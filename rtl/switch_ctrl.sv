@@ -5,6 +5,7 @@
 module switch_ctrl (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // register bus
   input  logic               reg_req,
@@ -103,6 +104,8 @@ module switch_ctrl (
   logic        accept;
   logic        estimate_end;
   logic [31:0] read_value;
+  logic        threshold_clk;
+  logic        read_clk;
 
   assign hist_full = fill_a[10] & fill_b[10];
 
@@ -117,6 +120,7 @@ module switch_ctrl (
   assign accept           = (state == IDLE) & (request_estimate | (request_switch & hist_full));
   assign estimate_end     = (state == ESTIMATE) & corr_done;
 
+  // state and flags, 2 bits and less: below the 8-bit gate minimum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= IDLE;
@@ -213,16 +217,27 @@ module switch_ctrl (
   // Registers
   // ----------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_threshold_gate (
+    .clk       (clk),
+    .enable    (reg_req & reg_write & (reg_addr[7:0] == ADDR_THRESHOLD)),
+    .scan_en   (scan_en),
+    .gated_clk (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= THRESHOLD_RESET;
+    end else begin
+      threshold <= reg_wdata[15:0];
+    end
+  end
+
+  // 1 bit each: below the 8-bit gate minimum, keep their enables
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       refused_a <= 1'b0;
       refused_b <= 1'b0;
     end else begin
-      if (reg_req & reg_write & (reg_addr[7:0] == ADDR_THRESHOLD)) begin
-        threshold <= reg_wdata[15:0];
-      end
-
       // hardware set wins over a host clear in the same cycle
       if (window_refused_a) begin
         refused_a <= 1'b1;
@@ -259,10 +274,25 @@ module switch_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_ack   <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= reg_req;
+    end
+  end
+
+  // Read data is nonzero only in the cycle after a request, when reg_ack is
+  // set, so the gate also opens on reg_ack to return it to zero.
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (reg_req | reg_ack),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       reg_rdata <= '0;
     end else begin
-      reg_ack   <= reg_req;
       reg_rdata <= (reg_req & ~reg_write) ? read_value : 32'd0;
     end
   end
