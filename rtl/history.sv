@@ -293,11 +293,24 @@ module history #(
   // Checks
   // ----------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (reg_req) begin
-      assert (reg_addr[14:9] == WINDOW_BASE[14:9]);
+  // The register bus, the freeze and the borrow are defined only once the
+  // first reset has acted, so the checks wait for it. A random or all-ones
+  // start would otherwise trip them before reset.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
     end
-    assert (!(freeze & dl_borrow));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      if (reg_req) begin
+        assert (reg_addr[14:9] == WINDOW_BASE[14:9]);
+      end
+      assert (!(freeze & dl_borrow));
+    end
   end
 
 endmodule
