@@ -343,6 +343,38 @@ in on the rising edge. The core and ``spi_clk`` registers exchange data as
 related synchronous clocks. ``spi_sck`` is ``spi_clk`` through a clock gate
 enabled by the select register, so it pulses only during a command.
 
+Every register bank of the hop sequencer and the SPI master with one load
+enable of at least 8 bits is clocked through its own clock gate on
+``clk_core``, and each configuration register has a gate opened by its write
+strobe. The gates and the registers left on a free clock are listed below.
+
+=================  ===================================  ====  ================================================
+gate               registers                            bits  opened by, or reason for the free clock
+=================  ===================================  ====  ================================================
+u_hop.u_range      ``SCAN_FIRST``, ``SCAN_LAST``        16    write of ``RANGE``
+u_hop.u_settle     settle time                          16    write of ``SETTLE``
+u_hop.u_dwell      dwell time                           20    write of ``DWELL``
+u_hop.u_host       host retune channel                  8     accepted write of ``HOST_TUNE``
+u_hop.u_timer      step timer                           20    timer clear, or prescaler at 255 below the limit
+u_hop.u_step       step channel, tuner and kind         10    start of a step
+u_hop.u_next       next scan channel                    8     start of a pass, or record written by a scan
+u_hop.u_pass       pass count                           8     last record of a pass
+u_hop.u_status     tuner status, settled flag           17    status command done
+u_hop.u_quality    quality figures and their flag       25    quality result, or start of the dwell
+u_hop.u_held       RDS sync, PI code and its flag       18    entry into the record state
+u_spi.u_shift      command shift register               24    command taken, or bit sent
+u_spi.u_status     command status                       16    status bit sampled
+free clock         ``u_hop`` prescaler                  8     counts every cycle
+free clock         ``u_hop`` state, requests, pulses,   16    banks under 8 bits, or loaded every cycle
+                   flags and read acknowledge
+free clock         ``u_spi`` control and step count     11    banks under 8 bits, or loaded every cycle
+free clock         ``u_spi`` boundary registers         3     single bits on ``spi_clk``
+=================  ===================================  ====  ================================================
+
+The gate names are given without their ``_gate`` suffix. In all, 206 bits sit
+behind 13 gates and 38 bits run on a free clock. ``u_spi_sck_gate`` forms the
+forwarded SPI clock and clocks no register of the chip.
+
 2.7  Station table
 ============================================================
 
@@ -359,6 +391,24 @@ pulses ``table_changed`` to the sorter.
 After the core datapath reset the table writes zero into all 256 records, one a
 cycle, and then raises its ready signal. Record formats and the outcome of
 collisions are given in the doris Interface Specification, sections 9.2 and 10.
+
+The station table's gates and its registers on the free clock are listed
+below.
+
+==============  ===========================  ====  ===============================================
+gate            registers                    bits  opened by, or reason for the free clock
+==============  ===========================  ====  ===============================================
+u_clear_gate    clear address, ready         9     clear after reset
+u_data_gate     SRAM write data              64    clear, host write or sequencer write granted
+u_read_gate     host read data               32    host read data returned, or ``reg_ack``
+free clock      SRAM request, mask select    12    loaded every cycle
+free clock      acknowledge and read stages  13    loaded every cycle
+==============  ===========================  ====  ===============================================
+
+The host read data is zero except in the cycle after a read returns. That
+cycle always raises ``reg_ack``, so the read gate also opens on ``reg_ack`` to
+return the register to zero. In all, 105 bits sit behind 3 gates and 25 bits
+run on the free clock.
 
 2.8  Sorter
 ============================================================
@@ -384,6 +434,31 @@ host holds the sorter. A change during a sort leads to another sort after the
 swap. The swap waits for host window reads in flight. After the core datapath
 reset both lists are cleared in 256 cycles. The score and the ordering are
 given in the doris Interface Specification, section 9.3.
+
+The sorter's gates and its registers on the free clock are listed below.
+
+==============  ============================  ====  ==============================================
+gate            registers                     bits  opened by, or reason for the free clock
+==============  ============================  ====  ==============================================
+u_fetch_gate    record fetch count            9     sort start or record returned
+u_sum_gate      score sum, channel            19    record returned
+u_key_gate      next key                      16    score valid
+u_index_gate    pass index                    8     sort start or pass end
+u_step_gate     pass step                     10    pass start or pass active
+u_carry_gate    carried key                   16    pass start or write-back
+u_write_gate    rank list write data          16    write-back
+u_swap_gate     swap count                    16    swap
+u_clear_gate    clear address, ready          9     clear after reset
+u_read_gate     register read data            32    read data returned, or ``reg_ack``
+free clock      rank list request registers   20    loaded every cycle
+free clock      state, flags and valids       10    banks under 8 bits
+free clock      read stages, ``reg_ack``      4     loaded every cycle
+==============  ============================  ====  ==============================================
+
+The write-back decision of the compare loop opens the carry and write-data
+gates, so the one-cycle loop ends at those gates' enables, whose clock
+branch is early. The read gate follows the rule of the station table. In
+all, 151 bits sit behind 10 gates and 34 bits run on the free clock.
 
 2.9  Audio decimator
 ============================================================
@@ -433,6 +508,26 @@ the MPX signal. The output stage reads and writes single samples through its
 own port. A write is acknowledged one cycle after the request and a read three
 cycles after, and a window access in the same cycle goes first. History A is
 never frozen while it is borrowed.
+
+The stamp counter counts every cycle, so its 32 bits run on the free clock.
+The gates of each history and its registers on the free clock are listed
+below.
+
+==============  ============================  ====  ==============================================
+gate            registers                     bits  opened by, or reason for the free clock
+==============  ============================  ====  ==============================================
+u_request_gate  SRAM write flag and address   10    any SRAM grant
+u_data_gate     SRAM write data and mask      64    capture, window, delay-line or clear grant
+u_clear_gate    clear address, ready          10    clear grant
+u_capture_gate  write index, newest stamp     42    capture
+u_fill_gate     fill counter                  11    fill clear, or capture below full
+free clock      SRAM enable                   1     loaded every cycle
+free clock      borrow edge, response stages  13    loaded every cycle
+free clock      window and delay-line busy    2     single bits
+==============  ============================  ====  ==============================================
+
+In all, each history has 137 bits behind 5 gates and 16 bits on the free
+clock.
 
 2.11  Correlator
 ============================================================
@@ -490,6 +585,22 @@ gain to the output stage, flips ``fg_sel`` when a switch ends and drives
 ``switch_hold`` to the hop sequencer. A retune of either tuner clears that
 path's fill counter one cycle later.
 
+The switch control's gates and its registers on the free clock are listed
+below.
+
+================  ============================  ====  ==============================================
+gate              registers                     bits  opened by, or reason for the free clock
+================  ============================  ====  ==============================================
+u_threshold_gate  ``THRESHOLD``                 16    write of ``THRESHOLD``
+u_read_gate       register read data            32    register request, or ``reg_ack``
+free clock        state, flags and pulses       19    banks under 8 bits
+free clock        ``reg_ack``                   1     loaded every cycle
+================  ============================  ====  ==============================================
+
+The read data is zero except in the cycle after a read request, when
+``reg_ack`` is set, so the read gate also opens on ``reg_ack`` to return it to
+zero. In all, 48 bits sit behind 2 gates and 20 bits run on the free clock.
+
 2.13  Output stage, output FIFO and MPX transmitter
 ============================================================
 
@@ -535,6 +646,40 @@ passed to the core, where the register file decodes the address and either
 serves it or sends it on the internal register bus to the unit that owns the
 address. The response goes back into the ring and is shifted out during the
 next frame. The ring and the register file are reset only by ``rst_n``.
+
+The host ring's gate is on ``ring_clk`` and the register file's gates are on
+``clk_core``. They and the registers left on a free clock are listed below.
+Registers that a clock-domain crossing starts from (the command and response
+frames, their toggles and ``CTRL``) and the synchronizers stay on the free
+clock, as the crossings require.
+
+======================  ==============================  ====  ========================================
+gate                    registers                       bits  opened by, or reason for the free clock
+======================  ==============================  ====  ========================================
+u_ring.u_shift          ring shift register             48    bit shifted, frame end or response
+u_regs.u_command        command write flag, address     48    command taken
+                        and data
+u_regs.u_irq_enable     ``IRQ_EN``                      10    write of ``IRQ_EN``
+u_regs.u_irq            ``IRQ``                         10    interrupt event or write of ``IRQ``
+u_regs.u_tuna_idle      tuner A watchdog                12    tuner A word, or count below the limit
+u_regs.u_tunb_idle      tuner B watchdog                12    tuner B word, or count below the limit
+free clock              ``u_ring`` command frame and    49    crossing sources
+                        toggle
+free clock              ``u_ring`` frame state and      14    banks under 8 bits
+                        error toggle
+free clock              ``u_ring`` response             2     synchronizer
+                        synchronizer
+free clock              ``u_regs`` response frame and   57    crossing sources
+                        toggle, ``CTRL``
+free clock              ``u_regs`` command              2     synchronizer
+                        synchronizer
+free clock              ``u_regs`` state and flags      6     banks under 8 bits
+free clock              ``u_regs`` unit requests and    16    loaded every cycle
+                        status pins
+======================  ==============================  ====  ========================================
+
+The gate names are given without their ``_gate`` suffix. In all, 140 bits sit
+behind 6 gates and 146 bits run on a free clock.
 
 2.15  Clocks and resets
 ============================================================
@@ -869,6 +1014,25 @@ rails would run parallel to the Metal5 straps. The address, data and mask
 inputs need about 0.9 ns of hold at the slow corner, so about 630 SRAM input
 pins take hold delay cells, and the channels beside the macros keep room for
 them.
+
+Each wrapper has two clock gates on ``clk_core``. ``u_macro_gate`` drives the
+macro's ``A_CLK`` and is opened by the access enable, so the macro is clocked
+only for a read or a write. ``u_rdata_gate`` clocks the read-data register and
+is opened by a 1-bit register of the read enable (enable and not write), which
+runs on the free clock. The read-data register therefore loads in the cycle
+after each read, including an isolated read that the macro clock alone could
+not follow. The gated bits of the wrappers are listed below.
+
+==============  ===============  ============================  ==========
+wrapper         instances        behind ``u_rdata_gate``       free clock
+==============  ===============  ============================  ==========
+sram_64x64      2                64 bits each                  1 bit each
+sram_256x64     1                64 bits                       1 bit
+sram_256x16     2                16 bits each                  1 bit each
+sram_512x32     2                32 bits each                  1 bit each
+==============  ===============  ============================  ==========
+
+The free bit is the delayed read enable, which loads every cycle.
 
 ------------------------------------------------------------
 8  Floorplan
