@@ -348,32 +348,32 @@ enable of at least 8 bits is clocked through its own clock gate on
 ``clk_core``, and each configuration register has a gate opened by its write
 strobe. The gates and the registers left on a free clock are listed below.
 
-=================  ===================================  ====  ================================================
-gate               registers                            bits  opened by, or reason for the free clock
-=================  ===================================  ====  ================================================
-u_hop.u_range      ``SCAN_FIRST``, ``SCAN_LAST``        16    write of ``RANGE``
-u_hop.u_settle     settle time                          16    write of ``SETTLE``
-u_hop.u_dwell      dwell time                           20    write of ``DWELL``
-u_hop.u_host       host retune channel                  8     accepted write of ``HOST_TUNE``
-u_hop.u_timer      step timer                           20    timer clear, or prescaler at 255 below the limit
-u_hop.u_step       step channel, tuner and kind         10    start of a step
-u_hop.u_next       next scan channel                    8     start of a pass, or record written by a scan
-u_hop.u_pass       pass count                           8     last record of a pass
-u_hop.u_status     tuner status, settled flag           17    status command done
-u_hop.u_quality    quality figures and their flag       25    quality result, or start of the dwell
-u_hop.u_held       RDS sync, PI code and its flag       18    entry into the record state
-u_spi.u_shift      command shift register               24    command taken, or bit sent
-u_spi.u_status     command status                       16    status bit sampled
-free clock         ``u_hop`` prescaler                  8     counts every cycle
-free clock         ``u_hop`` state, requests, pulses,   16    banks under 8 bits, or loaded every cycle
-                   flags and read acknowledge
-free clock         ``u_spi`` control and step count     11    banks under 8 bits, or loaded every cycle
-free clock         ``u_spi`` boundary registers         3     single bits on ``spi_clk``
-=================  ===================================  ====  ================================================
+=====  ===============  ================================  ====  ================================================
+unit   gate             registers                         bits  opened by, or reason for the free clock
+=====  ===============  ================================  ====  ================================================
+u_hop  u_range_gate     ``SCAN_FIRST``, ``SCAN_LAST``     16    write of ``RANGE``
+u_hop  u_settle_gate    settle time                       16    write of ``SETTLE``
+u_hop  u_dwell_gate     dwell time                        20    write of ``DWELL``
+u_hop  u_host_gate      host retune channel               8     accepted write of ``HOST_TUNE``
+u_hop  u_timer_gate     step timer                        20    timer clear, or prescaler at 255 below the limit
+u_hop  u_step_gate      step channel, tuner and kind      10    start of a step
+u_hop  u_next_gate      next scan channel                 8     start of a pass, or record written by a scan
+u_hop  u_pass_gate      pass count                        8     last record of a pass
+u_hop  u_status_gate    tuner status, settled flag        17    status command done
+u_hop  u_quality_gate   quality figures and their flag    25    quality result, or start of the dwell
+u_hop  u_held_gate      RDS sync, PI code and its flag    18    entry into the record state
+u_spi  u_shift_gate     command shift register            24    command taken, or bit sent
+u_spi  u_status_gate    command status                    16    status bit sampled
+u_hop  free clock       prescaler                         8     counts every cycle
+u_hop  free clock       state, requests, pulses, flags    16    banks under 8 bits, or loaded every cycle
+                        and read acknowledge
+u_spi  free clock       control and step count            11    banks under 8 bits, or loaded every cycle
+u_spi  free clock       boundary registers                3     single bits on ``spi_clk``
+=====  ===============  ================================  ====  ================================================
 
-The gate names are given without their ``_gate`` suffix. In all, 206 bits sit
-behind 13 gates and 38 bits run on a free clock. ``u_spi_sck_gate`` forms the
-forwarded SPI clock and clocks no register of the chip.
+In all, 206 bits sit behind 13 gates and 38 bits run on a free clock.
+``u_spi_sck_gate`` forms the forwarded SPI clock and clocks no register of
+the chip.
 
 2.7  Station table
 ============================================================
@@ -653,33 +653,27 @@ Registers that a clock-domain crossing starts from (the command and response
 frames, their toggles and ``CTRL``) and the synchronizers stay on the free
 clock, as the crossings require.
 
-======================  ==============================  ====  ========================================
-gate                    registers                       bits  opened by, or reason for the free clock
-======================  ==============================  ====  ========================================
-u_ring.u_shift          ring shift register             48    bit shifted, frame end or response
-u_regs.u_command        command write flag, address     48    command taken
-                        and data
-u_regs.u_irq_enable     ``IRQ_EN``                      10    write of ``IRQ_EN``
-u_regs.u_irq            ``IRQ``                         10    interrupt event or write of ``IRQ``
-u_regs.u_tuna_idle      tuner A watchdog                12    tuner A word, or count below the limit
-u_regs.u_tunb_idle      tuner B watchdog                12    tuner B word, or count below the limit
-free clock              ``u_ring`` command frame and    49    crossing sources
-                        toggle
-free clock              ``u_ring`` frame state and      14    banks under 8 bits
-                        error toggle
-free clock              ``u_ring`` response             2     synchronizer
-                        synchronizer
-free clock              ``u_regs`` response frame and   57    crossing sources
-                        toggle, ``CTRL``
-free clock              ``u_regs`` command              2     synchronizer
-                        synchronizer
-free clock              ``u_regs`` state and flags      6     banks under 8 bits
-free clock              ``u_regs`` unit requests and    16    loaded every cycle
-                        status pins
-======================  ==============================  ====  ========================================
+======  ===================  ================================  ====  ========================================
+unit    gate                 registers                         bits  opened by, or reason for the free clock
+======  ===================  ================================  ====  ========================================
+u_ring  u_shift_gate         ring shift register               48    bit shifted, frame end or response
+u_regs  u_command_gate       command write flag, address and   48    command taken
+                             data
+u_regs  u_irq_enable_gate    ``IRQ_EN``                        10    write of ``IRQ_EN``
+u_regs  u_irq_gate           ``IRQ``                           10    interrupt event or write of ``IRQ``
+u_regs  u_tuna_idle_gate     tuner A watchdog                  12    tuner A word, or count below the limit
+u_regs  u_tunb_idle_gate     tuner B watchdog                  12    tuner B word, or count below the limit
+u_ring  free clock           command frame and toggle          49    crossing sources
+u_ring  free clock           frame state and error toggle      14    banks under 8 bits
+u_ring  free clock           response synchronizer             2     synchronizer
+u_regs  free clock           response frame and toggle,        57    crossing sources
+                             ``CTRL``
+u_regs  free clock           command synchronizer              2     synchronizer
+u_regs  free clock           state and flags                   6     banks under 8 bits
+u_regs  free clock           unit requests and status pins     16    loaded every cycle
+======  ===================  ================================  ====  ========================================
 
-The gate names are given without their ``_gate`` suffix. In all, 140 bits sit
-behind 6 gates and 146 bits run on a free clock.
+In all, 140 bits sit behind 6 gates and 146 bits run on a free clock.
 
 2.15  Clocks and resets
 ============================================================
