@@ -329,6 +329,7 @@ module doris_core
   host_ring u_ring (
     .clk          (ring_domain_clk),
     .rst_n        (ring_rst_n),
+    .scan_en      (scan_en),
     .ring_cs_n    (ring_cs_n),
     .ring_sdi     (ring_sdi),
     .ring_sdo     (ring_sdo),
@@ -342,6 +343,7 @@ module doris_core
   reg_file u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .dp_rst_n        (dp_rst_n),
     .cmd_frame       (cmd_frame),
     .cmd_toggle      (cmd_toggle),
@@ -461,13 +463,14 @@ module doris_core
   );
 
   sram_64x64 u_filt_a_ram (
-    .clk   (clk),
-    .en    (filt_a_ram_en),
-    .we    (filt_a_ram_we),
-    .addr  (filt_a_ram_addr),
-    .wdata (filt_a_ram_wdata),
-    .wmask (filt_a_ram_wmask),
-    .rdata (filt_a_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (filt_a_ram_en),
+    .we      (filt_a_ram_we),
+    .addr    (filt_a_ram_addr),
+    .wdata   (filt_a_ram_wdata),
+    .wmask   (filt_a_ram_wmask),
+    .rdata   (filt_a_ram_rdata)
   );
 
   chan_filter #(
@@ -498,13 +501,14 @@ module doris_core
   );
 
   sram_64x64 u_filt_b_ram (
-    .clk   (clk),
-    .en    (filt_b_ram_en),
-    .we    (filt_b_ram_we),
-    .addr  (filt_b_ram_addr),
-    .wdata (filt_b_ram_wdata),
-    .wmask (filt_b_ram_wmask),
-    .rdata (filt_b_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (filt_b_ram_en),
+    .we      (filt_b_ram_we),
+    .addr    (filt_b_ram_addr),
+    .wdata   (filt_b_ram_wdata),
+    .wmask   (filt_b_ram_wmask),
+    .rdata   (filt_b_ram_rdata)
   );
 
   cordic_disc u_cordic (
@@ -587,6 +591,7 @@ module doris_core
   hop_seq u_hop (
     .clk           (clk),
     .rst_n         (dp_rst_n),
+    .scan_en       (scan_en),
     .scan_run      (scan_run),
     .fg_sel        (fg_sel),
     .switch_hold   (switch_hold),
@@ -620,6 +625,7 @@ module doris_core
   spi_master u_spi (
     .clk            (clk),
     .rst_n          (dp_rst_n),
+    .scan_en        (scan_en),
     .spi_phase0     (spi_phase0),
     .spi_clk        (spi_clk),
     .spi_rst_n      (spi_rst_n),
@@ -647,6 +653,7 @@ module doris_core
   station_table u_table (
     .clk           (clk),
     .rst_n         (dp_rst_n),
+    .scan_en       (scan_en),
     .ready         (table_ready),
     .tw_req        (tw_req),
     .tw_channel    (tw_channel),
@@ -673,18 +680,20 @@ module doris_core
   );
 
   sram_256x64 u_table_ram (
-    .clk   (clk),
-    .en    (table_ram_en),
-    .we    (table_ram_we),
-    .addr  (table_ram_addr),
-    .wdata (table_ram_wdata),
-    .wmask (table_ram_wmask),
-    .rdata (table_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (table_ram_en),
+    .we      (table_ram_we),
+    .addr    (table_ram_addr),
+    .wdata   (table_ram_wdata),
+    .wmask   (table_ram_wmask),
+    .rdata   (table_ram_rdata)
   );
 
   sorter u_sorter (
     .clk           (clk),
     .rst_n         (dp_rst_n),
+    .scan_en       (scan_en),
     .ready         (sorter_ready),
     .table_changed (table_changed),
     .table_refused (table_refused),
@@ -714,23 +723,25 @@ module doris_core
   );
 
   sram_256x16 u_rank0_ram (
-    .clk   (clk),
-    .en    (rank0_ram_en),
-    .we    (rank0_ram_we),
-    .addr  (rank0_ram_addr),
-    .wdata (rank0_ram_wdata),
-    .wmask (rank0_ram_wmask),
-    .rdata (rank0_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (rank0_ram_en),
+    .we      (rank0_ram_we),
+    .addr    (rank0_ram_addr),
+    .wdata   (rank0_ram_wdata),
+    .wmask   (rank0_ram_wmask),
+    .rdata   (rank0_ram_rdata)
   );
 
   sram_256x16 u_rank1_ram (
-    .clk   (clk),
-    .en    (rank1_ram_en),
-    .we    (rank1_ram_we),
-    .addr  (rank1_ram_addr),
-    .wdata (rank1_ram_wdata),
-    .wmask (rank1_ram_wmask),
-    .rdata (rank1_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (rank1_ram_en),
+    .we      (rank1_ram_we),
+    .addr    (rank1_ram_addr),
+    .wdata   (rank1_ram_wdata),
+    .wmask   (rank1_ram_wmask),
+    .rdata   (rank1_ram_rdata)
   );
 
   // ----------------------------------------------------------------------
@@ -768,6 +779,7 @@ module doris_core
   ) u_hist_a (
     .clk            (clk),
     .rst_n          (dp_rst_n),
+    .scan_en        (scan_en),
     .ready          (hist_a_ready),
     .in_valid       (audio_a_valid),
     .in_sample      (audio_a),
@@ -804,13 +816,14 @@ module doris_core
   );
 
   sram_512x32 u_hist_a_ram (
-    .clk   (clk),
-    .en    (hist_a_ram_en),
-    .we    (hist_a_ram_we),
-    .addr  (hist_a_ram_addr),
-    .wdata (hist_a_ram_wdata),
-    .wmask (hist_a_ram_wmask),
-    .rdata (hist_a_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (hist_a_ram_en),
+    .we      (hist_a_ram_we),
+    .addr    (hist_a_ram_addr),
+    .wdata   (hist_a_ram_wdata),
+    .wmask   (hist_a_ram_wmask),
+    .rdata   (hist_a_ram_rdata)
   );
 
   history #(
@@ -818,6 +831,7 @@ module doris_core
   ) u_hist_b (
     .clk            (clk),
     .rst_n          (dp_rst_n),
+    .scan_en        (scan_en),
     .ready          (hist_b_ready),
     .in_valid       (audio_b_valid),
     .in_sample      (audio_b),
@@ -854,13 +868,14 @@ module doris_core
   );
 
   sram_512x32 u_hist_b_ram (
-    .clk   (clk),
-    .en    (hist_b_ram_en),
-    .we    (hist_b_ram_we),
-    .addr  (hist_b_ram_addr),
-    .wdata (hist_b_ram_wdata),
-    .wmask (hist_b_ram_wmask),
-    .rdata (hist_b_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (hist_b_ram_en),
+    .we      (hist_b_ram_we),
+    .addr    (hist_b_ram_addr),
+    .wdata   (hist_b_ram_wdata),
+    .wmask   (hist_b_ram_wmask),
+    .rdata   (hist_b_ram_rdata)
   );
 
   correlator #(
@@ -902,6 +917,7 @@ module doris_core
   switch_ctrl u_switch (
     .clk              (clk),
     .rst_n            (dp_rst_n),
+    .scan_en          (scan_en),
     .reg_req          (unit_req[SWITCH]),
     .reg_write        (unit_write),
     .reg_addr         (unit_addr),
