@@ -86,11 +86,40 @@ picture: $(FLOW_DIR)/final/$(FLOW_TOP).def
 	convert $(FLOW_DIR)/picture.png -resize 480x480 -colors 128 doc/images/doris_routed.png
 
 # ----------------------------------------------------------------------
+# Pad map against the GDS
+# ----------------------------------------------------------------------
+
+PYTHON_EXE   ?= python3
+PAD_MAP_GDS  := $(FLOW_DIR)/final/$(FLOW_TOP)_filled.gds
+PAD_MAP_CSV  := doc/pad_map.csv
+PAD_MAP_CASE := $(FLOW_DIR)/pad_map_case
+
+.PHONY: check-pad-map check-pad-map-case
+
+check-pad-map: $(PAD_MAP_GDS)
+	$(PYTHON_EXE) scripts/check_pad_map.py --gds $(PAD_MAP_GDS) --map $(PAD_MAP_CSV)
+
+# $(call pad_map_fault,GDS,MAP,ITEM): the check must fail on ITEM
+define pad_map_fault
+	! $(PYTHON_EXE) scripts/check_pad_map.py --gds $(1) --map $(2) > $(PAD_MAP_CASE)/$(3).log 2>&1
+	@grep -m 3 "FAIL $(3) " $(PAD_MAP_CASE)/$(3).log
+endef
+
+# a moved bond pad, two swapped signals and two crossed leads
+check-pad-map-case: $(PAD_MAP_GDS)
+	@mkdir -p $(PAD_MAP_CASE)
+	$(PYTHON_EXE) tests/cases/pad_map_broken.py --gds $(PAD_MAP_GDS) --map $(PAD_MAP_CSV) --out $(PAD_MAP_CASE)
+	$(call pad_map_fault,$(PAD_MAP_CASE)/moved.gds,$(PAD_MAP_CSV),position)
+	$(call pad_map_fault,$(PAD_MAP_CASE)/swapped.gds,$(PAD_MAP_CSV),signal)
+	$(call pad_map_fault,$(PAD_MAP_GDS),$(PAD_MAP_CASE)/crossed.csv,order)
+
+# ----------------------------------------------------------------------
 # Sign-off: the chip to GDS, the project's own checks, then every check
 # of the sign-off command in both modes; any failure fails the target
 # ----------------------------------------------------------------------
 
-OWN_CHECKS := four-state check-scan check-scan-case check-floorplan clock-report timing-capture pad-map equiv-final
+OWN_CHECKS := four-state check-scan check-scan-case check-floorplan clock-report timing-capture pad-map \
+              check-pad-map check-pad-map-case equiv-final
 
 signoff: gds
 	@failed=""; \
