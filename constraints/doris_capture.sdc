@@ -59,8 +59,8 @@ set_output_delay -clock scan_clk -max 10.0 $tester_outputs
 set_output_delay -clock scan_clk -min 0.0  $tester_outputs
 set_input_delay  -clock scan_clk 0.0 [get_ports {tuna_clk tunb_clk ring_clk}]
 
-# the reset synchronizers' first stages still see rst_n in test mode, so
-# its assertion is bounded and its release is timed as in functional mode
+# test_mode gates rst_n off at every reset synchronizer, so in this mode
+# these bounds match no path; they keep the pin's budget of the other modes
 set_input_delay -clock scan_clk 0.0 [get_ports rst_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -30,6 +30,10 @@ sdc  = ["constraints/doris_func.sdc"]
 name = "shift"
 sdc  = ["constraints/doris_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/doris_capture.sdc"]
+
 # ----------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------
@@ -115,8 +119,11 @@ reason = "lockup latches of the scan chains, where a chain changes clock domain"
 # Clock-domain crossings
 # ----------------------------------------------------------------------
 
-# the board reset is asserted at once and released through a two-stage
-# synchronizer in each domain
+# The board reset is asserted at once and released through a two-stage
+# synchronizer in each domain. In capture the bypass (test_mode ORed into
+# each synchronizer's reset input) holds every reset pin at a constant, so
+# rst_n reaches no register there and that mode needs no entry; one with
+# modes = ["capture"] fails as matching no crossing.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
@@ -193,20 +200,20 @@ output_ns = [0.0, 0.0]
 [[timing.port]]
 name     = ["scan_in*", "tuna_fs", "tuna_sd", "tunb_fs", "tunb_sd", "spi_miso",
             "ring_sdi", "ring_cs_n"]
-modes    = ["shift"]
+modes    = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 
-# the board clocks are not selected in shift and stand still
+# the board clocks are not selected in the scan modes and stand still
 [[timing.port]]
 name     = ["tuna_clk", "tunb_clk", "ring_clk"]
-modes    = ["shift"]
+modes    = ["shift", "capture"]
 input_ns = [0.0, 0.0]
 
 # the tester strobes every output, forwarded clocks included, 10 ns before
 # the next edge of the scan clock
 [[timing.port]]
 name      = ["scan_out*", "spi_sck", "spi_mosi", "spi_cs_n", "ring_sdo", "mpx_*", "sts_*"]
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 output_ns = [0.0, 10.0]
 
 # ----------------------------------------------------------------------
