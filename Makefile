@@ -114,6 +114,98 @@ check-pad-map-case: $(PAD_MAP_GDS)
 	$(call pad_map_fault,$(PAD_MAP_GDS),$(PAD_MAP_CASE)/crossed.csv,order)
 
 # ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+VIEWS_DIR    := $(FLOW_DIR)/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func shift capture
+VIEW_FINAL   := $(FLOW_DIR)/final/$(FLOW_TOP)
+
+# $(call view,SETTINGS,LOG): one view in a session of its own
+view = $(1) VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+    $(call run_router,scripts/views.tcl,$(VIEWS_DIR)/$(2).log) || { grep -h "views:" $(VIEWS_DIR)/$(2).log; false; }
+
+.PHONY: views views-update check-views
+
+# The router's own extraction of the final stage puts about 1.8 pF of
+# wire on each port net, where the open extractor finds about 0.01 pF,
+# and the netlist read back with it missed sign-off's setup slack by
+# 2 ns (spi_miso). The views' parasitics therefore come from the open
+# extractor, as sign-off's do. Its rules are nominal: the slow corner's SPEF takes every
+# capacitance 12% higher and the fast corner's 12% lower, through the
+# file's capacitance unit, as the sign-off timing does.
+views: $(FLOW_DIR)/14_final.odb $(VIEW_FINAL)_filled.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEW_FINAL)_filled.gds $(VIEWS_DIR)/$(FLOW_TOP).gds
+	VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	openroad -no_init -exit scripts/views_spef.tcl > $(VIEWS_DIR)/spef.log 2>&1 || { tail -5 $(VIEWS_DIR)/spef.log; false; }
+	grep -q '^\*C_UNIT 1 PF$$' $(VIEWS_DIR)/$(FLOW_TOP)_extracted.spef
+	for entry in typ:1 slow:1.12 fast:0.88; do \
+	  sed -e 's/^\*DATE .*/*DATE ""/' -e "s/^\*C_UNIT 1 PF$$/*C_UNIT $${entry#*:} PF/" \
+	      $(VIEWS_DIR)/$(FLOW_TOP)_extracted.spef > $(VIEWS_DIR)/$(FLOW_TOP)_$${entry%%:*}.spef; \
+	done
+	rm $(VIEWS_DIR)/$(FLOW_TOP)_extracted.spef
+	$(call view,VIEW=lef,lef)
+	$(call view,VIEW=netlist,netlist)
+	$(foreach mode,$(VIEW_MODES),$(call view,VIEW=sdc VIEW_MODE=$(mode),sdc_$(mode)) ; )
+	$(foreach corner,$(VIEW_CORNERS),$(call view,VIEW=liberty VIEW_CORNER=$(corner),liberty_$(corner)) ; )
+	cd $(VIEWS_DIR) && \
+	for file in $(FLOW_TOP).gds $(FLOW_TOP).v $(FLOW_TOP)_physical.v $(FLOW_TOP).lef \
+	            $(foreach corner,$(VIEW_CORNERS),$(FLOW_TOP)_$(corner).spef $(FLOW_TOP)_$(corner).lib) \
+	            $(foreach mode,$(VIEW_MODES),$(FLOW_TOP)_$(mode).sdc); do \
+	  test -s $$file || { echo "views: FAIL $$file is missing"; exit 1; }; \
+	  printf '%-28s %12d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	done > manifest.txt
+	@cat $(VIEWS_DIR)/manifest.txt
+
+# ----------------------------------------------------------------------
+# Views read back
+# ----------------------------------------------------------------------
+
+# the sign-off run whose slack the netlist and SPEF must give, within 2%
+# of the period, in every mode at every corner
+SIGNOFF_REPORT ?= build/signoff/doris/report.json
+VIEW_CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+# $(call signoff_figure,NAME): one figure of the sign-off report, or - if it has none
+signoff_figure = $(PYTHON_EXE) -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+    value = figures.get(sys.argv[2], "-"); print(value["value"] if isinstance(value, dict) else value)' \
+    $(SIGNOFF_REPORT) $(1)
+
+# $(call check_view,SETTINGS,LOG)
+check_view = $(1) VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+    $(call run_router,scripts/check_views.tcl,$(VIEWS_DIR)/$(2).log)
+
+check-views:
+	test -f $(SIGNOFF_REPORT)
+	@status=0; \
+	die=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit}' $(VIEW_FINAL).def); \
+	$(call check_view,CHECK_VIEW=lef DIE_UM="$$die",check_lef) || status=1; \
+	grep -h "check_views:" $(VIEWS_DIR)/check_lef.log; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(call check_view,CHECK_VIEW=liberty VIEW_CORNER=$$corner,check_liberty_$$corner) || status=1; \
+	  grep -h "check_views:" $(VIEWS_DIR)/check_liberty_$$corner.log; \
+	done; \
+	for mode in $(VIEW_MODES); do \
+	  for entry in $(VIEW_CORNER_NAMES); do \
+	    corner=$${entry%%:*}; name=$${entry#*:}; \
+	    setup=$$($(call signoff_figure,setup_slack_$${mode}_$${name}_ns)); \
+	    hold=$$($(call signoff_figure,hold_slack_$${mode}_$${name}_ns)); \
+	    $(call check_view,CHECK_VIEW=timing VIEW_MODE=$$mode VIEW_CORNER=$$corner REFERENCE_SETUP=$$setup \
+	        REFERENCE_HOLD=$$hold,check_timing_$${mode}_$$corner) || status=1; \
+	    grep -h "check_views:" $(VIEWS_DIR)/check_timing_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	test $$status = 0 || { echo "check-views: FAIL"; exit 1; }
+
+# the small text views are committed under views/
+views-update:
+	@mkdir -p views
+	cp $(VIEWS_DIR)/$(FLOW_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(FLOW_TOP)_$(corner).lib) \
+	   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(FLOW_TOP)_$(mode).sdc) views/
+
+# ----------------------------------------------------------------------
 # Sign-off: the chip to GDS, the project's own checks, then every check
 # of the sign-off command in both modes; any failure fails the target
 # ----------------------------------------------------------------------

@@ -230,3 +230,21 @@ name   = ["u_pad_spi_sck/pad", "u_pad_spi_mosi/pad", "u_pad_spi_cs_n/pad", "u_pa
           "u_pad_mpx_qd/pad", "u_pad_mpx_mute/pad", "u_pad_scan_out_0/pad", "u_pad_scan_out_1/pad",
           "u_pad_scan_out_2/pad", "u_pad_scan_out_3/pad"]
 reason = "board load of 10 pF on a pad whose own limit is 2.6 pF and whose tables reach 30 pF"
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# the LEF abstract, the Liberty model of each corner and the constraints
+# of each mode, committed under views/ and rebuilt by make views
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "$flow_dir/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "$flow_dir/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "$flow_dir/views/*.sdc"
