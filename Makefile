@@ -168,20 +168,21 @@ views: $(FLOW_DIR)/14_final.odb $(VIEW_FINAL)_filled.gds
 SIGNOFF_REPORT ?= build/signoff/doris/report.json
 VIEW_CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-# $(call signoff_figure,NAME): one figure of the sign-off report, or - if it has none
+# $(call signoff_figure,REPORT,NAME): one figure of a sign-off report, or - if it has none
 signoff_figure = $(PYTHON_EXE) -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
     value = figures.get(sys.argv[2], "-"); print(value["value"] if isinstance(value, dict) else value)' \
-    $(SIGNOFF_REPORT) $(1)
+    $(1) $(2)
 
 # $(call check_view,SETTINGS,LOG)
-check_view = $(1) VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+check_view = VIEW_DIR=$(VIEWS_DIR) $(1) BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
     $(call run_router,scripts/check_views.tcl,$(VIEWS_DIR)/$(2).log)
+
+VIEW_DIE = $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit}' $(VIEW_FINAL).def)
 
 check-views:
 	test -f $(SIGNOFF_REPORT)
 	@status=0; \
-	die=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit}' $(VIEW_FINAL).def); \
-	$(call check_view,CHECK_VIEW=lef DIE_UM="$$die",check_lef) || status=1; \
+	$(call check_view,CHECK_VIEW=lef DIE_UM="$(VIEW_DIE)",check_lef) || status=1; \
 	grep -h "check_views:" $(VIEWS_DIR)/check_lef.log; \
 	for corner in $(VIEW_CORNERS); do \
 	  $(call check_view,CHECK_VIEW=liberty VIEW_CORNER=$$corner,check_liberty_$$corner) || status=1; \
@@ -190,14 +191,31 @@ check-views:
 	for mode in $(VIEW_MODES); do \
 	  for entry in $(VIEW_CORNER_NAMES); do \
 	    corner=$${entry%%:*}; name=$${entry#*:}; \
-	    setup=$$($(call signoff_figure,setup_slack_$${mode}_$${name}_ns)); \
-	    hold=$$($(call signoff_figure,hold_slack_$${mode}_$${name}_ns)); \
+	    setup=$$($(call signoff_figure,$(SIGNOFF_REPORT),setup_slack_$${mode}_$${name}_ns)); \
+	    hold=$$($(call signoff_figure,$(SIGNOFF_REPORT),hold_slack_$${mode}_$${name}_ns)); \
 	    $(call check_view,CHECK_VIEW=timing VIEW_MODE=$$mode VIEW_CORNER=$$corner REFERENCE_SETUP=$$setup \
 	        REFERENCE_HOLD=$$hold,check_timing_$${mode}_$$corner) || status=1; \
 	    grep -h "check_views:" $(VIEWS_DIR)/check_timing_$${mode}_$$corner.log; \
 	  done; \
 	done; \
 	test $$status = 0 || { echo "check-views: FAIL"; exit 1; }
+
+# a LEF without one pin, a Liberty model with one pin renamed and a
+# sign-off report 0.5 ns off must each fail
+VIEWS_CASE := $(FLOW_DIR)/views_case
+
+.PHONY: check-views-case
+
+check-views-case:
+	$(PYTHON_EXE) tests/cases/views_broken.py --views $(VIEWS_DIR) --report $(SIGNOFF_REPORT) --out $(VIEWS_CASE)
+	! $(call check_view,VIEW_DIR=$(VIEWS_CASE) CHECK_VIEW=lef DIE_UM="$(VIEW_DIE)",case_lef)
+	@grep "FAIL LEF pin spi_miso missing" $(VIEWS_DIR)/case_lef.log
+	! $(call check_view,VIEW_DIR=$(VIEWS_CASE) CHECK_VIEW=liberty VIEW_CORNER=slow,case_liberty)
+	@grep "FAIL .*no pin tuna_sd" $(VIEWS_DIR)/case_liberty.log
+	! $(call check_view,VIEW_DIR=$(VIEWS_CASE) CHECK_VIEW=timing VIEW_MODE=func VIEW_CORNER=slow \
+	    REFERENCE_SETUP=$$($(call signoff_figure,$(VIEWS_CASE)/report.json,setup_slack_func_slow_1p08V_125C_ns)) \
+	    REFERENCE_HOLD=$$($(call signoff_figure,$(VIEWS_CASE)/report.json,hold_slack_func_slow_1p08V_125C_ns)),case_timing)
+	@grep "FAIL timing func    slow setup" $(VIEWS_DIR)/case_timing.log
 
 # the small text views are committed under views/
 views-update:
