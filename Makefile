@@ -224,19 +224,23 @@ views-update:
 	   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(FLOW_TOP)_$(mode).sdc) views/
 
 # ----------------------------------------------------------------------
-# Sign-off: the chip to GDS, the project's own checks, then every check
-# of the sign-off command in both modes; any failure fails the target
+# Sign-off: the chip to GDS and its views, the project's own checks, then
+# every check of the sign-off command in every mode, and the views read
+# back against its slack; any failure fails the target
 # ----------------------------------------------------------------------
 
-OWN_CHECKS := four-state check-scan check-scan-case check-floorplan clock-report timing-capture pad-map \
+# Capture timing at the final stage is sign-off's now, with its own
+# extraction, so timing-capture stays for the stages before routing only.
+OWN_CHECKS := four-state check-scan check-scan-case check-floorplan clock-report pad-map \
               check-pad-map check-pad-map-case equiv-final
 
 signoff: gds
 	@failed=""; \
-	for target in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target TIMING_STAGE=14_final SCAN_NETLIST=$(FLOW_DIR)/final/$(FLOW_TOP).v || failed="$$failed $$target"; \
+	for target in views $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target SCAN_NETLIST=$(FLOW_DIR)/final/$(FLOW_TOP).v || failed="$$failed $$target"; \
 	done; \
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/doris || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory check-views SIGNOFF_REPORT=build/signoff/doris/report.json || failed="$$failed check-views"; \
 	test -z "$$failed" || { echo "make signoff: failed:$$failed"; exit 1; }
 
 # ----------------------------------------------------------------------
