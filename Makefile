@@ -224,6 +224,23 @@ views-update:
 	   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(FLOW_TOP)_$(mode).sdc) views/
 
 # ----------------------------------------------------------------------
+# Port margins for the integration notes
+# ----------------------------------------------------------------------
+
+.PHONY: port-margins
+
+# both corners, each in a session of its own, on the hand-off views
+port-margins:
+	for corner in slow fast; do \
+	  MARGIN_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	  $(call run_router,scripts/port_margins.tcl,$(VIEWS_DIR)/port_margins_$$corner.log) || \
+	  { grep -h "port_margins:" $(VIEWS_DIR)/port_margins_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/port_margins.py --sdc $(VIEWS_DIR)/$(FLOW_TOP)_func.sdc \
+	    --slow $(VIEWS_DIR)/port_margins_slow.tsv --fast $(VIEWS_DIR)/port_margins_fast.tsv \
+	    --out doc/port_margins.rst
+
+# ----------------------------------------------------------------------
 # Sign-off: the chip to GDS and its views, the project's own checks, then
 # every check of the sign-off command in every mode, and the views read
 # back against its slack; any failure fails the target

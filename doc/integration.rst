@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------
-.. integration.rst  :  notes for the board and package integration
+.. integration.rst  :  notes for the board and the test engineer
 .. ----------------------------------------------------------------------
 
 ==================================================================
@@ -7,91 +7,299 @@ doris Integration Notes
 ==================================================================
 
 ------------------------------------------------------------
-1  Scope
+1  Design
 ------------------------------------------------------------
 
-doris is delivered as a complete chip: a square die with its pad ring, bond
-pads and seal ring, for a 56-lead QFN with 14 leads a side. These notes give
-what the package, the board and the host software need beyond the
-specification and the interface specification, which remain the reference
-for every number.
+doris is delivered as a complete chip: a square die of 2,245.32 um with its pad
+ring, bond pads and seal ring, for a 56-lead QFN with 14 leads a side. It runs
+from a 1.2 V core supply and a 3.3 V I/O supply, takes four board clocks and
+one board reset, and drives every output into a 10 pF board load. The doris
+Specification and the doris Interface Specification remain the reference for
+every register and protocol. These notes give what the board designer and the test
+engineer need beyond them.
+
+Figures marked R05 come from run R05's routed database, refilled with the
+rectangle fill of run R06b. They are measured on that layout and are renewed
+with the final database.
 
 ------------------------------------------------------------
-2  Views
+2  Pins
 ------------------------------------------------------------
 
-The views below are built from the repository by ``make``; none of them is
-committed. Until the chip is signed off, each view is built from the latest
-routed database and carries that run's name in the run table.
+Every signal pin is a single 3.3 V pad cell of the kit. The pad kinds are
+listed below. Section 8 gives each pin's lead number and bond-pad centre.
 
-==========  =========================================================  ==============
-view        content                                                    make target
-==========  =========================================================  ==============
-GDS         sealed and filled layout of ``doris_chip``                 ``gds``
-netlist     final Verilog netlist with scan                            ``final``
-SDC         ``constraints/doris_func.sdc`` and ``doris_shift.sdc``     committed
-pad map     pad name, side, order, cell and bond-pad centre            ``pad-map``
-==========  =========================================================  ==============
+=======  ====================  =====  ==================================================
+kind     pad cell              count  drive and load
+=======  ====================  =====  ==================================================
+input    sg13g2_IOPadIn        18     0.22 pF at the pad (slow-corner Liberty of the kit)
+output   sg13g2_IOPadOut30mA   18     30 mA, timed into 10 pF, tables up to 30 pF
+VDD      sg13g2_IOPadVdd       6      core supply, 1.2 V
+VSS      sg13g2_IOPadVss       6      core ground
+IOVDD    sg13g2_IOPadIOVdd     4      I/O supply, 3.3 V
+IOVSS    sg13g2_IOPadIOVss     4      I/O ground
+=======  ====================  =====  ==================================================
 
-The LEF abstract, the Liberty views at the three corners and the SPEF of the
-chip are built at hand-off; they are not yet produced by the flow.
+The signal pins are listed below by interface. The doris Interface
+Specification, section 2, gives the function of each pin.
 
-------------------------------------------------------------
-3  Package and board
-------------------------------------------------------------
+===================  ======  ======================================================================
+interface            side    pins
+===================  ======  ======================================================================
+tuner A              west    in: ``tuna_clk``, ``tuna_fs``, ``tuna_sd``
+tuner B              west    in: ``tunb_clk``, ``tunb_fs``, ``tunb_sd``
+control SPI          west    out: ``spi_sck``, ``spi_mosi``, ``spi_cs_n``; in: ``spi_miso``
+host ring            north   in: ``ring_clk``, ``ring_cs_n``, ``ring_sdi``; out: ``ring_sdo``
+reset                north   in: ``rst_n``
+status               north   out: ``sts_irq``, ``sts_scan``, ``sts_switch``, ``sts_sync``, ``sts_ready``
+MPX                  east    out: ``mpx_sck``, ``mpx_fs``, ``mpx_sd``, ``mpx_qd``, ``mpx_mute``
+core clock           east    in: ``clk_core``
+test                 south   in: ``test_mode``, ``scan_en``, ``scan_in[3:0]``; out: ``scan_out[3:0]``
+===================  ======  ======================================================================
 
-The pads follow the sides of the data flow: the tuner ports and the control
-SPI on the west side toward the RF device, the host ring and the status pins
-on the north side, the MPX port and the core clock on the east side toward
-the audio DSP, and the test pins on the south side. Section 9 of the
-specification gives the order on each side; the pad map gives the bond-pad
-centres for the package drawing.
-
-Every signal pad is a 3.3 V I/O cell. Outputs use the 30 mA cell, because
-every board load is 10 pF. The core supply enters on six VDD/VSS pairs, three
-of them on the east side beside the correlator and the output stage, and the
-I/O supply on four IOVDD/IOVSS pairs, one a side. The static IR-drop budget of
-3% on each rail is the chip's own; the package and board drops come on top
-and belong to the board's budget.
-
-The board timing budgets of section 11 of the specification hold at the
-pins: the tuner data within 15 ns (2 ns minimum) of each forwarded tuner
-clock, the host ring within 18 ns in and 20 ns out of ``ring_clk``, the
-control SPI within 30 ns of ``spi_sck`` each way, and the MPX data within
-60 ns of ``mpx_sck``. ``spi_sck`` and ``mpx_sck`` are forwarded clocks: the
-board must route each with its data.
+The 30 mA output pad is the strongest of the kit. Its own Liberty limit
+(2.6 pF at the slow corner) lies below the 10 pF board load, so the outputs are
+timed with the pad's delay tables, which reach 30 pF. ``spi_sck`` and
+``mpx_sck`` are forwarded clocks and must be routed on the board beside their
+data. ``test_mode`` and ``scan_en`` must be tied low in operation.
 
 ------------------------------------------------------------
-4  Bring-up
+3  Clocks
 ------------------------------------------------------------
 
-After power-up the host holds ``rst_n`` low for at least two periods of the
-slowest running clock, releases it, and waits for ``sts_ready``. The core
-datapath then clears its memories, which takes about 513 core cycles. A
-typical start is:
+The chip takes four clocks from the board and forwards two. They are listed
+below with their sources and limits. Setup uncertainty is 3% of each period,
+and hold uncertainty is 50 ps.
 
-1. Read ``ID`` (0x0000) through the host ring and compare it with
-   0x444F0100.
+==========  =================  ======================  =========  ======================================
+clock       pin                source                  period     limits
+==========  =================  ======================  =========  ======================================
+clk_core    ``clk_core``       board oscillator        8.503 ns   117.6 MHz, asynchronous to the others
+tuna_clk    ``tuna_clk``       tuner A                 34.265 ns  29.184 MHz, asynchronous
+tunb_clk    ``tunb_clk``       tuner B                 34.265 ns  29.184 MHz, asynchronous
+ring_clk    ``ring_clk``       host                    40 ns      up to 25 MHz, free running
+mpx_clk     ``mpx_sck``, out   tuna_clk divided by 4   137.06 ns  7.296 MHz, 50% duty
+spi_clk     ``spi_sck``, out   clk_core divided by 8   68.024 ns  14.7 MHz, high 3 and low 5 core cycles
+scan_clk    ``clk_core``       tester                  40 ns      25 MHz at most, test modes only
+==========  =================  ======================  =========  ======================================
+
+A stopped ``tuna_clk`` stops ``mpx_sck`` whichever tuner is the foreground.
+The tuner clocks must keep their insertion in the chip under 1.9 ns for the
+2 ns minimum input delay of the tuner data, which the clock report checks.
+
+------------------------------------------------------------
+4  Power-up and reset
+------------------------------------------------------------
+
+The board brings up both supplies and starts every clock, then holds
+``rst_n`` low for at least 1 us. ``rst_n`` resets every domain at once. On its
+release each domain leaves reset two edges of its own clock later, so a
+domain whose clock is stopped stays in reset. The core then clears every SRAM,
+which takes about 513 core cycles, and sets ``sts_ready``. A typical start is:
+
+1. Wait for ``sts_ready``, then read ``ID`` (0x0000) through the host ring and
+   compare it with 0x444F0100.
 2. Program the quality windows, the scan range, settle time and dwell, the
-   mute depth and ramp lengths and the estimate threshold (interface
-   specification, section 8).
-3. Set ``CTRL.MPX_EN`` to start the MPX output, and ``CTRL.SCAN_RUN`` to
-   start the background scan.
-4. Enable the interrupts of interest in ``IRQ_EN``; ``sts_irq`` follows any
+   mute depth and ramp lengths and the estimate threshold (doris Interface
+   Specification, section 8).
+3. Set ``CTRL.MPX_EN`` to start the MPX output, and ``CTRL.SCAN_RUN`` to start
+   the background scan.
+4. Enable the interrupts of interest in ``IRQ_EN``. ``sts_irq`` follows any
    enabled bit of ``IRQ``.
-5. Request a switch when ``STATUS.HIST_FULL`` is set; a refused request sets
+5. Request a switch when ``STATUS.HIST_FULL`` is set. A refused request sets
    ``IRQ.SWITCH_REFUSED``.
 
 The host keeps ``ring_cs_n`` high for at least 2 us between frames, so that
 each access completes before the next frame loads its response.
 
+The host can reset one domain alone through the soft-reset bits of ``CTRL``.
+Each bit is a level, and its domain stays in reset while the bit is 1. What
+each reset does at the pins is listed below. No port accepts a transfer while
+the logic behind it is in reset.
+
+=============  ==========================================================================
+reset          effect at the pins
+=============  ==========================================================================
+SRST_TUNA      ``tuna_fs`` and ``tuna_sd`` are ignored. ``mpx_sck`` keeps running. The
+               MPX output is muted (``mpx_mute`` 1) while tuner A is the foreground and
+               runs on while tuner B is.
+SRST_TUNB      ``tunb_fs`` and ``tunb_sd`` are ignored. The MPX output is muted while
+               tuner B is the foreground and runs on while tuner A is.
+SRST_MPX       ``mpx_sck`` keeps running. The transmitter leaves reset on a frame
+               boundary with ``mpx_mute`` 1 and sends muted frames until its FIFO is
+               back at its start level.
+SRST_CORE      ``sts_ready`` is 0 until every SRAM is cleared again. The host ring keeps
+               working. The control SPI and the MPX transmitter are reset with the core,
+               and muted frames are sent until the FIFO refills.
+``rst_n``      Every domain is reset. No logic keeps running.
+=============  ==========================================================================
+
+The ring, the register file and the MPX divider are reset by ``rst_n`` alone,
+so no soft reset stops the host ring or shortens an ``mpx_sck`` pulse.
+
 ------------------------------------------------------------
-5  Test
+5  Board timing
 ------------------------------------------------------------
 
-Pin ``test_mode`` selects the test clocking: every domain then runs from
-the clock on pad ``clk_core`` and every asynchronous reset is held inactive.
-With ``scan_en`` at 1 the four chains shift at up to 25 MHz from
-``scan_in[3:0]`` to ``scan_out[3:0]``; each chain holds about 2,150 flops,
-and the exact lengths of each build are printed by the scan stitching stage.
-In normal operation both pins are tied low on the board.
+The budgets hold at the pins with 10 pF on every port: the tuner data within
+15 ns (2 ns minimum) of each tuner clock, the host ring within 18 ns in and
+20 ns out of ``ring_clk``, the control SPI within 30 ns of ``spi_sck`` each way,
+and the MPX data within 60 ns of ``mpx_sck``. The doris Specification,
+section 11, gives their edges and the budgets of the status, reset and test
+pins.
+
+.. include:: port_margins.rst
+
+The table is made by ``make port-margins`` from the views of section 9, so
+it follows the database that those views were built from.
+
+------------------------------------------------------------
+6  Scan test
+------------------------------------------------------------
+
+With ``test_mode`` at 1 the test clock multiplexers give the clock on pin
+``clk_core`` to every domain, the dividers included, and every reset
+synchronizer is held inactive. ``rst_n`` must be held high. The chains are
+listed below as stitched in run R05.
+
+=====  ==========  ===========  ==============
+chain  input       output       flops
+=====  ==========  ===========  ==============
+0      scan_in[0]  scan_out[0]  2,155
+1      scan_in[1]  scan_out[1]  2,156
+2      scan_in[2]  scan_out[2]  2,156
+3      scan_in[3]  scan_out[3]  2,156
+=====  ==========  ===========  ==============
+
+Every register of the chip is on a chain (8,623 in R05). A chain takes the
+falling-edge registers first, then the other domains, and ends on a
+rising-edge register of the core clock. A lockup latch is placed wherever a
+chain passes from one clock domain to another, except after a falling-edge
+register, which gives 8 latches in R05. The exact lengths of a build are
+printed by the scan stitching stage.
+
+A pattern is applied in three steps:
+
+1. Shift: ``scan_en`` at 1, 2,156 scan clock cycles at up to 25 MHz load the
+   chains and unload the previous response.
+2. Capture: ``scan_en`` at 0 for one scan clock cycle. Every register takes
+   its functional input, and every clock gate follows its enable.
+3. Shift again with ``scan_en`` at 1, which unloads the captured state while
+   the next pattern is loaded.
+
+The tester changes an input no earlier than the scan clock edge at the pin and
+has it settled 10 ns after it, and strobes every output, ``spi_sck`` and
+``mpx_sck`` included, 10 ns before the next edge. ``scan_en`` and
+``test_mode`` change only while the scan clock is stopped. The worst slack of
+both scan modes in sign-off on the R05 layout is listed below, in ns. The
+worst setup path of both modes is the SPI output ``spi_mosi`` against the
+tester strobe, and the worst hold path is a write-data input of the station
+table SRAM.
+
+=======  ==============  ==============  ==============  ==============
+mode     setup, slow     hold, slow      setup, fast     hold, fast
+=======  ==============  ==============  ==============  ==============
+shift    +1.747          +0.245          +5.761          +0.076
+capture  +1.747          +0.245          +5.761          +0.076
+=======  ==============  ==============  ==============  ==============
+
+------------------------------------------------------------
+7  Power and IR drop
+------------------------------------------------------------
+
+The testbench's workload run streams both tuners, runs the background scan,
+one estimate and one switch, and gives the activity for power. On the R05
+layout it draws 36.6 mW from the core supply at the typical corner, with a
+static drop of 0.33% on VDD and 0.30% on VSS against the limit of 3% on each
+rail. The drop is computed from the six VDD and six VSS bond pads as ideal
+sources, without the pads' own current. The chip is signed off as one flat
+level, so the whole limit is the chip's own, and the drop in the bond wires,
+the package and the board comes on top of it. Three of the six core supply
+pairs stand on the east side, beside the correlator and the output stage.
+
+------------------------------------------------------------
+8  Pad map
+------------------------------------------------------------
+
+The Pad Map document, and the table ``pad_map.csv`` beside it for the package
+drawing, are generated by ``make pad-map`` from the final layout and its GDS.
+Lead 1 is the north end of the west side, and the leads are numbered
+counterclockwise seen from above. Bond-pad centres are given from the die's
+lower-left corner, which is the GDS origin, and from the die centre. The
+bond pads are 70 um square and stand about 115 um apart on each side.
+``make check-pad-map`` holds the map to the bond pads, their labels and pad
+cells in the final GDS, and checks that the leads run in the pads' order on
+every side, so that no two bond wires cross. ``make check-pad-map-case`` shows
+the check failing on a moved bond pad, two swapped signals and two crossed
+leads.
+
+------------------------------------------------------------
+9  Hand-off views
+------------------------------------------------------------
+
+``make views`` builds the views below from the final database into
+``build/doris/views``. The LEF abstract, the Liberty models and the SDC files
+are committed under ``views/`` (``make views-update`` copies them there), and
+sign-off's ``rebuilt`` check compares them with those just built. The size
+and SHA-256 of every view are written to ``build/doris/views/manifest.txt``.
+
+==================  =======================================  =====================================================
+view                file                                     content
+==================  =======================================  =====================================================
+GDS                 ``doris_chip.gds``                       the sealed, filled layout
+LEF                 ``doris_chip.lef``                       the die as a block, with the bond pads as its pins
+Liberty             ``doris_chip_{slow,typ,fast}.lib``       a timing model of the functional mode at each corner
+netlist             ``doris_chip.v``                         the final netlist without fill, filler, corner,
+                                                             bond pad and antenna cells
+physical netlist    ``doris_chip_physical.v``                the final netlist with every cell and the supplies
+SPEF                ``doris_chip_{slow,typ,fast}.spef``      parasitics of the final layout at each corner
+SDC                 ``doris_chip_{func,shift,capture}.sdc``  the constraints of each mode, as the timer reads
+                                                             them on the final netlist
+==================  =======================================  =====================================================
+
+Each Liberty model is written in a session with that corner alone, from the
+functional constraints without the board's drivers and loads. The model
+leaves out path exceptions with ``-through`` or ``-to`` and so can be tighter
+than the chip, and it gives the forwarded clocks ``mpx_sck`` and ``spi_sck``
+no arc, so a board that times the MPX or SPI port against them must use the
+margins of section 5, which come from the flat analysis. The SPEF files come
+from the open extractor, as sign-off's do, with every capacitance 12% higher
+at the slow corner and 12% lower at the fast one.
+
+``make check-views`` reads each view back with the tool that would use it:
+the placer places the LEF abstract as a block in a larger die and its pins
+are compared with the netlist's ports, the timer links the Liberty model of
+each corner into a board netlist with all 36 ports and times a path through
+every data port, and the timer reads the netlist, the SPEF and the SDC of each
+mode and corner and must give sign-off's worst setup and hold slack within 2%
+of the period. The results on the R05 layout are listed below.
+
+===================  ======================================================================
+view                 result on the R05 layout
+===================  ======================================================================
+LEF                  a block of 2,245.32 um square with 40 pins, placed at (500, 501) um
+Liberty, 3 corners   36 pins; a timed path through each of the 28 data ports, and none
+                     through ``mpx_sck`` and ``spi_sck``
+netlist, SPEF, SDC   worst setup and hold slack within 0.01 ns of sign-off's in all three
+                     modes at all three corners (limit 0.17 ns in func, 0.8 ns in the scan
+                     modes)
+committed views      sign-off's ``rebuilt`` check passes on all 7 files
+===================  ======================================================================
+
+``make check-views-case`` shows the read-back failing on a LEF without one
+pin, a Liberty model with one pin renamed and a sign-off figure 0.5 ns off,
+and the ``rebuilt`` check was seen to fail on a changed LEF size and a changed
+Liberty delay.
+
+------------------------------------------------------------
+10  Open items
+------------------------------------------------------------
+
+The chip is not signed off. ``signoff/pending`` lists each open item with its
+figure, and the README's table of targets gives the measured results. The
+items below concern the hand-off.
+
+* The Liberty models give ``mpx_sck`` and ``spi_sck`` no arc and leave out the
+  exceptions with ``-through`` or ``-to`` (section 9).
+* The figures of these notes come from the R05 layout with the rectangle fill
+  and are renewed with the final database.
