@@ -89,7 +89,7 @@ picture: $(FLOW_DIR)/final/$(FLOW_TOP).def
 # Pad map against the GDS
 # ----------------------------------------------------------------------
 
-PYTHON_EXE   ?= python3
+export PYTHON_EXE ?= python3
 PAD_MAP_GDS  := $(FLOW_DIR)/final/$(FLOW_TOP)_filled.gds
 PAD_MAP_CSV  := doc/pad_map.csv
 PAD_MAP_CASE := $(FLOW_DIR)/pad_map_case

@@ -6,7 +6,6 @@
 # REFERENCE_HOLD), on the views in VIEW_DIR. Exits 1 on any fault.
 
 source flow/settings.tcl
-
 source scripts/view_libs.tcl
 
 # The model writer gives a generated clock on an output port no arc, so
@@ -40,6 +39,9 @@ proc netlist_ports {} {
         } else {
             lappend ports $name $direction
         }
+    }
+    if {[llength $ports] == 0} {
+        fault "no port declared in $::view_dir/$::design.v"
     }
     return $ports
 }

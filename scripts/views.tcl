@@ -7,7 +7,6 @@
 # takes the slow corner's clock-to-output delays.
 
 source flow/settings.tcl
-
 source scripts/view_libs.tcl
 
 set view     $::env(VIEW)
