@@ -257,7 +257,9 @@ signoff: gds
 	  $(MAKE) --no-print-directory $$target SCAN_NETLIST=$(FLOW_DIR)/final/$(FLOW_TOP).v || failed="$$failed $$target"; \
 	done; \
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/doris || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory check-views SIGNOFF_REPORT=build/signoff/doris/report.json || failed="$$failed check-views"; \
+	for target in check-views check-views-case; do \
+	  $(MAKE) --no-print-directory $$target SIGNOFF_REPORT=build/signoff/doris/report.json || failed="$$failed $$target"; \
+	done; \
 	test -z "$$failed" || { echo "make signoff: failed:$$failed"; exit 1; }
 
 # ----------------------------------------------------------------------

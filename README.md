@@ -100,11 +100,11 @@ the equivalence of the placed netlist with the RTL.
 | `make place` | synthesis and layout through detailed placement (build/doris/) |
 | `make gds` | the routed chip with seal ring and metal fill |
 | `make signoff` | the chip to GDS, the project's own checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
-| `make pad-map` | the pad map for the package drawing (doc/pad_map.rst and doc/pad_map.csv) |
+| `make pad-map` | the pad map for the package drawing (doc/pad_map.rst and doc/pad_map.csv; `PAD_MAP_RUN=R05` names the run) |
 | `make check-pad-map` | the pad map against the bond pads of the final GDS (`check-pad-map-case` shows it failing) |
 | `make views` | the hand-off views in build/doris/views (`views-update` copies the LEF, Liberty and SDC to views/) |
 | `make check-views` | each view read back, the netlist and SPEF against sign-off's slack |
-| `make port-margins` | the port margin table of the integration notes |
+| `make port-margins` | the port margin table of the integration notes (`PORT_MARGINS_RUN` names the run) |
 | `make clock-report` | skew and insertion delay of each clock domain against its target |
 | `make timing-capture` | capture-mode timing at both corners (TIMING_STAGE selects the database) |
 | `make bench` | the testbench runs through sign-off |
