@@ -165,18 +165,180 @@ picture: $(FLOW_DIR)/final/$(FLOW_TOP).def
 	convert $(FLOW_DIR)/picture.png -resize 480x480 -colors 128 doc/images/doris_routed.png
 
 # ----------------------------------------------------------------------
-# Sign-off: the chip to GDS, the project's own checks, then every check
-# of the sign-off command in both modes; any failure fails the target
+# Pad map against the GDS
 # ----------------------------------------------------------------------
 
-OWN_CHECKS := gating-report four-state check-scan check-scan-case check-floorplan clock-report timing-capture pad-map equiv-final
+export PYTHON_EXE ?= python3
+PAD_MAP_GDS  := $(FLOW_DIR)/final/$(FLOW_TOP)_filled.gds
+PAD_MAP_CSV  := doc/pad_map.csv
+PAD_MAP_CASE := $(FLOW_DIR)/pad_map_case
+
+.PHONY: check-pad-map check-pad-map-case
+
+check-pad-map: $(PAD_MAP_GDS)
+	$(PYTHON_EXE) scripts/check_pad_map.py --gds $(PAD_MAP_GDS) --map $(PAD_MAP_CSV)
+
+# $(call pad_map_fault,GDS,MAP,ITEM): the check must fail on ITEM
+define pad_map_fault
+	! $(PYTHON_EXE) scripts/check_pad_map.py --gds $(1) --map $(2) > $(PAD_MAP_CASE)/$(3).log 2>&1
+	@grep -m 3 "FAIL $(3) " $(PAD_MAP_CASE)/$(3).log
+endef
+
+# a moved bond pad, two swapped signals and two crossed leads
+check-pad-map-case: $(PAD_MAP_GDS)
+	@mkdir -p $(PAD_MAP_CASE)
+	$(PYTHON_EXE) tests/cases/pad_map_broken.py --gds $(PAD_MAP_GDS) --map $(PAD_MAP_CSV) --out $(PAD_MAP_CASE)
+	$(call pad_map_fault,$(PAD_MAP_CASE)/moved.gds,$(PAD_MAP_CSV),position)
+	$(call pad_map_fault,$(PAD_MAP_CASE)/swapped.gds,$(PAD_MAP_CSV),signal)
+	$(call pad_map_fault,$(PAD_MAP_GDS),$(PAD_MAP_CASE)/crossed.csv,order)
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+VIEWS_DIR    := $(FLOW_DIR)/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func shift capture
+VIEW_FINAL   := $(FLOW_DIR)/final/$(FLOW_TOP)
+
+# $(call view,SETTINGS,LOG): one view in a session of its own
+view = $(1) VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+    $(call run_router,scripts/views.tcl,$(VIEWS_DIR)/$(2).log) || { grep -h "views:" $(VIEWS_DIR)/$(2).log; false; }
+
+.PHONY: views views-update check-views
+
+# The router's own extraction of the final stage puts about 1.8 pF of
+# wire on each port net, where the open extractor finds about 0.01 pF,
+# and the netlist read back with it missed sign-off's setup slack by
+# 2 ns (spi_miso). The views' parasitics therefore come from the open
+# extractor, as sign-off's do. Its rules are nominal: the slow corner's SPEF takes every
+# capacitance 12% higher and the fast corner's 12% lower, through the
+# file's capacitance unit, as the sign-off timing does.
+views: $(FLOW_DIR)/14_final.odb $(VIEW_FINAL)_filled.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEW_FINAL)_filled.gds $(VIEWS_DIR)/$(FLOW_TOP).gds
+	VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	openroad -no_init -exit scripts/views_spef.tcl > $(VIEWS_DIR)/spef.log 2>&1 || { tail -5 $(VIEWS_DIR)/spef.log; false; }
+	grep -q '^\*C_UNIT 1 PF$$' $(VIEWS_DIR)/$(FLOW_TOP)_extracted.spef
+	for entry in typ:1 slow:1.12 fast:0.88; do \
+	  sed -e 's/^\*DATE .*/*DATE ""/' -e "s/^\*C_UNIT 1 PF$$/*C_UNIT $${entry#*:} PF/" \
+	      $(VIEWS_DIR)/$(FLOW_TOP)_extracted.spef > $(VIEWS_DIR)/$(FLOW_TOP)_$${entry%%:*}.spef; \
+	done
+	rm $(VIEWS_DIR)/$(FLOW_TOP)_extracted.spef
+	$(call view,VIEW=lef,lef)
+	$(call view,VIEW=netlist,netlist)
+	$(foreach mode,$(VIEW_MODES),$(call view,VIEW=sdc VIEW_MODE=$(mode),sdc_$(mode)) ; )
+	$(foreach corner,$(VIEW_CORNERS),$(call view,VIEW=liberty VIEW_CORNER=$(corner),liberty_$(corner)) ; )
+	cd $(VIEWS_DIR) && \
+	for file in $(FLOW_TOP).gds $(FLOW_TOP).v $(FLOW_TOP)_physical.v $(FLOW_TOP).lef \
+	            $(foreach corner,$(VIEW_CORNERS),$(FLOW_TOP)_$(corner).spef $(FLOW_TOP)_$(corner).lib) \
+	            $(foreach mode,$(VIEW_MODES),$(FLOW_TOP)_$(mode).sdc); do \
+	  test -s $$file || { echo "views: FAIL $$file is missing"; exit 1; }; \
+	  printf '%-28s %12d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	done > manifest.txt
+	@cat $(VIEWS_DIR)/manifest.txt
+
+# ----------------------------------------------------------------------
+# Views read back
+# ----------------------------------------------------------------------
+
+# the sign-off run whose slack the netlist and SPEF must give, within 2%
+# of the period, in every mode at every corner
+SIGNOFF_REPORT ?= build/signoff/doris/report.json
+VIEW_CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+# $(call signoff_figure,REPORT,NAME): one figure of a sign-off report, or - if it has none
+signoff_figure = $(PYTHON_EXE) -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+    value = figures.get(sys.argv[2], "-"); print(value["value"] if isinstance(value, dict) else value)' \
+    $(1) $(2)
+
+# $(call check_view,SETTINGS,LOG)
+check_view = VIEW_DIR=$(VIEWS_DIR) $(1) BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+    $(call run_router,scripts/check_views.tcl,$(VIEWS_DIR)/$(2).log)
+
+VIEW_DIE = $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit}' $(VIEW_FINAL).def)
+
+check-views:
+	test -f $(SIGNOFF_REPORT)
+	@status=0; \
+	$(call check_view,CHECK_VIEW=lef DIE_UM="$(VIEW_DIE)",check_lef) || status=1; \
+	grep -h "check_views:" $(VIEWS_DIR)/check_lef.log; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(call check_view,CHECK_VIEW=liberty VIEW_CORNER=$$corner,check_liberty_$$corner) || status=1; \
+	  grep -h "check_views:" $(VIEWS_DIR)/check_liberty_$$corner.log; \
+	done; \
+	for mode in $(VIEW_MODES); do \
+	  for entry in $(VIEW_CORNER_NAMES); do \
+	    corner=$${entry%%:*}; name=$${entry#*:}; \
+	    setup=$$($(call signoff_figure,$(SIGNOFF_REPORT),setup_slack_$${mode}_$${name}_ns)); \
+	    hold=$$($(call signoff_figure,$(SIGNOFF_REPORT),hold_slack_$${mode}_$${name}_ns)); \
+	    $(call check_view,CHECK_VIEW=timing VIEW_MODE=$$mode VIEW_CORNER=$$corner REFERENCE_SETUP=$$setup \
+	        REFERENCE_HOLD=$$hold,check_timing_$${mode}_$$corner) || status=1; \
+	    grep -h "check_views:" $(VIEWS_DIR)/check_timing_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	test $$status = 0 || { echo "check-views: FAIL"; exit 1; }
+
+# a LEF without one pin, a Liberty model with one pin renamed and a
+# sign-off report 0.5 ns off must each fail
+VIEWS_CASE := $(FLOW_DIR)/views_case
+
+.PHONY: check-views-case
+
+check-views-case:
+	$(PYTHON_EXE) tests/cases/views_broken.py --views $(VIEWS_DIR) --report $(SIGNOFF_REPORT) --out $(VIEWS_CASE)
+	! $(call check_view,VIEW_DIR=$(VIEWS_CASE) CHECK_VIEW=lef DIE_UM="$(VIEW_DIE)",case_lef)
+	@grep "FAIL LEF pin spi_miso missing" $(VIEWS_DIR)/case_lef.log
+	! $(call check_view,VIEW_DIR=$(VIEWS_CASE) CHECK_VIEW=liberty VIEW_CORNER=slow,case_liberty)
+	@grep "FAIL .*no pin tuna_sd" $(VIEWS_DIR)/case_liberty.log
+	! $(call check_view,VIEW_DIR=$(VIEWS_CASE) CHECK_VIEW=timing VIEW_MODE=func VIEW_CORNER=slow \
+	    REFERENCE_SETUP=$$($(call signoff_figure,$(VIEWS_CASE)/report.json,setup_slack_func_slow_1p08V_125C_ns)) \
+	    REFERENCE_HOLD=$$($(call signoff_figure,$(VIEWS_CASE)/report.json,hold_slack_func_slow_1p08V_125C_ns)),case_timing)
+	@grep "FAIL timing func    slow setup" $(VIEWS_DIR)/case_timing.log
+
+# the small text views are committed under views/
+views-update:
+	@mkdir -p views
+	cp $(VIEWS_DIR)/$(FLOW_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(FLOW_TOP)_$(corner).lib) \
+	   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(FLOW_TOP)_$(mode).sdc) views/
+
+# ----------------------------------------------------------------------
+# Port margins for the integration notes
+# ----------------------------------------------------------------------
+
+.PHONY: port-margins
+
+# both corners, each in a session of its own, on the hand-off views
+port-margins:
+	for corner in slow fast; do \
+	  MARGIN_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	  $(call run_router,scripts/port_margins.tcl,$(VIEWS_DIR)/port_margins_$$corner.log) || \
+	  { grep -h "port_margins:" $(VIEWS_DIR)/port_margins_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/port_margins.py --sdc $(VIEWS_DIR)/$(FLOW_TOP)_func.sdc \
+	    --slow $(VIEWS_DIR)/port_margins_slow.tsv --fast $(VIEWS_DIR)/port_margins_fast.tsv \
+	    --out doc/port_margins.rst
+
+# ----------------------------------------------------------------------
+# Sign-off: the chip to GDS and its views, the project's own checks, then
+# every check of the sign-off command in every mode, and the views read
+# back against its slack; any failure fails the target
+# ----------------------------------------------------------------------
+
+# Capture timing at the final stage is sign-off's now, with its own
+# extraction, so timing-capture stays for the stages before routing only.
+OWN_CHECKS := gating-report four-state check-scan check-scan-case check-floorplan clock-report pad-map \
+              check-pad-map check-pad-map-case equiv-final
 
 signoff: gds check-rds-chip
 	@failed=""; \
-	for target in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target TIMING_STAGE=14_final SCAN_NETLIST=$(FLOW_DIR)/final/$(FLOW_TOP).v || failed="$$failed $$target"; \
+	for target in views $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target SCAN_NETLIST=$(FLOW_DIR)/final/$(FLOW_TOP).v || failed="$$failed $$target"; \
 	done; \
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/doris || failed="$$failed signoff"; \
+	for target in check-views check-views-case; do \
+	  $(MAKE) --no-print-directory $$target SIGNOFF_REPORT=build/signoff/doris/report.json || failed="$$failed $$target"; \
+	done; \
 	test -z "$$failed" || { echo "make signoff: failed:$$failed"; exit 1; }
 
 # ----------------------------------------------------------------------
