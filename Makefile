@@ -327,10 +327,10 @@ port-margins:
 
 # Capture timing at the final stage is sign-off's now, with its own
 # extraction, so timing-capture stays for the stages before routing only.
-OWN_CHECKS := gating-report four-state check-scan check-scan-case check-floorplan clock-report pad-map \
+OWN_CHECKS := gating-report four-state check-rds-chip check-scan check-scan-case check-floorplan clock-report pad-map \
               check-pad-map check-pad-map-case equiv-final
 
-signoff: gds check-rds-chip
+signoff: gds
 	@failed=""; \
 	for target in views $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target SCAN_NETLIST=$(FLOW_DIR)/final/$(FLOW_TOP).v || failed="$$failed $$target"; \
