@@ -1331,13 +1331,25 @@ module correlator #(
   // Checks
   // ----------------------------------------------------------------------
 
-  // the sequencer relies on being ready for each energy and for the peak
-  always_ff @(posedge clk) begin
-    if (energy_ready) begin
-      assert ((calc_state == CALC_WAIT_A) | (calc_state == CALC_WAIT_B));
+  // The sequencer relies on being ready for each energy and for the peak.
+  // Its state is defined only once the first reset has acted, so the checks
+  // wait for it, as a random start would otherwise trip them.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
     end
-    if (peak_ready) begin
-      assert (calc_state == CALC_WAIT_PEAK);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      if (energy_ready) begin
+        assert ((calc_state == CALC_WAIT_A) | (calc_state == CALC_WAIT_B));
+      end
+      if (peak_ready) begin
+        assert (calc_state == CALC_WAIT_PEAK);
+      end
     end
   end
 
