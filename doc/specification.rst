@@ -1251,8 +1251,8 @@ reset alone does to the other domains is listed below.
 6  Modes
 ------------------------------------------------------------
 
-The chip has two modes, ``func`` and ``shift``, and one further timing
-analysis for capture. They are listed below.
+The chip is timed in three modes, ``func``, ``shift`` and ``capture``, each
+with its own constraints. They are listed below.
 
 =======  =========  =======  =========================================================  ==============================
 mode     test_mode  scan_en  clock                                                      purpose
@@ -1268,7 +1268,8 @@ In ``test_mode`` the test clock multiplexers give the clock of pad
 ``clk_core`` to every domain, the dividers included, and every reset output of
 ``clk_rst`` is held inactive. Capture timing is analysed at the slow and the
 fast corner, because the functional paths between domains that are
-asynchronous in ``func`` become synchronous under one scan clock.
+asynchronous in ``func`` become synchronous under one scan clock. The sign-off
+run times the capture mode at every corner with its own extraction.
 
 Every register is a scan register. The registers are stitched after synthesis
 into four chains of balanced length, from ``scan_in[3:0]`` to
@@ -1611,8 +1612,8 @@ them too (section 7).
 12  Sign-off targets
 ------------------------------------------------------------
 
-The chip is signed off flat in the modes ``func`` and ``shift``. The targets
-are listed below.
+The chip is signed off flat in the modes ``func``, ``shift`` and ``capture``.
+The targets are listed below.
 
 ===========================  =================================================================================
 target                       value
@@ -1628,16 +1629,19 @@ static IR drop               3% on each rail
 routing layers               Metal1 to TopMetal2
 DRC and LVS                  clean, no waiver
 utilization                  56% of the core at RTL freeze
+die area                     at most 5,041,500 um2, the outline of run R05
 synthesized size             at most 1.5 times the 66,000 cells of the sign-off limits
-estimate cycles at 4 lanes   at most 66,000 (workload run, FIGURE estimate_cycles)
+bench runs                   all pass, under 120 s together
+estimate cycles at 2 lanes   at most 132,000 (workload run, FIGURE estimate_cycles)
 coverage from RTL freeze     90% of lines, 90% of branches, 85% of toggles
 mutants                      85% caught of 30 over all modules, 70% of 20 more in control logic
 clock slew at register pins  150 ps at the typical corner
 activity for power           95% of pins annotated from the workload run
 ===========================  =================================================================================
 
-Capture timing (section 6) and the budgets of section 11 that the sign-off
-limits do not name are checked by the project's own timing scripts.
+The budgets of section 11 that the sign-off limits do not name are checked
+by the project's own timing scripts. Capture timing (section 6) is part of
+the sign-off run.
 
 ------------------------------------------------------------
 13  Open items
