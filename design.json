@@ -77,7 +77,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 120,
     "plusargs": [
       "+test=workload",
       "+test=switch_lag",
@@ -85,7 +85,11 @@
       "+test=host",
       "+test=lag_edges",
       "+test=qd_follow",
-      "+test=twin"
+      "+test=twin",
+      "+test=memories",
+      "+test=stopped",
+      "+test=sync_record",
+      "+test=memories +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1958,6 +1958,326 @@ module doris_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Run: memories
+  // ----------------------------------------------------------------------
+
+  // The ring leaves at least 2 us between frames, so with the datapath idle
+  // each window read is the only access of its SRAM for hundreds of cycles
+  // on either side.
+  task automatic isolated_read(input logic [14:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: isolated read of %h returned %h, written %h", what, address, data, expected));
+  endtask
+
+  // Two words, read back so that no read follows an access of its own word.
+  // A read register loaded one access late then returns the other word.
+  task automatic word_pair(input logic [14:0] first, input logic [14:0] second, input logic [31:0] first_word,
+                           input logic [31:0] second_word, input string what);
+    reg_write(first, first_word);
+    reg_write(second, second_word);
+    isolated_read(first, first_word, what);
+    isolated_read(second, second_word, what);
+  endtask
+
+  // the same for two 64-bit words, read as halves in crossed order
+  task automatic half_pairs(input logic [14:0] first, input logic [14:0] second, input logic [63:0] first_word,
+                            input logic [63:0] second_word, input string what);
+    reg_write(first, first_word[31:0]);
+    reg_write(first + 15'd1, first_word[63:32]);
+    reg_write(second, second_word[31:0]);
+    reg_write(second + 15'd1, second_word[63:32]);
+    isolated_read(first, first_word[31:0], what);
+    isolated_read(second + 15'd1, second_word[63:32], what);
+    isolated_read(first + 15'd1, first_word[63:32], what);
+    isolated_read(second, second_word[31:0], what);
+  endtask
+
+  // front list entries, each read alone, against the ranking of the table
+  task automatic isolated_ranks(input int entries, input bit front, input string what);
+    bit met;
+    reg_poll(SORT_STATUS, 32'h7, {31'h0, front}, 3000.0, met);
+    if (!met)
+      fail($sformatf("%s: no swap to rank list %0d", what, front));
+    rank_table();
+    for (int n = 0; n < entries; n++)
+      isolated_read(RANK_WINDOW + 15'(n), {16'h0, rank_model[n]}, what);
+  endtask
+
+  // counts rising edges of tuna_clk from the release of rst_n to the first
+  // rising edge of mpx_sck
+  int mpx_first_edge = 0;
+
+  task automatic count_mpx_start();
+    mpx_first_edge = 0;
+    while (mpx_sck !== 1'b1) begin
+      @(posedge tuna_clk);
+      #(0.1);
+      mpx_first_edge = mpx_first_edge + 1;
+    end
+  endtask
+
+  task automatic run_memories();
+    logic [47:0] response;
+    bit          met;
+
+    for (int channel = 0; channel < 256; channel++)
+      table_model[channel] = 64'h0;
+    start_tuners(fast_period, fast_period);
+    u_tuna.channel = 60;
+    u_tunb.channel = 21;
+
+    // rst_n released a quarter tuner period after an edge: mpx_sck first
+    // rises on the fourth rising edge of tuna_clk, and word 0 of a history
+    // reads 0 while the clear runs on
+    pull_reset();
+    core_wait(120);
+    @(posedge tuna_clk);
+    #(fast_period / 4.0);
+    rst_n = 1'b1;
+    fork
+      count_mpx_start();
+    join_none
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    u_host.last_end = -1.0e9;
+    ring_frame({1'b0, HIST_B_WINDOW, 32'h0}, response);
+    ring_frame({1'b0, ID_ADDR, 32'h0}, response);
+    if (response !== {1'b1, HIST_B_WINDOW, 32'h0})
+      fail($sformatf("history B word 0 read during the clear answered %h", response));
+    ring_frame({1'b0, ID_ADDR, 32'h0}, response);
+    u_host.have_command = 1'b0;
+    wait_ready(2000);
+    if (mpx_first_edge != 4)
+      fail($sformatf("mpx_sck first rose on rising edge %0d of tuna_clk after rst_n, not 4", mpx_first_edge));
+    u_spi.enable = 1'b1;
+
+    // tuners stopped, so that only the ring reaches the memories
+    u_tuna.running = 1'b0;
+    u_tunb.running = 1'b0;
+    core_wait(2000);
+
+    // station table, with the sorter held
+    reg_write(SORT_CONTROL, 32'h1);
+    table_write(64, make_record(64, 200, 0, 0, 0, 1'b1));
+    table_write(33, make_record(33, 120, 0, 0, 0, 1'b1));
+    table_write(150, make_record(150, 60, 20, 0, 0, 1'b1));
+    table_write(99, make_record(99, 15, 0, 0, 0, 1'b1));
+    table_model[7]   = make_record(7, 90, 10, 10, 0, 1'b1);
+    table_model[200] = make_record(200, 30, 0, 0, 16'hC201, 1'b1);
+    half_pairs(TABLE_WINDOW + 15'(2 * 7), TABLE_WINDOW + 15'(2 * 200), table_model[7], table_model[200],
+               "station table");
+
+    // rank list 1 becomes the front list at the first swap, rank list 0 at the second
+    reg_write(SORT_CONTROL, 32'h0);
+    isolated_ranks(8, 1'b1, "rank list 1");
+    reg_write(SORT_CONTROL, 32'h1);
+    table_write(99, make_record(99, 250, 0, 0, 0, 1'b1));
+    reg_write(SORT_CONTROL, 32'h0);
+    isolated_ranks(8, 1'b0, "rank list 0");
+
+    // histories and filter delay lines
+    word_pair(HIST_A_WINDOW + 15'd17, HIST_A_WINDOW + 15'd400, 32'h5A01_C3E7, 32'hA5FE_3C18, "history A");
+    word_pair(HIST_B_WINDOW + 15'd511, HIST_B_WINDOW + 15'd2, 32'h0F1E_2D3C, 32'hF0E1_D2C3, "history B");
+    half_pairs(FILT_A_WINDOW + 15'd18, FILT_A_WINDOW + 15'd100, 64'h1357_9BDF_2468_ACE0,
+               64'hECA8_6420_FDB9_7531, "filter A delay line");
+    half_pairs(FILT_B_WINDOW + 15'd0, FILT_B_WINDOW + 15'd126, 64'h7E57_0001_C0DE_0002,
+               64'h0BAD_0003_F00D_0004, "filter B delay line");
+
+    // HOST_STEP describes the current or last step: it stays 1 after a host
+    // step and falls when a scan step begins
+    reg_write(SETTLE, 32'd16);
+    reg_write(DWELL, 32'd4);
+    reg_write(HOST_TUNE, 32'd30);
+    core_wait(200);
+    reg_poll(HOP_STATUS, 32'h5, 32'h0, 200.0, met);
+    if (!met)
+      fail("host retune to channel 30 did not end");
+    reg_expect(HOP_STATUS, 32'h0000_1E08, 32'h0000_FFFF, "HOST_STEP kept after the host step");
+    ctrl_set(SCAN_RUN, 1'b1);
+    reg_expect(HOP_STATUS, 32'h1, 32'h9, "HOST_STEP 0 in a scan step");
+    ctrl_set(SCAN_RUN, 1'b0);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: stopped
+  // ----------------------------------------------------------------------
+
+  // tuner B's clock starts after the reset and its stream is held from the
+  // fourth frame; frame k carries the word 0xB0B0_0000 + k
+  task automatic start_tuner_b_frames();
+    u_tunb.use_pattern = 1'b1;
+    u_tunb.pattern     = 32'hB0B0_0000;
+    u_tunb.running     = 1'b1;
+    while (u_tunb.frames_sent < 3) begin
+      core_wait(4);
+      u_tunb.pattern = 32'hB0B0_0000 + 32'(u_tunb.frames_sent);
+    end
+    u_tunb.hold = 1'b1;
+    while (!u_tunb.paused)
+      core_wait(8);
+  endtask
+
+  task automatic run_stopped();
+    logic [31:0] data;
+    logic [31:0] fill_before;
+    realtime     release_start;
+    longint      elapsed;
+    int          first;
+    int          unmuted;
+    bit          met;
+
+    // tuner B has no clock: its domain stays in reset and path B gets no word
+    u_tuna.period_ns     = fast_period;
+    u_tunb.period_ns     = fast_period;
+    u_dsp.half_period_ns = 2.0 * fast_period;
+    u_tuna.running       = 1'b1;
+    u_tuna.channel = 60;
+    u_tunb.channel = 21;
+    chip_reset();
+    u_dsp.enable       = 1'b1;
+    u_dsp.check_widths = 1'b1;
+    ctrl_set(MPX_EN, 1'b1);
+    wait_frames(32);
+    reg_expect(OUT_STATUS, 32'h0000_0100, 32'h0000_0300, "path A valid, path B not valid without words");
+
+    // tuner B as the foreground without words: every frame is muted
+    reg_write(SW_FG_SEL, 32'h1);
+    wait_frames(16);
+    first = u_dsp.frames.size();
+    wait_frames(32);
+    unmuted = 0;
+    for (int k = first; k < u_dsp.frames.size(); k++)
+      if (!u_dsp.frames[k].mute || u_dsp.frames[k].sample != 16'h0)
+        unmuted = unmuted + 1;
+    if (unmuted != 0)
+      fail($sformatf("%0d of %0d frames unmuted with tuner B silent in the foreground", unmuted,
+                     u_dsp.frames.size() - first));
+    reg_write(SW_FG_SEL, 32'h0);
+    wait_frames(16);
+
+    // Stamps count from the release of the core datapath reset, and history
+    // B captures nothing after it, so its newest stamp stays 0. An estimate
+    // started within 4,096 cycles of the release is then in stamp range, with
+    // a negative correction for history A's later newest sample.
+    if ($realtime < 150000.0)
+      #(150000.0 - $realtime);
+    u_dsp.allow_break = 1'b1;
+    ctrl_set(SRST_CORE, 1'b1);
+    release_start = $realtime;
+    ctrl_set(SRST_CORE, 1'b0);
+    wait_ready(2000);
+    core_wait(600);
+    reg_write(SW_COMMAND, 32'h2);
+    elapsed = longint'(($realtime - release_start) / core_period);
+    u_dsp.allow_break = 1'b0;
+    while (sts_switch === 1'b1 && ($realtime - release_start) < 3.0e6)
+      core_wait(256);
+    reg_expect(IRQ_ADDR, 32'h1, 32'h1, "EST_DONE of the estimate after the core reset");
+    reg_expect(SW_FLAGS, 32'h0, 32'h8, "no STAMP_FAULT with stamps counted from the core reset");
+    reg_read(SW_CORRECTION, data);
+    if (signed_field(data) >= 0 || signed_field(data) < -int'(elapsed / 2) - 2)
+      fail($sformatf("RESULT_CORRECTION %0d for history A's newest sample at most %0d cycles after the release",
+                     signed_field(data), elapsed));
+    else
+      note($sformatf("correction %0d within %0d cycles of the core reset", signed_field(data), elapsed));
+
+    // a tuner clock that starts after the reset: the domain leaves reset on
+    // its second rising edge, so the first frame is lost and the next two
+    // form pair 0 of filter B's delay line
+    start_tuner_b_frames();
+    core_wait(400);
+    reg_expect(FILT_B_WINDOW, 32'hB0B0_0001, 32'hFFFF_FFFF, "filter B pair 0 older word from the second frame");
+    reg_expect(FILT_B_WINDOW + 15'd1, 32'hB0B0_0002, 32'hFFFF_FFFF, "filter B pair 0 newer word");
+    u_tunb.use_pattern = 1'b0;
+    u_tunb.hold        = 1'b0;
+
+    // rst_n pulsed in test mode with every clock stopped: no domain resets,
+    // also after test_mode falls
+    reg_write(SW_THRESHOLD, 32'h0000_1234);
+    met = 1'b0;
+    for (int k = 0; k < 60 && !met; k++) begin
+      reg_read(HIST_STATUS, fill_before);
+      met = fill_before[26:16] >= 11'd24 && fill_before[10:0] >= 11'd24;
+    end
+    if (!met)
+      fail($sformatf("fill counters %0d and %0d before the test-mode pulse", fill_before[10:0], fill_before[26:16]));
+    u_dsp.check_widths = 1'b0;
+    u_dsp.enable       = 1'b0;
+    u_host.running     = 1'b0;
+    u_tuna.running     = 1'b0;
+    u_tunb.running     = 1'b0;
+    #(100.0);
+    core_paused = 1'b1;
+    #(100.0);
+    test_mode = 1'b1;
+    #(200.0);
+    rst_n = 1'b0;
+    #(1000.0);
+    rst_n = 1'b1;
+    #(200.0);
+    test_mode = 1'b0;
+    #(200.0);
+    core_paused    = 1'b0;
+    u_tuna.running = 1'b1;
+    u_tunb.running = 1'b1;
+    u_host.running = 1'b1;
+    core_wait(100);
+    reg_read(HIST_STATUS, data);
+    if (data[10:0] < fill_before[10:0] || data[26:16] < fill_before[26:16])
+      fail($sformatf("fill counters %0d and %0d after rst_n in test mode, %0d and %0d before", data[10:0],
+                     data[26:16], fill_before[10:0], fill_before[26:16]));
+    reg_expect(CTRL_ADDR, ctrl_value, 32'h0000_00F3, "CTRL kept across rst_n in test mode");
+    reg_expect(SW_THRESHOLD, 32'h0000_1234, 32'hFFFF_FFFF, "SW_THRESHOLD kept across rst_n in test mode");
+    reg_expect(STATUS_ADDR, 32'h1, 32'h1, "READY kept across rst_n in test mode");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: sync_record
+  // ----------------------------------------------------------------------
+
+  // A host retune of tuner B to a clean station with a dwell that outlasts
+  // block sync. Once sts_sync rises the dwell is cut to one unit, so the
+  // record is written while the sync is held and after the quality window.
+  // Tuner A stands still, which saves simulation time.
+  task automatic run_sync_record();
+    logic [63:0] record;
+    realtime     start;
+    bit          met;
+
+    start_tuners(fast_period, fast_period);
+    u_tuna.channel = 60;
+    u_tunb.channel = 90;
+    chip_reset();
+    u_tuna.running = 1'b0;
+    reg_write(SORT_CONTROL, 32'h1);
+    reg_write(SETTLE, 32'd16);
+    reg_write(DWELL, 32'h000F_FFFF);
+    reg_write(HOST_TUNE, 32'd90);
+    start = $realtime;
+    while (sts_sync !== 1'b1 && ($realtime - start) < 25.0e6)
+      core_wait(256);
+    if (sts_sync !== 1'b1) begin
+      fail("no block sync within 25 ms of the retune");
+      return;
+    end
+    note($sformatf("block sync %0.0f us after the retune", ($realtime - start) / 1000.0));
+    reg_expect(QUAL_BG_RESULT, 32'h8000_0000, 32'hC000_0000, "quality measurement ended before the sync");
+    reg_write(DWELL, 32'd1);
+    reg_poll(HOP_STATUS, 32'h1, 32'h0, 100.0, met);
+    if (!met)
+      fail("host step did not end after the dwell was cut");
+    reg_read(TABLE_WINDOW + 15'(2 * 90), record[31:0]);
+    reg_read(TABLE_WINDOW + 15'(2 * 90 + 1), record[63:32]);
+    if (record[42] !== 1'b1 || record[43] !== 1'b1 || record[41] !== 1'b1 || record[46] !== 1'b1
+        || record[55:48] != 8'd90)
+      fail($sformatf("record 90 reads %h: rds_sync, quality_valid, measured and host must be 1", record));
+    reg_expect(STATUS_ADDR, 32'h1 << RDS_SYNC, 32'h1 << RDS_SYNC, "STATUS.RDS_SYNC with the record");
+  endtask
+
+  // ----------------------------------------------------------------------
   // Runs
   // ----------------------------------------------------------------------
 
@@ -1977,13 +2297,16 @@ module doris_tb;
     fast_period = core_period;
     check_stimulus();
     case (test_name)
-      "resets":     limit_us = 3000.0;
-      "host":       limit_us = 6000.0;
-      "workload":   limit_us = 40000.0;
-      "switch_lag": limit_us = 15000.0;
-      "lag_edges":  limit_us = 6000.0;
-      "qd_follow":  limit_us = 4000.0;
-      "twin":       limit_us = 3000.0;
+      "resets":      limit_us = 3000.0;
+      "host":        limit_us = 6000.0;
+      "workload":    limit_us = 40000.0;
+      "switch_lag":  limit_us = 15000.0;
+      "lag_edges":   limit_us = 6000.0;
+      "qd_follow":   limit_us = 4000.0;
+      "twin":        limit_us = 3000.0;
+      "memories":    limit_us = 3000.0;
+      "stopped":     limit_us = 3000.0;
+      "sync_record": limit_us = 30000.0;
       default: begin
         fail($sformatf("no run named %s", test_name));
         finish_run();
@@ -2044,6 +2367,30 @@ module doris_tb;
     wait (run_go);
     if (test_name == "twin") begin
       run_twin();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "memories") begin
+      run_memories();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "stopped") begin
+      run_stopped();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "sync_record") begin
+      run_sync_record();
       finish_run();
     end
   end
