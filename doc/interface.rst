@@ -102,6 +102,13 @@ to 4 core cycles after the toggle flips. The datapath accepts one word per 32
 core cycles from each tuner, which is 4.03 times the nominal rate. A faster
 tuner clock than this is outside the specification.
 
+The tuner domain leaves reset on the second rising edge of its clock after
+``rst_n`` or its soft-reset bit is released, and its port registers ignore the
+pins until then. A tuner whose clock starts only after the release therefore
+loses a frame whose frame sync is on the pin at the first or the second rising
+edge, and the first word to reach the core is that of the next frame. A tuner that runs its
+clock for two periods before its first frame loses nothing.
+
 ------------------------------------------------------------
 4  Control SPI
 ------------------------------------------------------------
@@ -183,6 +190,18 @@ it for up to another 256 x DWELL cycles. After that the record is written with
 takes 256 x (SETTLE + DWELL) + 419 to 433 core cycles plus the write of the
 record. The next step starts 2 cycles after the record is written.
 
+The settle time must also flush the channel filter, whose delay line of 128
+words feeds the quality measurement. Every word in the delay line at the first
+filter output of the measurement arrived after the TUNE command ended when
+t2 - t1 spans 127 word periods and the filter latency of 73 cycles, which is
+16,440 core cycles at the nominal word rate and 4,140 at the fastest accepted
+rate. ``SETTLE`` must therefore be at least 64 at the nominal rate and 16 at
+the fastest. The reset value of 448 meets this, and a smaller value gives
+records whose figures mix the old and the new channel. The RDS demodulator
+and the history fill restart at the same time and see the old channel in the
+same way. For the history the audio decimator adds its own 48 MPX samples
+(210 us at the nominal rate), which the reset value also covers.
+
 With ``CTRL.SCAN_RUN`` at 1 the steps run from ``SCAN_FIRST`` to ``SCAN_LAST``
 and start over. The channel after 204 is 0, so a range with ``SCAN_FIRST``
 above ``SCAN_LAST`` wraps through 204 to 0. The first step after
@@ -204,6 +223,13 @@ The MPX port sends one frame of 32 clocks for every output sample, at 228 kHz.
 ``mpx_sck`` is ``mpx_clk`` forwarded, 7.296 MHz with a 50% duty cycle. Every
 output changes on the falling edge of ``mpx_sck``, and the DSP samples on the
 rising edge. The contents of one frame are listed below.
+
+The divider counts rising edges of ``tuna_clk``, so both edges of ``mpx_sck``
+follow a rising edge of ``tuna_clk``, delayed only by the divider and the clock
+tree. ``mpx_sck`` rises on every fourth rising edge of ``tuna_clk`` and falls
+on the second one after that. The divider is reset by ``rst_n`` alone. Its
+reset ends on the second rising edge of ``tuna_clk`` after the release, and
+``mpx_sck`` first rises on the fourth.
 
 ==============  ======  ===================  ==========================
 clock in frame  mpx_fs  mpx_sd               mpx_qd
@@ -499,6 +525,14 @@ stays, with ``PI_VALID``, until the next retune or reset. Loss of sync does not
 clear it. ``IRQ.PI_FOUND`` is set when ``PI_VALID`` rises or the confirmed PI
 code changes.
 
+``BIT_PHASE`` is the bit timing. The matched filter gives 8 decimated samples
+a bit, one every 24 MPX samples, and they are counted modulo 8 from 0 at the
+first decimated sample after a reset or retune. Bits are decided on the samples
+whose count equals ``BIT_PHASE``. Once a bit, the count with the most energy
+replaces it when that energy exceeds the energy of the current one by more
+than an eighth. ``BIT_PHASE`` is 0 after a reset or retune until the first
+such change.
+
 8.5  Hop sequencer
 ============================================================
 
@@ -528,6 +562,12 @@ The codes of ``HOP_STATUS.STATE`` are 0 idle, 1 prepare, 2 tune, 3 settle,
 4 status, 5 retune, 6 dwell, 7 quality wait, 8 record and 9 hold. A host retune
 to a channel above 204, or while a switch holds the sequencer, is refused and
 sets ``FLAGS.REFUSED``.
+
+``HOST_STEP``, the channel and the tuner of ``HOP_STATUS`` describe the running
+step, or the last one while the sequencer is idle. ``HOST_STEP`` is set when a
+host step starts and stays set after it ends, until the next step starts.
+``HOST_PENDING`` is 1 from an accepted write of ``HOST_TUNE`` until its step
+starts, and again while a host step that a switch interrupted waits to run.
 
 8.6  Sorter
 ============================================================
@@ -600,6 +640,11 @@ given in the doris Specification, section 2.11. They are final from the cycle
 in which ``IRQ.EST_DONE`` is set, and they show work in progress while
 ``SW_STATUS.EST_BUSY`` is 1. A fill counter reads 1,024 when its history is
 full.
+
+The stamp counter starts from 0 when the core datapath reset is released, and
+the newest stamp of each history is 0 until its first capture after that
+reset. An estimate over a history that has captured nothing since the reset
+therefore takes the release as the arrival of that history's newest sample.
 
 The timing of a request is listed below, with the write of ``SW_COMMAND``
 reaching the switch control in cycle t and N the correlator cycle count of the
@@ -771,6 +816,12 @@ A refused write is answered as a write, stores nothing, keeps the fill counter
 and sets ``HIST_STATUS.WINDOW_REFUSED_A`` or ``WINDOW_REFUSED_B``. A window read
 is answered 4 to 7 core cycles after it reaches the history, and a write 2 to
 5 cycles after.
+
+After the core datapath reset each history writes 0 into words 0 to 511 in
+that order, one word a cycle, and a window access delays the clear by one
+cycle. A window read during the clear returns 0 for a word that is already
+cleared and the power-up content of the SRAM for one that is not. Software
+therefore waits for ``STATUS.READY`` before it reads a history.
 
 9.5  Filter delay lines
 ============================================================
@@ -1048,6 +1099,9 @@ from ``scan_in[3:0]`` to ``scan_out[3:0]``. ``scan_en`` at 0 with
 ``test_mode`` at 1 gives one capture cycle. ``test_mode`` is 0 in operation and
 changes only while the clocks are stopped. In the RTL ``scan_out[3:0]`` is tied
 to 0, and the chains are stitched after synthesis.
+
+While ``test_mode`` is 1 every reset synchronizer is held inactive, so a pulse
+on ``rst_n`` resets no domain, and none resets when ``test_mode`` returns to 0.
 
 ------------------------------------------------------------
 13  Open items
