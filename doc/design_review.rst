@@ -137,7 +137,7 @@ part of the design.
 |     |          | correlates histories with a gap  |                                  |                            |
 |     |          | in them.                         |                                  |                            |
 +-----+----------+----------------------------------+----------------------------------+----------------------------+
-| S3  | medium   | In the capture cycle every       | Capture timing (``test_mode`` =  | run=capture_timing         |
+| S3  | medium   | In the capture cycle every       | Capture timing (``test_mode`` =  | sign-off, capture mode     |
 |     |          | domain runs on the scan clock,   | 1, ``scan_en`` = 0, the scan     |                            |
 |     |          | so paths between domains that    | clock in every domain) is        |                            |
 |     |          | are asynchronous in operation    | analysed at the slow and the     |                            |
@@ -157,4 +157,59 @@ part of the design.
 |     |          | reset or silent, even while      | A's words.                       |                            |
 |     |          | tuner B is the foreground and    |                                  |                            |
 |     |          | ``mpx_sck`` keeps running.       |                                  |                            |
++-----+----------+----------------------------------+----------------------------------+----------------------------+
+
+------------------------------------------------------------
+3  Third review: two lanes and clock gating
+------------------------------------------------------------
+
+Two changes of the architecture followed a check of the landed design
+against its own rules. The size rule of section 1 of the doris Specification
+sets ``LANES`` to the count whose synthesis comes nearest the planned size,
+which is 2, and the requirements ask for clock gating throughout, while most
+register banks still held their value through an enable multiplexer. The
+changed plan was then worked through for failing cases like the first two
+plans. The two changes and the three faults found are listed below.
+
++-----+----------+----------------------------------+----------------------------------+----------------------------+
+| row | severity | failing case                     | fix                              | covered by                 |
++=====+==========+==================================+==================================+============================+
+| C1  | medium   | The correlator had 4 lanes,      | ``LANES`` is 2. One estimate     | test=workload              |
+|     |          | although the trial synthesis     | takes 131,100 cycles, within the | (``FIGURE                  |
+|     |          | gave the count nearest the       | 132,000 of the sign-off goal.    | estimate_cycles``),        |
+|     |          | planned size at 2 lanes (50,185  | The masked lanes of 3, 5 and 6   | run=check_correlator at 3  |
+|     |          | cells against 54,009).           | lanes stay correct.              | and 6 lanes                |
++-----+----------+----------------------------------+----------------------------------+----------------------------+
+| C2  | medium   | About 6,300 registers held their | Every register bank that shares  | run=gating_report          |
+|     |          | value through an enable          | a load enable is clocked through |                            |
+|     |          | multiplexer on a free clock, so  | a clock gate at the granularity  |                            |
+|     |          | that clock gating covered 11     | of that enable. A register left  |                            |
+|     |          | unit-level datapaths only.       | on a free clock has its reason   |                            |
+|     |          |                                  | in the specification.            |                            |
++-----+----------+----------------------------------+----------------------------------+----------------------------+
+| L1  | high     | An SRAM wrapper whose macro and  | The macro clock is gated by the  | test=memories              |
+|     |          | read-data register share one     | access enable. The read-data     |                            |
+|     |          | gated clock loses the edge that  | register has a gate of its own,  |                            |
+|     |          | loads the register after an      | opened by the read enable one    |                            |
+|     |          | isolated read, and returns the   | cycle later.                     |                            |
+|     |          | word read before it.             |                                  |                            |
++-----+----------+----------------------------------+----------------------------------+----------------------------+
+| L2  | high     | The kit's only clock gate has    | One gate stage per bank, with    | run=clock_report,          |
+|     |          | drive 1. Gates before banks of   | nested enables merged. Banks     | sign-off checks slack and  |
+|     |          | unequal size arrive up to 0.17   | under 8 bits keep their enable   | clock slew                 |
+|     |          | ns apart, nested gates add a     | multiplexer. Each gate drives a  |                            |
+|     |          | stage, and a gate before 8 sinks | fixed load, and the branches are |                            |
+|     |          | exceeds the 150 ps clock slew    | balanced on each gate's arrival  |                            |
+|     |          | limit, so the leaves alone       | at the slow and fast corners.    |                            |
+|     |          | spread more than the skew        |                                  |                            |
+|     |          | target.                          |                                  |                            |
++-----+----------+----------------------------------+----------------------------------+----------------------------+
+| L3  | medium   | With many gates most scan links  | Chains are stitched in clock     | run=scan_stitch (hold      |
+|     |          | cross between gate branches and  | tree order with each gate's      | cells), sign-off hold in   |
+|     |          | need hold cells. In capture, the | sinks in sequence, and hold      | the capture mode           |
+|     |          | path from the ring to the        | repair includes the capture      |                            |
+|     |          | register file, which no mode     | constraints.                     |                            |
+|     |          | repaired, loses 0.13 to 0.2 ns   |                                  |                            |
+|     |          | once its registers sit behind a  |                                  |                            |
+|     |          | gate.                            |                                  |                            |
 +-----+----------+----------------------------------+----------------------------------+----------------------------+
