@@ -45,8 +45,8 @@ named as the sign-off command names it.
 |     |          | was measured on the background   | the foreground path.             |                            |
 |     |          | path only.                       |                                  |                            |
 +-----+----------+----------------------------------+----------------------------------+----------------------------+
-| R5  | medium   | A peak at lag -256 needs 1,024   | A peak is valid only within lags | test=lag_edges, no run yet |
-|     |          | samples of delay plus the        | -254 to +253 and above a         | for the masked lanes       |
+| R5  | medium   | A peak at lag -256 needs 1,024   | A peak is valid only within lags | test=lag_edges,            |
+|     |          | samples of delay plus the        | -254 to +253 and above a         | run=check_correlator       |
 |     |          | interpolator taps, more than the | threshold normalized to the      |                            |
 |     |          | line holds. A transmitter offset | window energies, and otherwise   |                            |
 |     |          | of 6 ms gives a peak at the edge | no switch follows. At most 1,016 |                            |
