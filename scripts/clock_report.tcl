@@ -5,7 +5,10 @@
 # extracted parasitics), CLOCK_CORNER is slow or fast. Skew and insertion
 # are read without the variation derates, so that they describe the tree
 # as built, and insertion counts from the clock's pad pin, behind the
-# board's driver. CLOCK_TARGET_SCALE multiplies every target (default 1).
+# board's driver. Each clock gate is listed under its clock with its
+# clock-pin arrival, output slew and the arrivals and slew of the
+# registers behind it. CLOCK_TARGET_SCALE multiplies every target
+# (default 1).
 # Exits 1 on a missed target, a clock without sinks or a target that names
 # no clock.
 
@@ -110,6 +113,62 @@ foreach clock [all_clocks] {
 }
 
 # ----------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------
+
+# register and SRAM clock pins behind a gate, through the buffers and
+# inverters of its branch
+proc gate_sinks {gate} {
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    set sinks {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set net [lindex $nets $index]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                lappend nets [[$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]] getNet]
+            } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+# each gate's clock arrival, output slew and branch, by clock
+set gate_rows {}
+foreach gate [[ord::get_db_block] getInsts] {
+    if {[[$gate getMaster] getName] ne $gate_master} continue
+    set name [$gate getName]
+    set clock_pin [get_pins $name/CLK]
+    set clocks [get_property $clock_pin clocks]
+    if {![llength $clocks]} continue
+    set clock [lindex $clocks 0]
+    lassign [$clock waveform] rise_edge fall_edge
+    set rise_edge [expr {$rise_edge * 1e9}]
+    set fall_edge [expr {$fall_edge * 1e9}]
+
+    set latencies {}
+    set sink_slew 0.0
+    foreach pin [gate_sinks $gate] {
+        lappend latencies [sink_latency $pin $rise_edge $fall_edge]
+        set sink_slew [expr {max($sink_slew, [get_property $pin slew_max_rise])}]
+    }
+    set branch {}
+    if {[llength $latencies]} {
+        set branch [list [tcl::mathfunc::min {*}$latencies] \
+            [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] \
+            [tcl::mathfunc::max {*}$latencies] $sink_slew]
+    }
+    dict lappend gate_rows [get_name $clock] [list $name [llength $latencies] \
+        [expr {[get_property $clock_pin arrival_max_rise] - $rise_edge}] \
+        [get_property [get_pins $name/GCLK] slew_max_rise] $branch]
+}
+
+# ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
 
@@ -136,6 +195,42 @@ foreach {name port skew_target insertion_target} $clock_targets {
         $skew_limit [expr {$corner eq "slow" ? [format %.3f $insertion_limit] : "-"}]]
     puts $out "           earliest $early"
     puts $out "           latest   $late"
+
+    # gates of this clock, arrivals from the pad pin, slews in ps
+    if {[dict exists $gate_rows $name]} {
+        set rows [dict get $gate_rows $name]
+        puts $out [format "           %-44s %5s %8s %9s %8s %8s %8s %9s %9s" \
+            gate sinks clk_ns gclk_ps min_ns mean_ns max_ns offset_ns sink_ps]
+        set offsets {}
+        set gate_slew 0.0
+        set lines {}
+        foreach row $rows {
+            lassign $row gate count arrival slew branch
+            set gate_slew [expr {max($gate_slew, $slew)}]
+            set line [format "           %-44s %5d %8.3f %9.1f" $gate $count [expr {$arrival - $entry}] [expr {$slew * 1e3}]]
+            set offset -1e9
+            if {[llength $branch]} {
+                lassign $branch first average latest sink_slew
+                set offset [expr {$average - $entry - $mean}]
+                lappend offsets $offset
+                append line [format " %8.3f %8.3f %8.3f %+9.3f %9.1f" [expr {$first - $entry}] \
+                    [expr {$average - $entry}] [expr {$latest - $entry}] $offset [expr {$sink_slew * 1e3}]]
+            } else {
+                append line [format " %8s %8s %8s %9s %9s" - - - - -]
+            }
+            lappend lines [list $offset $line]
+        }
+        foreach item [lsort -real -index 0 $lines] {
+            puts $out [lindex $item 1]
+        }
+        if {[llength $offsets]} {
+            puts [format "clock_report: %-9s %d gates, branch means %+.3f to %+.3f ns from the clock's mean, gate output slew up to %.0f ps" \
+                $name [llength $rows] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [expr {$gate_slew * 1e3}]]
+        } else {
+            puts [format "clock_report: %-9s %d gates, none before a register, gate output slew up to %.0f ps" \
+                $name [llength $rows] [expr {$gate_slew * 1e3}]]
+        }
+    }
 
     verdict [expr {$skew <= $skew_limit}] [format "%-9s skew      %6.3f ns, target %.3f (%d sinks, %.3f to %.3f ns)" \
         $name $skew $skew_limit $sinks $low $high]
