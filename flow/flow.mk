@@ -16,7 +16,7 @@ FLOW_SRAMS   := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
 FLOW_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
 
 FLOW_STAGES  := 1_floorplan 2_pads 3_macros 4_scan_swap 5_pdn \
-                6_place 7_scan_stitch 8_detail_place \
+                6_place 6_gate_split 7_scan_stitch 8_detail_place \
                 9_cts 10_cts_repair 10_shift_repair 11_global_route 12_fill \
                 13_detail_route 14_final
 
@@ -76,7 +76,8 @@ $(eval $(call stage,3_macros,macros,$(FLOW_DIR)/2_pads.odb))
 $(eval $(call stage,4_scan_swap,scan_swap,$(FLOW_DIR)/3_macros.odb))
 $(eval $(call stage,5_pdn,pdn,$(FLOW_DIR)/4_scan_swap.odb))
 $(eval $(call stage,6_place,place,$(FLOW_DIR)/5_pdn.odb))
-$(eval $(call stage,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_place.odb))
+$(eval $(call stage,6_gate_split,gate_split,$(FLOW_DIR)/6_place.odb))
+$(eval $(call stage,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_gate_split.odb))
 $(eval $(call stage,8_detail_place,detail_place,$(FLOW_DIR)/7_scan_stitch.odb))
 $(eval $(call stage,9_cts,cts,$(FLOW_DIR)/8_detail_place.odb))
 $(eval $(call stage,10_cts_repair,cts_repair,$(FLOW_DIR)/9_cts.odb))

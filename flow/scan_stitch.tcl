@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
-load_stage 6_place
+load_stage 6_gate_split
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

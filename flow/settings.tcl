@@ -226,6 +226,19 @@ set pad_strip_reach    60.0
 set propagated_before_tree {mpx_clk mpx_sck spi_clk spi_sck}
 
 # ----------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------
+
+# A gate of drive 1 takes about 4.4 ps/fF at the slow corner, so its
+# delay follows its bank unless it drives one buffer alone. A gate whose
+# registers span more than the half perimeter below is copied for each
+# part, down to the least share of registers a copy.
+set gate_master       sg13g2_slgcp_1
+set gate_buffer       sg13g2_buf_8
+set gate_span         250.0
+set gate_least_share  4
+
+# ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
 
@@ -250,7 +263,6 @@ set test_clock_reach  800.0
 # than the tolerance before or after the ungated ones moves to a tree net
 # near it (within reach, fewer than 8 loads) that is early or late by
 # that much.
-set gate_master      sg13g2_slgcp_1
 set gate_tolerance   0.03
 set gate_reach       400.0
 
