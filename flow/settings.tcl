@@ -257,14 +257,11 @@ set test_clock_muxes  *.u_*_mux.u_mux
 set test_clock_levels 6
 set test_clock_reach  800.0
 
-# Each clock gate of the core clock hangs on a leaf of the tree, and its
-# own branch below it adds levels, so a large gated branch arrives late.
-# Once the tree has global routes, a gate whose registers arrive more
-# than the tolerance before or after the ungated ones moves to a tree net
-# near it (within reach, fewer than 8 loads) that is early or late by
-# that much.
-set gate_tolerance   0.03
-set gate_reach       400.0
+# On global routes, a gate whose registers reach more than the tolerance
+# outside the span of the ungated ones, at the slow or the fast corner,
+# moves its clock pin to a tree net in reach that brings them nearer.
+set gate_tolerance    0.01
+set gate_reach        200.0
 
 # SRAM inputs need hold at the slow corner too
 set hold_margin       0.1
