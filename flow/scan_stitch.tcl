@@ -51,6 +51,23 @@ proc clock_domain {flop} {
     return [list [$net getName] $inverted]
 }
 
+# the clock gate that a flop's clock passes last, or none
+proc clock_branch {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp_* $name]} {
+            return [$inst getName]
+        }
+        if {![string match sg13g2_buf_* $name] && ![string match sg13g2_inv_* $name]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
 # ----------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------
@@ -121,13 +138,47 @@ proc reader_of {inst} {
     return NULL
 }
 
+# The registers behind one gate follow each other, so that few scan
+# links pass from one gated branch to another: each gate's registers and
+# each ungated register form a unit, and the units go in serpentine
+# order of their centres.
+proc tree_order {flops} {
+    set units {}
+    set groups {}
+    foreach flop $flops {
+        set gate [clock_branch [lindex $flop 0]]
+        if {$gate eq ""} {
+            lappend units [list $flop]
+        } else {
+            dict lappend groups $gate $flop
+        }
+    }
+    dict for {gate members} $groups {
+        lappend units [serpentine $members]
+    }
+    set centres {}
+    set index 0
+    foreach unit $units {
+        set count [llength $unit]
+        set x [expr {[tcl::mathop::+ {*}[lmap flop $unit {lindex $flop 3}]] / $count}]
+        set y [expr {[tcl::mathop::+ {*}[lmap flop $unit {lindex $flop 4}]] / $count}]
+        lappend centres [list $index {} {} $x $y]
+        incr index
+    }
+    set order {}
+    foreach centre [serpentine $centres] {
+        lappend order {*}[lindex $units [lindex $centre 0]]
+    }
+    return $order
+}
+
 proc domain_order {keys} {
     global domains
     set order {}
     foreach domain $keys {
         set placed {}
         set by_inst {}
-        set sorted [serpentine [dict get $domains $domain]]
+        set sorted [tree_order [dict get $domains $domain]]
         foreach flop $sorted {
             dict set by_inst [lindex $flop 0] $flop
         }
@@ -271,6 +322,8 @@ proc place_beside {inst near} {
 
 set lockups 0
 set lengths {}
+set links 0
+set branch_links 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [concat [lindex $other_parts $chain] [lindex $core_parts $chain] [list [lindex $tails $chain]]]
     lappend lengths [llength $members]
@@ -297,6 +350,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             place_beside $tie $launch
             set previous_net $latch_net
             incr lockups
+        }
+
+        if {$previous ne ""} {
+            incr links
+            if {[clock_branch [lindex $previous 0]] ne [clock_branch $inst]} {
+                incr branch_links
+            }
         }
 
         set scan_data [$inst findITerm SCD]
@@ -327,5 +387,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 connect_supplies
 
 puts "scan_stitch: $total flops in chains of [join $lengths {, }], $lockups lockup latches"
+puts "scan_stitch: $branch_links of $links scan links pass from one clock gate's registers to another's or to ungated ones"
 
 save_stage 7_scan_stitch
