@@ -14,7 +14,8 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set hold_cells [repair_hold $hold_margin]
+puts "cts_repair: $hold_cells hold cells in functional mode"
 
 detailed_placement -max_displacement $detail_max_move
 check_placement -verbose
@@ -26,6 +27,9 @@ check_placement -verbose
 estimate_parasitics -placement
 set report $build_dir/10_cts_repair.rpt
 report_design_area > $report
+set out [open $report a]
+puts $out "cts_repair: $hold_cells hold cells in functional mode"
+close $out
 report_clock_skew -digits 3 >> $report
 report_stage_timing $report
 

@@ -10,6 +10,7 @@ FLOW_HASH    := $(FLOW_DIR)/content
 FLOW_RTL     ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC     := constraints/doris_func.sdc
 FLOW_SHIFT   := constraints/doris_shift.sdc
+FLOW_CAPTURE := constraints/doris_capture.sdc
 FLOW_SRAMS   := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
                 RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 
@@ -17,7 +18,7 @@ FLOW_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
 
 FLOW_STAGES  := 1_floorplan 2_pads 3_macros 4_scan_swap 5_pdn \
                 6_place 6_gate_split 7_scan_stitch 8_detail_place \
-                9_cts 10_cts_repair 10_shift_repair 11_global_route 12_fill \
+                9_cts 10_cts_repair 10_shift_repair 10_capture_repair 11_global_route 12_fill \
                 13_detail_route 14_final
 
 .PHONY: synth floorplan place cts global-route route final gds flow-clean
@@ -25,7 +26,7 @@ FLOW_STAGES  := 1_floorplan 2_pads 3_macros 4_scan_swap 5_pdn \
 synth:        $(FLOW_NETLIST)
 floorplan:    $(FLOW_DIR)/5_pdn.odb
 place:        $(FLOW_DIR)/8_detail_place.odb
-cts:          $(FLOW_DIR)/10_shift_repair.odb
+cts:          $(FLOW_DIR)/10_capture_repair.odb
 global-route: $(FLOW_DIR)/11_global_route.odb
 route:        $(FLOW_DIR)/13_detail_route.odb
 final:        $(FLOW_DIR)/14_final.odb
@@ -82,7 +83,8 @@ $(eval $(call stage,8_detail_place,detail_place,$(FLOW_DIR)/7_scan_stitch.odb))
 $(eval $(call stage,9_cts,cts,$(FLOW_DIR)/8_detail_place.odb))
 $(eval $(call stage,10_cts_repair,cts_repair,$(FLOW_DIR)/9_cts.odb))
 $(eval $(call stage,10_shift_repair,shift_repair,$(FLOW_DIR)/10_cts_repair.odb $(FLOW_SHIFT)))
-$(eval $(call stage,11_global_route,global_route,$(FLOW_DIR)/10_shift_repair.odb flow/gate_branches.tcl))
+$(eval $(call stage,10_capture_repair,capture_repair,$(FLOW_DIR)/10_shift_repair.odb $(FLOW_CAPTURE)))
+$(eval $(call stage,11_global_route,global_route,$(FLOW_DIR)/10_capture_repair.odb flow/gate_branches.tcl))
 $(eval $(call stage,12_fill,fill,$(FLOW_DIR)/11_global_route.odb))
 $(eval $(call stage,13_detail_route,detail_route,$(FLOW_DIR)/12_fill.odb))
 $(eval $(call stage,14_final,final,$(FLOW_DIR)/13_detail_route.odb))

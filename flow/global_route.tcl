@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 source flow/gate_branches.tcl
-load_stage 10_shift_repair 1
+load_stage 10_capture_repair 1
 
 set_dont_use $dont_use_cells
 
@@ -49,7 +49,7 @@ foreach round {1 2} {
     estimate_parasitics -global_routing
     repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-    repair_timing -hold -hold_margin $hold_margin
+    puts "global_route: round $round, [repair_hold $hold_margin] hold cells in functional mode"
     detailed_placement -max_displacement $detail_max_move
     check_placement -verbose
     global_route -start_incremental

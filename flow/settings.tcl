@@ -47,8 +47,9 @@ foreach master $sram_masters {
 }
 
 set netlist   $build_dir/synth/$design.v
-set func_sdc  constraints/doris_func.sdc
-set shift_sdc constraints/doris_shift.sdc
+set func_sdc    constraints/doris_func.sdc
+set shift_sdc   constraints/doris_shift.sdc
+set capture_sdc constraints/doris_capture.sdc
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -266,12 +267,12 @@ set gate_reach        200.0
 # SRAM inputs need hold at the slow corner too
 set hold_margin       0.1
 
-# The shift mode's repair takes the tester inputs' data 0.15 ns earlier
+# The test modes' repairs take the tester inputs' data 0.15 ns earlier
 # than the tester gives it, a margin for what extraction adds at the pads.
 # A hold margin of 0.2 ns at every end instead padded 6,535 scan links
 # with 5,108 cells.
-set shift_tester_inputs {scan_in[*] tuna_sd tuna_fs tunb_sd tunb_fs spi_miso ring_sdi ring_cs_n}
-set shift_input_margin  0.15
+set tester_inputs {scan_in[*] tuna_sd tuna_fs tunb_sd tunb_fs spi_miso ring_sdi ring_cs_n}
+set tester_input_margin 0.15
 
 # per clock and the port of its pad: skew between its sinks at every
 # corner, and insertion delay from the pad pin to the latest sink at the
@@ -390,6 +391,14 @@ proc report_stage_timing {report} {
         report_checks -corner $name -path_delay min -group_path_count 5 -digits 3 >> $report
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+# hold repair, with the count of cells that it adds
+proc repair_hold {margin} {
+    set block [ord::get_db_block]
+    set before [llength [$block getInsts]]
+    repair_timing -hold -hold_margin $margin
+    expr {[llength [$block getInsts]] - $before}
 }
 
 proc save_stage {name} {
