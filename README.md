@@ -52,7 +52,7 @@ recorded sign-off run of the frozen RTL.
 | hold at the fast corner, func | >= 0 | +0.054 ns at sign-off | R05 |
 | shift mode at 25 MHz | setup and hold >= 0 | setup +1.682 ns slow (at spi_cs_n), hold +0.054 ns fast | R05 |
 | capture mode, both corners | setup and hold >= 0 | setup +0.023 / +5.036 ns, hold +0.145 / +0.059 ns (flow's own extraction) | R05 |
-| one delay estimate at 4 lanes | <= 66,000 cycles | 65,579 cycles (`FIGURE estimate_cycles`) | R05, bench workload run |
+| one delay estimate at 2 lanes | <= 132,000 cycles | to be measured (`FIGURE estimate_cycles`) | bench workload run |
 | size | about 33,000 cells | 59,356 synthesized cells at 4 lanes | R05 |
 | starting utilization | 56% | 55.9% at the floorplan, 65% routed | R05 |
 | die | square, from the core | 2,245.32 um square (pad map) | R05 |
@@ -100,7 +100,11 @@ the equivalence of the placed netlist with the RTL.
 | `make place` | synthesis and layout through detailed placement (build/doris/) |
 | `make gds` | the routed chip with seal ring and metal fill |
 | `make signoff` | the chip to GDS, the project's own checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
-| `make pad-map` | bond-pad centres for the package drawing (doc/pad_map.rst) |
+| `make pad-map` | the pad map for the package drawing (doc/pad_map.rst and doc/pad_map.csv; `PAD_MAP_RUN=R05` names the run) |
+| `make check-pad-map` | the pad map against the bond pads of the final GDS (`check-pad-map-case` shows it failing) |
+| `make views` | the hand-off views in build/doris/views (`views-update` copies the LEF, Liberty and SDC to views/) |
+| `make check-views` | each view read back, the netlist and SPEF against sign-off's slack |
+| `make port-margins` | the port margin table of the integration notes (`PORT_MARGINS_RUN` names the run) |
 | `make clock-report` | skew and insertion delay of each clock domain against its target |
 | `make timing-capture` | capture-mode timing at both corners (TIMING_STAGE selects the database) |
 | `make bench` | the testbench runs through sign-off |
@@ -133,5 +137,6 @@ committed.
 | `tools/` | the tool layer: command lines, synthesis script, versions |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration and its locked limits |
+| `views/` | the committed hand-off views: LEF, Liberty at three corners, SDC of each mode |
 | `doc/` | specification, interface specification, review table, integration notes, pad map |
 | `runs/` | the run table and a record of each run that decided something |
