@@ -121,8 +121,9 @@ report_cts -out_file $build_dir/9_cts_tree.rpt
 report_clock_latency -digits 3 > $report
 report_clock_skew -digits 3 >> $report
 
-# every SRAM clock pin hangs on a branch of the register tree: the net
-# above its leaf also feeds leaves of registers
+# every SRAM clock pin hangs on a branch of the register tree: going up
+# from its pin through buffers and its clock gate, a net within a few
+# levels also clocks registers
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -132,24 +133,50 @@ proc driver_of {net} {
     return NULL
 }
 
-set out [open $report a]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set leaf [[$inst findITerm A_CLK] getNet]
-    set buffer [driver_of $leaf]
+# registers within four cells below NET, through buffers and gates
+proc leaf_registers {net} {
     set registers 0
-    set branch NULL
-    if {$buffer ne "NULL" && [$buffer findITerm A] ne "NULL"} {
-        set branch [[$buffer findITerm A] getNet]
-        foreach iterm [$branch getITerms] {
-            set output [[$iterm getInst] findITerm X]
-            if {![$iterm isInputSignal] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
-            foreach load [[$output getNet] getITerms] {
-                if {[[$load getMTerm] getName] eq "CLK" && [[[$load getInst] getMaster] isCore]} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[$iterm getInst] getMaster]
+                if {[[$iterm getMTerm] getName] eq "CLK" && [$master isCore] && [$master getName] ne $::gate_master} {
                     incr registers
+                    continue
+                }
+                foreach pin {X GCLK} {
+                    set output [[$iterm getInst] findITerm $pin]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
                 }
             }
         }
+        set nets $next
+    }
+    return $registers
+}
+
+set out [open $report a]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set net [[$inst findITerm A_CLK] getNet]
+    set registers 0
+    set branch NULL
+    for {set level 0} {$level < 5 && !$registers} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+        set branch $net
+        set registers [leaf_registers $net]
     }
     set arrival [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
     set line [format "cts: %-28s A_CLK at %.3f ns, branch %s with %d registers" \
