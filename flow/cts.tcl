@@ -47,8 +47,11 @@ for {set level 1} {$level <= $test_clock_levels} {incr level} {
     set level_nets $next
 }
 
-# the highest level with a buffer in reach, else the nearest buffer of
-# the lowest level
+# The highest level with a buffer in reach, else the nearest buffer of
+# the highest level. A test input beyond reach on a low level once
+# loaded one branch of 1,800 registers with 817 um of wire and made it
+# 0.1 ns later than the others; on a high level the wire delays every
+# register alike.
 proc nearest_buffer {box buffers} {
     set nearest ""
     foreach buffer $buffers {
@@ -67,9 +70,16 @@ set left_nets {}
 foreach inst [$block getInsts] {
     if {![string match $test_clock_muxes [$inst getName]]} continue
     set box [$inst getBBox]
+    set nearest ""
     foreach buffers $levels {
-        set nearest [nearest_buffer $box $buffers]
-        if {$nearest ne "" && [lindex $nearest 1] <= $reach} break
+        set candidate [nearest_buffer $box $buffers]
+        if {$candidate ne "" && [lindex $candidate 1] <= $reach} {
+            set nearest $candidate
+            break
+        }
+    }
+    if {$nearest eq ""} {
+        set nearest [nearest_buffer $box [lindex $levels 0]]
     }
     if {$nearest eq ""} {
         stage_fault clock_tree "no buffer of the core tree for [$inst getName]"
