@@ -47,8 +47,9 @@ foreach master $sram_masters {
 }
 
 set netlist   $build_dir/synth/$design.v
-set func_sdc  constraints/doris_func.sdc
-set shift_sdc constraints/doris_shift.sdc
+set func_sdc    constraints/doris_func.sdc
+set shift_sdc   constraints/doris_shift.sdc
+set capture_sdc constraints/doris_capture.sdc
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -226,6 +227,19 @@ set pad_strip_reach    60.0
 set propagated_before_tree {mpx_clk mpx_sck spi_clk spi_sck}
 
 # ----------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------
+
+# A gate of drive 1 takes about 4.4 ps/fF at the slow corner, so its
+# delay follows its bank unless it drives one buffer alone. A gate whose
+# registers span more than the half perimeter below is copied for each
+# part, down to the least share of registers a copy.
+set gate_master       sg13g2_slgcp_1
+set gate_buffer       sg13g2_buf_8
+set gate_span         250.0
+set gate_least_share  4
+
+# ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
 
@@ -244,25 +258,21 @@ set test_clock_muxes  *.u_*_mux.u_mux
 set test_clock_levels 6
 set test_clock_reach  800.0
 
-# Each clock gate of the core clock hangs on a leaf of the tree, and its
-# own branch below it adds levels, so a large gated branch arrives late.
-# Once the tree has global routes, a gate whose registers arrive more
-# than the tolerance before or after the ungated ones moves to a tree net
-# near it (within reach, fewer than 8 loads) that is early or late by
-# that much.
-set gate_master      sg13g2_slgcp_1
-set gate_tolerance   0.03
-set gate_reach       400.0
+# On global routes, a gate whose registers reach more than the tolerance
+# outside the span of the ungated ones, at the slow or the fast corner,
+# moves its clock pin to a tree net in reach that brings them nearer.
+set gate_tolerance    0.01
+set gate_reach        200.0
 
 # SRAM inputs need hold at the slow corner too
 set hold_margin       0.1
 
-# The shift mode's repair takes the tester inputs' data 0.15 ns earlier
+# The test modes' repairs take the tester inputs' data 0.15 ns earlier
 # than the tester gives it, a margin for what extraction adds at the pads.
 # A hold margin of 0.2 ns at every end instead padded 6,535 scan links
 # with 5,108 cells.
-set shift_tester_inputs {scan_in[*] tuna_sd tuna_fs tunb_sd tunb_fs spi_miso ring_sdi ring_cs_n}
-set shift_input_margin  0.15
+set tester_inputs {scan_in[*] tuna_sd tuna_fs tunb_sd tunb_fs spi_miso ring_sdi ring_cs_n}
+set tester_input_margin 0.15
 
 # per clock and the port of its pad: skew between its sinks at every
 # corner, and insertion delay from the pad pin to the latest sink at the
@@ -381,6 +391,14 @@ proc report_stage_timing {report} {
         report_checks -corner $name -path_delay min -group_path_count 5 -digits 3 >> $report
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+# hold repair, with the count of cells that it adds
+proc repair_hold {margin} {
+    set block [ord::get_db_block]
+    set before [llength [$block getInsts]]
+    repair_timing -hold -hold_margin $margin
+    expr {[llength [$block getInsts]] - $before}
 }
 
 proc save_stage {name} {
