@@ -18,7 +18,9 @@ module output_fifo (
   output logic [3:0]  rd_level
 );
 
-  logic [32:0] entries [8];
+  // Packed, because each entry has a gate of its own and an array of
+  // entries on several clocks is no memory that synthesis can map.
+  logic [7:0][32:0] entries;
   logic [3:0]  wr_bin;
   logic [3:0]  wr_gray;
   logic [3:0]  rd_bin;

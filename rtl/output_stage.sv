@@ -131,9 +131,9 @@ module output_stage (
   logic [23:0] tick_error;
   logic        tick_reseed;
 
-  // path A elastic buffer
-  logic [15:0] a_samples [4];
-  logic [15:0] a_stamps [4];
+  // path A elastic buffer, packed since each entry has its own gate
+  logic [3:0][15:0] a_samples;
+  logic [3:0][15:0] a_stamps;
   logic [1:0]  a_wr;
   logic [1:0]  a_rd;
   logic [2:0]  a_count;
@@ -142,8 +142,8 @@ module output_stage (
   logic [2:0]  a_count_popped;
   logic        a_flush;
 
-  // path B ring and tracker
-  logic [15:0] b_ring [16];
+  // path B ring and tracker, packed since each entry has its own gate
+  logic [15:0][15:0] b_ring;
   logic [3:0]  b_newest;
   logic [3:0]  b_next;
   logic [4:0]  b_count;
