@@ -2259,10 +2259,18 @@ module doris_tb;
   // block sync. Once sts_sync rises the dwell is cut to one unit, so the
   // record is written while the sync is held and after the quality window.
   // Tuner A stands still, which saves simulation time.
+  //
+  // At the TUNE the station's stream is placed one RDS bit before a block
+  // boundary. The demodulator then sees whole blocks from its restart and
+  // acquires at the end of the second, 11.1 ms after the retune, where a
+  // free start point costs up to one block (5.4 ms) more.
+  localparam longint BLOCK_WORDS = 26 * 768;
+
   task automatic run_sync_record();
     logic [63:0] record;
     realtime     start;
     bit          met;
+    int          tunes;
 
     start_tuners(fast_period, fast_period);
     u_tuna.channel = 60;
@@ -2272,12 +2280,20 @@ module doris_tb;
     reg_write(SORT_CONTROL, 32'h1);
     reg_write(SETTLE, 32'd16);
     reg_write(DWELL, 32'h000F_FFFF);
+    tunes = u_spi.tune_count;
     reg_write(HOST_TUNE, 32'd90);
     start = $realtime;
-    while (sts_sync !== 1'b1 && ($realtime - start) < 25.0e6)
+    while (u_spi.tune_count == tunes && ($realtime - start) < 100000.0)
+      core_wait(4);
+    if (u_spi.tune_count == tunes) begin
+      fail("no TUNE within 100 us of the host retune");
+      return;
+    end
+    u_tunb.count = BLOCK_WORDS - (u_tunb.PROGRAM_BASE % BLOCK_WORDS) - 768;
+    while (sts_sync !== 1'b1 && ($realtime - start) < 13.0e6)
       core_wait(256);
     if (sts_sync !== 1'b1) begin
-      fail("no block sync within 25 ms of the retune");
+      fail("no block sync within 13 ms of the retune");
       return;
     end
     note($sformatf("block sync %0.0f us after the retune", ($realtime - start) / 1000.0));
@@ -2323,7 +2339,7 @@ module doris_tb;
       "twin":        limit_us = 3000.0;
       "memories":    limit_us = 3000.0;
       "stopped":     limit_us = 3000.0;
-      "sync_record": limit_us = 30000.0;
+      "sync_record": limit_us = 16000.0;
       default: begin
         fail($sformatf("no run named %s", test_name));
         finish_run();
