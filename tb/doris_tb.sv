@@ -1470,7 +1470,7 @@ module doris_tb;
     reg_read(APPLIED_DELAY, data);
     note($sformatf("%s: applied delay %0d / 1024 MPX samples", what, signed_field(data)));
 
-    wait_frames(150);
+    wait_frames(80);
 
     // S4: the ramp-down starts only after the fill has recorded `need` frames
     departure = first_departure(frame_at(done_time), u_dsp.frames.size());
@@ -1611,6 +1611,7 @@ module doris_tb;
     int          first;
     int          blocks;
     int          tunes;
+    realtime     start;
     bit          met;
 
     load_expected();
@@ -1663,7 +1664,9 @@ module doris_tb;
             && u_spi.commands[k].command == 3'd1)
           fail("TUNE command during the switch");
     end
-    core_wait(20000);
+    start = $realtime;
+    while ((u_spi.tune_count == tunes || u_spi.tuned_tuner !== 1'b0) && ($realtime - start) < 20000.0 * core_period)
+      core_wait(64);
     if (u_spi.tune_count == tunes || u_spi.tuned_tuner !== 1'b0 || u_spi.tuned_channel != 61) begin
       fail("the interrupted dwell was not restarted with a TUNE of tuner A to channel 61");
       foreach (u_spi.commands[k])
