@@ -28,6 +28,62 @@ regsub -all {(u_pad_scan_out_[0-9]+\s*\(\s*\.c2p\()[^()]*\)} $body {\11'b0)} bod
 # supply pads have no function and no pins in the netlist; the reference
 # drops them, so the copy does too
 regsub -all {\n\s*sg13g2_IOPad(?:Vdd|Vss|IOVdd|IOVss)\s+\S+\s*\(\s*\);} $body "" body
+# The layout copies a clock gate whose registers spread (NAME_partN, on
+# the same enable), which eqcheck takes for registers without partner.
+# Each copy's loads move back to its original, which is only done where
+# both gates read the same enable net; the scan enables of both are held
+# at 0 by the job's constants.
+set gates {}
+foreach {match name pins} [regexp -all -inline {sg13g2_slgcp_1\s+(\\\S+|\S+)\s*\(([^;]*)\);} $body] {
+    set connections {}
+    foreach {all pin net} [regexp -all -inline {\.(\w+)\(\s*((?:\\\S+\s)|[^()\s]+)\s*\)} $pins] {
+        dict set connections $pin [string trim $net]
+    }
+    dict set gates $name [list $match $connections]
+}
+# buffers and delay cells, output net to input net, so that two enables
+# are compared at their source
+set buffered {}
+foreach {match pins} [regexp -all -inline {sg13g2_(?:buf|dlygate)\w*\s+(?:\\\S+|\S+)\s*\(([^;]*)\);} $body] {
+    if {[regexp {\.A\(\s*((?:\\\S+\s)|[^()\s]+)\s*\)} $pins -> input]
+        && [regexp {\.X\(\s*((?:\\\S+\s)|[^()\s]+)\s*\)} $pins -> output]} {
+        dict set buffered [string trim $output] [string trim $input]
+    }
+}
+proc net_source {buffered net} {
+    while {[dict exists $buffered $net]} {
+        set net [dict get $buffered $net]
+    }
+    return $net
+}
+
+set merged 0
+set loads {}
+dict for {name entry} $gates {
+    if {![regexp {^(.*)_part[0-9]+$} $name -> original] || ![dict exists $gates $original]} {
+        continue
+    }
+    lassign $entry match copy
+    set base [lindex [dict get $gates $original] 1]
+    if {[net_source $buffered [dict get $copy GATE]] ne [net_source $buffered [dict get $base GATE]]} {
+        puts "equiv_job: $name does not share the enable of $original"
+        exit 1
+    }
+    lappend loads $match ""
+    set from [dict get $copy GCLK]
+    set to [dict get $base GCLK]
+    if {[string index $from 0] eq "\\"} {
+        append from " "
+    }
+    if {[string index $to 0] eq "\\"} {
+        append to " "
+    }
+    lappend loads "($from)" "($to)"
+    incr merged
+}
+set body [string map $loads $body]
+puts "equiv_job: $merged copied clock gates joined to their originals"
+
 set out [open $folder/in/net.v w]
 puts -nonewline $out $header$body
 close $out
