@@ -1166,11 +1166,21 @@ for a word, or the Gray-coded output FIFO. Each crossing is reset as one unit
 
 Each tree starts at the core side of its clock pad. The divided clocks start
 at their test clock multiplexers below the dividers, and in the scan modes
-the test inputs of those multiplexers hang on upper buffers of the core tree.
-A tree buffer drives at most 8 loads, the kit's fanout limit, and the SRAM
-clock pins are sinks of the register tree. The clock gates sit on the core
-tree, and after global routing each gate is moved to a tree net that brings
-the mean arrival of its branch within 0.03 ns of the ungated registers.
+the test inputs of those multiplexers hang on upper buffers of the core tree,
+on its highest level where no buffer is near. A tree buffer drives at most 8
+loads, the kit's fanout limit.
+
+Clock gating adds one stage to most branches. The kit's only clock gate has
+drive 1, so every gate drives a fixed load of one ``sg13g2_buf_8``, and the
+tree below that buffer is built like any other branch. A gate whose registers
+spread over more than 250 um is copied before placement, each copy taking the
+registers of one region (4 at least), so that no branch crosses the core.
+The SRAM macro clocks and read-data registers hang on their wrappers' gates.
+The gates sit on the core tree. After the tree is built, and again on global
+routes, each gate is moved to the tree net that brings its registers within
+the span of the ungated registers at both the slow and the fast corner,
+judged from each gate's own arrival rather than from the number of stages.
+The scan chains take each gate's registers in sequence (section 6).
 
 Skew is the spread of clock arrival over all sinks of a clock (registers and
 SRAM clock pins, each at its active edge) at each corner, without on-chip
