@@ -1288,10 +1288,12 @@ other domains, and the core clock domain last, so every chain ends on a
 rising-edge register of the core clock. A lockup latch is placed wherever a
 chain passes from one clock domain to another, except after a falling-edge
 register. The first stage of a synchronizer is always followed by its second
-stage, and no chain ends on a first stage. At RTL freeze (run R05) the chains
-hold 2,155 to 2,156 of the 8,623 registers, with 8 lockup latches. Clock
-gating is used throughout, through integrated clock gates whose scan enable
-opens them during shift.
+stage, and no chain ends on a first stage. Within a domain the registers of
+each clock gate follow each other in the chain, so that few links pass from
+one gate's branch to another's and few need hold cells in shift. Every clock
+gate's scan enable opens it during shift, and in capture each gate follows its
+functional enable. The chain lengths of the frozen RTL are given in
+section 8.1.
 
 ------------------------------------------------------------
 7  Memories
