@@ -1363,26 +1363,34 @@ them and the seal ring with its spacing::
     S_die = S_core + 2 x (w_ring + w_gap + h_pad + h_bond + w_seal)
 
 The trial estimate of the plan uses 33,000 cells of about 19 um2 each. The
-RTL was frozen with the synthesis and floorplan figures of run R05, which are
-listed below beside the trial estimate. The run snaps the core and the margins
-up to the row and site grid.
+RTL was frozen first with the synthesis and floorplan figures of run R05 (4
+lanes, 15 clock gates), and again after the change to 2 lanes and clock
+gating throughout, with those of run R07. Both are listed below beside the
+trial estimate. The run snaps the core and the margins up to the row and
+site grid.
 
-=============================  ================  =============================  ==============================
-item                           symbol            trial estimate                 RTL freeze (R05)
-=============================  ================  =============================  ==============================
-standard-cell area             N_cells x a_cell  33,000 x 19 um2 = 627,000 um2  893,073 um2
-macro area                     A_macros          409,853 um2                    409,853 um2
-core area at 56%               S_core^2          1,851,500 um2                  2,332,462 um2
-core side                      S_core            1,361 um                       1,527.36 x 1,527.12 um
-core power ring                w_ring            17 um                          17 um
-routing gap to the pads        w_gap             20 um                          20 um
-pad cell height                h_pad             180 um                         180 um
-bond pad outside the pad cell  h_bond            70 um                          70 um
-seal ring and spacing          w_seal            70 um                          70 um
-margin per side                                  357 um                         358.56 to 359.40 um
-die side                       S_die             2,075 um                       2,245.32 um
-utilization of the core                          56%                            55.9%
-=============================  ================  =============================  ==============================
+=============================  ================  =============================  ==============================  ==============================
+item                           symbol            trial estimate                 RTL freeze (R05)                RTL freeze (R07)
+=============================  ================  =============================  ==============================  ==============================
+standard-cell area             N_cells x a_cell  33,000 x 19 um2 = 627,000 um2  893,073 um2                     758,929 um2
+macro area                     A_macros          409,853 um2                    409,853 um2                     409,853 um2
+core area at 56%               S_core^2          1,851,500 um2                  2,332,462 um2                   2,096,559 um2
+core side                      S_core            1,361 um                       1,527.36 x 1,527.12 um          1,448.16 x 1,447.74 um
+core power ring                w_ring            17 um                          17 um                           17 um
+routing gap to the pads        w_gap             20 um                          20 um                           20 um
+pad cell height                h_pad             180 um                         180 um                          180 um
+bond pad outside the pad cell  h_bond            70 um                          70 um                           70 um
+seal ring and spacing          w_seal            70 um                          70 um                           70 um
+margin per side                                  357 um                         358.56 to 359.40 um             358.56 to 359.10 um
+die side                       S_die             2,075 um                       2,245.32 um                     2,165.94 um
+die area                                         4,305,625 um2                  5,041,462 um2                   4,691,296 um2
+utilization of the core                          56%                            55.9%                           55.7%
+=============================  ================  =============================  ==============================  ==============================
+
+The die-area goal of the sign-off limits, at most 5,041,500 um2, is the
+outline of R05. The frozen RTL of R07 gives 4,691,296 um2, 7% less, because
+the enable multiplexers that clock gating removed and the two lanes fewer
+took 134,144 um2 of standard cells out of the core.
 
 The seal allowance of 70 um is the platform's default. The kit's rules allow
 less, and 58 um would give 2,050 um in the trial estimate. A die fixed at
@@ -1390,7 +1398,8 @@ less, and 58 um would give 2,050 um in the trial estimate. A die fixed at
 estimate and push utilization to 64 to 68%.
 
 The pad row between the two 180 um corner cells is S_core + 2 x (w_ring +
-w_gap) long, 1,435 um in the trial estimate and about 1,601 um at RTL freeze.
+w_gap) long, 1,435 um in the trial estimate and about 1,522 um at the RTL
+freeze of R07.
 The 14 pads of 80 um on a side need 1,120 um and are placed at one pitch.
 
 8.2  Placement
