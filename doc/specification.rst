@@ -17,9 +17,12 @@ path is aligned in time and level, and it is crossfaded in under a mute ramp.
 
 The chip is one flat layout in IHP SG13G2 at a core clock of 117.6 MHz. It
 contains the pad ring, seven single-port SRAMs and the standard cells, which the
-plan estimates at about 33,000. The first synthesis of the full RTL with 4
-lanes gave 54,009 cells including pads and macros, and the RTL frozen for
-sign-off gives 59,383 with 4 lanes (run R05, section 8.1). The chip is
+plan estimated at about 33,000. The first synthesis of the full RTL with 4
+lanes gave 54,009 cells including pads and macros, and the RTL frozen with 4
+lanes gave 59,383 (run R05). With 2 lanes and clock gating throughout, the
+RTL frozen for sign-off gives 45,320 cells (run R07, section 8.1), which is
+the planned size from then on. The 33,000 of the plan was an estimate made
+before any RTL, and the design is neither padded nor cut to meet it. The chip is
 signed off as one database. The RTL top level ``doris_chip`` holds
 the pads and the core ``doris_core``. No hardened partition is used, because a
 flat layout of this size runs quickly and leaves no budgets between levels.
