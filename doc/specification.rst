@@ -1202,6 +1202,38 @@ mpx_clk   tuna_clk  0.150 ns   4.0 ns            tuner tree, divider, multiplexe
 ring_clk  ring_clk  0.150 ns   2.5 ns            host ring budgets (section 11)
 ========  ========  =========  ================  ==============================================
 
+4.2  Clock gating
+============================================================
+
+Every register bank whose bits load on one enable is clocked through a clock
+gate behind the ``clock_gate`` wrapper, opened by that enable, and holds no
+enable multiplexer. A bank has one gate stage, with nested enables merged, and
+at least 8 bits. Registers that stay on a free clock are synchronizers and the
+registers of a crossing, counters that count every cycle, registers that load
+every cycle, and banks of fewer than 8 bits, which keep their enable. Each
+unit's section in chapter 2 lists its gates and its free registers with the
+reason. The whole chip's figures, from the synthesized netlist
+(``make gating-report``), are listed below.
+
+==========================================  ===========  ===========
+figure                                      R05          R07
+==========================================  ===========  ===========
+clock gates in the netlist                  15           235
+register bits                               8,623        8,214
+register bits behind a gate                 4,089        7,207
+register bits on a free clock               4,534        1,007
+registers that feed their own D input (1)   6,581        1,032
+standard cells                              59,320       45,257
+standard-cell area                          892,768 um2  758,773 um2
+==========================================  ===========  ===========
+
+(1) Registers whose D input depends on their own output within two cells:
+the enable multiplexers and their and-or forms, and also counters and
+accumulators, which need the feedback.
+
+The layout adds about 210 copies of gates whose registers spread, and one
+buffer after every gate (section 4.1).
+
 ------------------------------------------------------------
 5  Resets
 ------------------------------------------------------------
