@@ -25,15 +25,23 @@ global_route -congestion_report_file $build_dir/11_congestion.rpt
 
 # The branches are timed from the extraction rules here: with the plain
 # wire values they read up to 0.05 ns away from what extraction gives
-# them after routing, with the rules within 0.01 ns. One pass only: a
-# second, on the routes that the first had changed, found more branches
-# outside the span than the first had left.
-global_route -start_incremental
+# them after routing, with the rules within 0.01 ns. The tree buffers are
+# sized first, so that the registers on the tree span less, and the gates
+# are balanced into that span in three passes, each on the routes that
+# the one before had changed: a moved gate loads its new net and shifts
+# the branches beside it, by up to 0.05 ns. Sized again in a later pass,
+# the tree buffers swung back and forth.
 estimates_from_extraction_rules $extraction_rules
-estimate_parasitics -global_routing
-balance_gate_branches global_route
+foreach pass {1 2 3} {
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    if {$pass == 1} {
+        size_tree_buffers global_route
+    }
+    balance_gate_branches global_route
+    global_route -end_incremental
+}
 estimates_from_wire_values
-global_route -end_incremental
 
 # diodes where a route breaks the antenna rule, then the routes again
 repair_antennas $antenna_diode -ratio_margin $antenna_margin

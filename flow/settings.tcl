@@ -258,11 +258,16 @@ set test_clock_muxes  *.u_*_mux.u_mux
 set test_clock_levels 6
 set test_clock_reach  800.0
 
-# On global routes, a gate whose registers reach more than the tolerance
+# On global routes, a tree buffer whose registers' mean lies further than
+# the tree tolerance from that of all registers on the tree takes another
+# size. Then a gate whose registers reach more than the gate tolerance
 # outside the span of the ungated ones, at the slow or the fast corner,
-# moves its clock pin to a tree net in reach that brings them nearer.
+# moves its clock pin to a tree net in reach that brings them nearer, or
+# else takes another size of its buffer.
+set tree_tolerance    0.03
 set gate_tolerance    0.01
 set gate_reach        200.0
+set gate_buffer_sizes {sg13g2_buf_8 sg13g2_buf_16}
 
 # SRAM inputs need hold at the slow corner too
 set hold_margin       0.1
