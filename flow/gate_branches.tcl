@@ -95,6 +95,12 @@ proc mean_arrivals {iterms} {
 # net's arrival is the mean of its loads' arrivals, and a net takes one
 # gate at most. A gate that finds no better net tries the other sizes of
 # its buffer.
+#
+# An SRAM's clock comes through a gate of its own, and the registers
+# that drive its inputs hang on the tree. Its branch is held to the early
+# half of the span, up to the registers' mean arrival, because on the
+# late edge it came 0.13 ns after the launching registers, and the hold
+# cells then made up for a skew that extraction widened by 0.06 ns more.
 proc balance_gate_branches {stage} {
     set block [ord::get_db_block]
     set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -113,8 +119,10 @@ proc balance_gate_branches {stage} {
     }
     set window [arrival_range $ungated]
     lassign $window slow_low slow_high fast_low fast_high
-    puts [format "%s: %d gates, %d ungated clock pins from %.3f to %.3f ns slow, %.3f to %.3f ns fast" \
-        $stage [llength $gates] [llength $ungated] $slow_low $slow_high $fast_low $fast_high]
+    lassign [mean_arrivals $ungated] slow_mean fast_mean
+    set sram_window [list $slow_low $slow_mean $fast_low $fast_mean]
+    puts [format "%s: %d gates, %d ungated clock pins from %.3f to %.3f ns slow (mean %.3f), %.3f to %.3f ns fast (mean %.3f)" \
+        $stage [llength $gates] [llength $ungated] $slow_low $slow_high $slow_mean $fast_low $fast_high $fast_mean]
 
     # tree nets with room for a load
     set nets {}
@@ -140,6 +148,11 @@ proc balance_gate_branches {stage} {
         }
         if {![llength $sinks]} continue
         set limits $window
+        foreach iterm $sinks {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set limits $sram_window
+            }
+        }
         set range [arrival_range $sinks]
         set input [$gate findITerm CLK]
         lassign [corner_arrivals $input] now_slow now_fast

@@ -263,7 +263,8 @@ set test_clock_reach  800.0
 # size. Then a gate whose registers reach more than the gate tolerance
 # outside the span of the ungated ones, at the slow or the fast corner,
 # moves its clock pin to a tree net in reach that brings them nearer, or
-# else takes another size of its buffer.
+# else takes another size of its buffer. An SRAM's clock is kept in the
+# early half of that span.
 set tree_tolerance    0.03
 set gate_tolerance    0.01
 set gate_reach        200.0
