@@ -41,7 +41,6 @@ foreach pass {1 2 3} {
     balance_gate_branches global_route
     global_route -end_incremental
 }
-estimates_from_wire_values
 
 # diodes where a route breaks the antenna rule, then the routes again
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
@@ -52,7 +51,10 @@ global_route -end_incremental
 # Setup and hold on the routed wires, twice: the incremental routes after
 # one repair once took a net of the filter datapath round an SRAM and
 # 0.9 ns back. Setup repair keeps the delay cells that the shift mode's
-# hold needs at the tester inputs, which this mode does not see.
+# hold needs at the tester inputs, which this mode does not see. The
+# estimates stay on the extraction rules: on the plain wire values the
+# hold margin at the SRAM inputs was set against clock arrivals that
+# extraction moved by up to 0.06 ns, and 0.1 ns shrank to -0.007.
 foreach round {1 2} {
     estimate_parasitics -global_routing
     repair_design
