@@ -10,7 +10,7 @@ doris Integration Notes
 1  Design
 ------------------------------------------------------------
 
-doris is delivered as a complete chip: a square die of 2,245.32 um with its pad
+doris is delivered as a complete chip: a square die of 2,165.94 um with its pad
 ring, bond pads and seal ring, for a 56-lead QFN with 14 leads a side. It runs
 from a 1.2 V core supply and a 3.3 V I/O supply, takes four board clocks and
 one board reset, and drives every output into a 10 pF board load. The doris
@@ -18,9 +18,10 @@ Specification and the doris Interface Specification remain the reference for
 every register and protocol. These notes give what the board designer and the test
 engineer need beyond them.
 
-Figures marked R05 come from run R05's routed database, refilled with the
-rectangle fill of run R06b. They are measured on that layout and are renewed
-with the final database.
+Figures marked R07 come from the recorded sign-off run R07 of the frozen
+RTL. Figures marked R08 come from the same RTL laid out by the later flow,
+which sizes the tree and gate buffers on global routes (run R08, judged by
+a part of sign-off), and the committed hand-off views are R08's.
 
 ------------------------------------------------------------
 2  Pins
@@ -160,27 +161,28 @@ it follows the database that those views were built from.
 With ``test_mode`` at 1 the test clock multiplexers give the clock on pin
 ``clk_core`` to every domain, the dividers included, and every reset
 synchronizer is held inactive. ``rst_n`` must be held high. The chains are
-listed below as stitched in run R05.
+listed below as stitched in run R08.
 
 =====  ==========  ===========  ==============
 chain  input       output       flops
 =====  ==========  ===========  ==============
-0      scan_in[0]  scan_out[0]  2,155
-1      scan_in[1]  scan_out[1]  2,156
-2      scan_in[2]  scan_out[2]  2,156
-3      scan_in[3]  scan_out[3]  2,156
+0      scan_in[0]  scan_out[0]  2,052
+1      scan_in[1]  scan_out[1]  2,054
+2      scan_in[2]  scan_out[2]  2,056
+3      scan_in[3]  scan_out[3]  2,052
 =====  ==========  ===========  ==============
 
-Every register of the chip is on a chain (8,623 in R05). A chain takes the
+Every register of the chip is on a chain (8,214 in R08). A chain takes the
 falling-edge registers first, then the other domains, and ends on a
-rising-edge register of the core clock. A lockup latch is placed wherever a
+rising-edge register of the core clock. Within a domain the registers of
+each clock gate follow each other. A lockup latch is placed wherever a
 chain passes from one clock domain to another, except after a falling-edge
-register, which gives 8 latches in R05. The exact lengths of a build are
+register, which gives 8 latches in R08. The exact lengths of a build are
 printed by the scan stitching stage.
 
 A pattern is applied in three steps:
 
-1. Shift: ``scan_en`` at 1, 2,156 scan clock cycles at up to 25 MHz load the
+1. Shift: ``scan_en`` at 1, 2,056 scan clock cycles at up to 25 MHz load the
    chains and unload the previous response.
 2. Capture: ``scan_en`` at 0 for one scan clock cycle. Every register takes
    its functional input, and every clock gate follows its enable.
@@ -191,16 +193,17 @@ The tester changes an input no earlier than the scan clock edge at the pin and
 has it settled 10 ns after it, and strobes every output, ``spi_sck`` and
 ``mpx_sck`` included, 10 ns before the next edge. ``scan_en`` and
 ``test_mode`` change only while the scan clock is stopped. The worst slack of
-both scan modes in sign-off on the R05 layout is listed below, in ns. The
-worst setup path of both modes is the SPI output ``spi_mosi`` against the
-tester strobe, and the worst hold path is a write-data input of the station
-table SRAM.
+both scan modes in sign-off on the R08 layout is listed below, in ns. The
+worst setup path of both modes is the SPI output ``spi_cs_n`` against the
+tester strobe, and the worst hold paths are SRAM inputs, a write-data input
+of the station table at the slow corner and one of filter A's delay line at
+the fast corner.
 
 =======  ==============  ==============  ==============  ==============
 mode     setup, slow     hold, slow      setup, fast     hold, fast
 =======  ==============  ==============  ==============  ==============
-shift    +1.747          +0.245          +5.761          +0.076
-capture  +1.747          +0.245          +5.761          +0.076
+shift    +1.474          +0.267          +5.681          +0.080
+capture  +1.474          +0.267          +5.681          +0.080
 =======  ==============  ==============  ==============  ==============
 
 ------------------------------------------------------------
@@ -272,18 +275,19 @@ are compared with the netlist's ports, the timer links the Liberty model of
 each corner into a board netlist with all 36 ports and times a path through
 every data port, and the timer reads the netlist, the SPEF and the SDC of each
 mode and corner and must give sign-off's worst setup and hold slack within 2%
-of the period. The results on the R05 layout are listed below.
+of the period. The results on the R08 layout are listed below.
 
 ===================  ======================================================================
-view                 result on the R05 layout
+view                 result on the R08 layout
 ===================  ======================================================================
-LEF                  a block of 2,245.32 um square with 40 pins, placed at (500, 501) um
+LEF                  a block of 2,165.94 um square with 40 pins, placed at (500, 501) um
 Liberty, 3 corners   36 pins; a timed path through each of the 28 data ports, and none
                      through ``mpx_sck`` and ``spi_sck``
-netlist, SPEF, SDC   worst setup and hold slack within 0.01 ns of sign-off's in all three
+netlist, SPEF, SDC   worst setup and hold slack within 0.003 ns of sign-off's in all three
                      modes at all three corners (limit 0.17 ns in func, 0.8 ns in the scan
                      modes)
-committed views      sign-off's ``rebuilt`` check passes on all 7 files
+committed views      taken from R08's build; sign-off's ``rebuilt`` check was last run in
+                     R07, where the views of the first freeze failed it (section 10)
 ===================  ======================================================================
 
 ``make check-views-case`` shows the read-back failing on a LEF without one
@@ -301,5 +305,7 @@ items below concern the hand-off.
 
 * The Liberty models give ``mpx_sck`` and ``spi_sck`` no arc and leave out the
   exceptions with ``-through`` or ``-to`` (section 9).
-* The figures of these notes come from the R05 layout with the rectangle fill
-  and are renewed with the final database.
+* The chip is not signed off (README). The figures of these notes come from
+  R07 and R08 and are renewed with the signed-off database.
+* No whole sign-off run has judged R08's layout and the views taken from it:
+  its ``rebuilt``, drc, LVS, power and IR checks are still to run.
