@@ -1710,15 +1710,25 @@ the sign-off run.
 13  Open items
 ------------------------------------------------------------
 
-The items below are open. The first two concern figures of the sign-off
-run, and the others are gaps in the testbench.
+The items below are open. The first three concern the layout, and the others
+the testbench.
 
-* The margins of section 11 are estimates. The sign-off run R05 meets every
-  port budget in both modes (worst output setup +1.207 ns in the functional
-  mode, at ``sts_switch``), but does not report each port's margin.
-* The ``clk_core`` skew of section 4.1 is missed by 8 ps in run R05.
-* The chip is built with 2 lanes, where no lane lies past lag +255. No
-  testbench run builds it with 3, 5 or 6 lanes, so the lanes left out of the
-  peak search are not covered at the chip level.
-* No testbench run confirms a PI code at the pins, because the demodulator
-  needs 25,000 to 45,000 MPX samples, which is beyond the time of the bench.
+* The ``clk_core`` skew of section 4.1 is 0.172 ns at the slow corner in run
+  R08 against 0.150 ns. Branches still read 0.03 to 0.07 ns apart between
+  global routes and extraction.
+* The margins of section 11 are estimates. Each port's margin on the R08
+  layout is given in the doris Integration Notes.
+* Sign-off's extraction splits one routed net in two (run record R08); the
+  flow's own extraction finds every net whole.
+* All bench runs together take longer than the 120 s of section 12 (about
+  172 s at the machine's unloaded speed).
+* The chip is built with 2 lanes, where no lane lies past lag +255. The lanes
+  left out of the peak search are covered by a correlator-level run at 3 and
+  6 lanes (``make check-correlator``), not at the chip level.
+* A PI code at the pins is confirmed by a chip-level run outside the bench
+  (``make check-rds-chip``, about 52 ms of chip time), because the
+  demodulator needs 25,000 to 45,000 MPX samples.
+* Four mutants of the sign-off run R07 survive, although both rates pass: the
+  output stage's setup state match, the correlator's start while busy, the
+  read gate of rank list 1 held open, and an offset word's match position in
+  the RDS demodulator.
