@@ -137,10 +137,10 @@ set halo_channel_end  40.0
 
 # Rows end this far from an SRAM, so that no Metal1 rail meets it. Above
 # and below, the cells' well reaches 0.39 um past the row and the SRAM's
-# well lies 0.2 um inside its edge, so 2.0 um keeps the wells the kit's
-# 1.8 um apart (NW.b1).
+# well 0.225 um past its pin edge, so the wells stand the kit's 1.8 um
+# apart (NW.b1) only from 2.415 um on; R07 had rows 2.18 um away.
 set row_cut_x  2.0
-set row_cut_y  2.0
+set row_cut_y  2.5
 
 # pin channels between the mirrored pairs
 set filter_channel   130.0
