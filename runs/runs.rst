@@ -32,11 +32,18 @@ R05S3  routed, scratch         -0.611     -0.611     +0.069     -         0     
 R05    whole sign-off, record  +0.878     0          +0.054     100       10     1,508,492     r05_freeze_and_record
 R06a   refill, drc only        -          -          -          -         3      -             r06_rectangle_fill
 R06b   refill, drc only        -          -          -          -         0      -             r06_rectangle_fill
+R07    whole sign-off, record  +0.676     0          +0.026     16        1      1,385,521     r07_gating_freeze
+R08S1  routed, scratch         +0.771     0          +0.035     -         0      -             r08_tree_resize
+R08S2  routed, scratch         +0.818     0          +0.080     -         0      -             r08_tree_resize
+R08    routed, part sign-off   +0.818     0          +0.080     47        0      1,385,075     r08_tree_resize
 =====  ======================  =========  =========  =========  ========  =====  ============  ====================
 
 Hold is the worst at the fast corner in the functional mode, and DRC the
-router's own count, except in R04 to R06, whose figures are sign-off's and
-whose DRC figure counts the failing rules of the filled GDS. R06a and R06b
+router's own count, except in R04 to R07, whose figures are sign-off's and
+whose DRC figure counts the failing rules of the filled GDS. From R07 on the
+RTL has 2 lanes and clock gating throughout. The slack of R08S1, R08S2 and
+R08 is sign-off's, from its slack check alone, and R08's DRC figure is the
+router's, since no drc check judged it. R06a and R06b
 refill R05's layout and run sign-off's drc check alone. The scratch
 runs R05S1 to R05S3 give the flow's own slack after routing, which reads
 the pad pins' wire into every port path (spi_miso is the worst path), and
