@@ -171,6 +171,17 @@ to their originals). The scan shift test, four-state reset, floorplan,
 pad map and its cases, the chip-level PI-code run, the gating report and
 the views read back all passed.
 
+The seven survivors of R05 were each applied by hand to a scratch copy of
+the RTL. Four are now killed: the test-mode term of the reset synchronizer,
+the stamp counter's reset and the output stage's pipeline-busy term by the
+``stopped`` run, and the hop sequencer's dwell condition by the
+``sync_record`` run. The correlator's three do not show at the pins: its
+foreground select cannot change in the two cycles before a start, its square
+roots do not change between the ratio setup and the peak wait, and the
+switch control never starts it while busy. With two of them applied all ten
+runs of the bench passed. R07's own draw left four survivors, listed in the
+specification's open items.
+
 7. Not run or not met
 =====================
 

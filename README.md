@@ -18,7 +18,12 @@ made by `make picture`: cells, SRAMs, Metal4 to TopMetal2 and the pad ring.
 lanes and clock gating throughout, and the whole flow runs from a clean
 checkout to a sealed, filled GDS. The recorded sign-off run R07
 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record`, commit 68d1a6c) gave
-R07_VERDICT. The flow after R07 also resizes the tree and gate
+SIGNOFF FAIL with 27 checks passed. It failed on three
+points of one well-spacing rule (NW.b1) below the north SRAMs, on one net
+that sign-off's extraction splits although the router and LVS find it
+whole, and on hand-off views that were still those of the first freeze;
+the rows are now cut further from the SRAMs and the views renewed, but no
+whole run has judged that yet. The flow after R07 also resizes the tree and gate
 buffers on global routes and repairs hold on the extraction-rule
 estimates; its layout (R08, commit a307fd1) was judged by a part of
 sign-off only. Each miss stands in `signoff/pending`, and
@@ -48,13 +53,50 @@ Each figure names the run that made it (records in `runs/`). R07 is the
 recorded sign-off run of the frozen RTL; R08 is the same RTL with the later
 flow, judged by part of sign-off.
 
-R07_TABLE
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, slow corner 1.08 V 125 C with 5% OCV, func | 8.503 ns, setup slack >= 0 | +0.676 ns (R07), +0.818 ns (R08) at sign-off | R07, R08 |
+| hold at the fast corner, func | >= 0 | +0.026 ns (R07), +0.080 ns (R08) at sign-off | R07, R08 |
+| shift and capture at 25 MHz | setup and hold >= 0 | setup +1.410 ns slow, hold +0.026 ns fast (R07); +1.474 and +0.080 ns (R08) | R07, R08 |
+| one delay estimate at 2 lanes | <= 132,000 cycles | 131,103 cycles (`FIGURE estimate_cycles`) | R07, bench workload run |
+| size | planned size, the synthesized count at freeze | 45,293 synthesized cells (sign-off count) | R07 |
+| die area | <= 5,041,500 um2 | 4,691,296 um2, 2,165.94 um square | R07 |
+| starting utilization | 56% | 55.7% at the floorplan, 66.1% routed | R07 |
+| pads | 56 in a 56-lead QFN, 14 a side | 56 (36 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS) | R07 |
+| scan | four balanced chains | 2,052 to 2,056 flops, shift test passes on the routed netlist | R07, `make check-scan` |
+| clock gating | throughout | 7,207 of 8,214 register bits behind 235 gates | R07, `make gating-report` |
+| power on the workload | recorded | 15.4 mW (36.6 mW in R05) | R07 |
+| static IR drop | 3% per rail | 0.17% on VDD, 0.14% on VSS | R07 |
+| clock skew, clk_core | 0.150 ns | 0.306 ns (R07), 0.172 ns (R08) at the slow corner (not met) | R07, R08, `make clock-report` |
+| clock skew and insertion, other clocks | 0.150 ns, 1.9 to 4.0 ns | met | R07, R08 |
+| clock-domain crossings | every one listed | 10 of 10 items, capture mode included | R07 |
+| bench runs | all pass, under 120 s together | 11 of 11 pass; 235 s in all on a loaded machine (not met) | R07 |
+| coverage | 90% of lines and branches | 96.7% of lines, 95.5% of branches | R07 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 85%, 4 survivors | R07 |
+| router DRC, antennas, LVS | clean | 0, 0, LVS 25 of 25 items | R07 |
+| extracted parasitics | every net | one net split by sign-off's extraction, whole in the flow's (tool row) | R07, R08 |
+| DRC of the sealed, filled GDS | clean | NW.b1 at 3 points, every other rule clean; rows now cut 2.5 um from SRAMs, not yet run | R07 |
+| hand-off views | rebuilt equal to the committed ones | failed in R07 (views of R05); renewed from R08, read back within 0.003 ns of sign-off | R07, R08 |
 
 ## Open items
 
 Each miss below also stands in `signoff/pending` with its figure.
 
-R07_OPEN
+- No whole sign-off run has judged the layout at main's head: the rows cut
+  2.5 um from the SRAMs (the NW.b1 fix), the tree sizing of R08 and the
+  views taken from R08.
+- `clk_core` skew is 0.172 ns against its 0.150 ns target (R08).
+- Sign-off's extraction splits net7079 in two; the row in
+  `signoff/pending` starts with 'tool:', and `make check-spef-nets`, the
+  flow's own extraction of every net, stands in for it.
+- The bench takes longer than its 120 s budget (235 s in R07 on a loaded
+  machine, about 172 s unloaded): about 280 clock gates make every
+  simulated cycle dear, and four runs alone need about 125 s.
+- Four mutants survive R07's draw although both rates pass. Of the seven
+  survivors of R05, four are now killed by the `stopped` and `sync_record`
+  runs, and the correlator's three were found not to show at the pins
+  (R07 record).
+- Release 1.0 waits for SIGNOFF PASS.
 
 ## Use
 
@@ -71,7 +113,7 @@ the equivalence of the placed netlist with the RTL.
 | `make place` | synthesis and layout through detailed placement (build/doris/) |
 | `make gds` | the routed chip with seal ring and metal fill |
 | `make signoff` | the chip to GDS, the project's own checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
-| `make pad-map` | the pad map for the package drawing (doc/pad_map.rst and doc/pad_map.csv; `PAD_MAP_RUN=R05` names the run) |
+| `make pad-map` | the pad map for the package drawing (doc/pad_map.rst and doc/pad_map.csv; `PAD_MAP_RUN` names the run) |
 | `make check-pad-map` | the pad map against the bond pads of the final GDS (`check-pad-map-case` shows it failing) |
 | `make views` | the hand-off views in build/doris/views (`views-update` copies the LEF, Liberty and SDC to views/) |
 | `make check-views` | each view read back, the netlist and SPEF against sign-off's slack |
