@@ -20,8 +20,8 @@ contains the pad ring, seven single-port SRAMs and the standard cells, which the
 plan estimated at about 33,000. The first synthesis of the full RTL with 4
 lanes gave 54,009 cells including pads and macros, and the RTL frozen with 4
 lanes gave 59,383 (run R05). With 2 lanes and clock gating throughout, the
-RTL frozen for sign-off gives 45,320 cells (run R07, section 8.1), which is
-the planned size from then on. The 33,000 of the plan was an estimate made
+RTL frozen for sign-off gives 45,293 cells in sign-off's count (run R07,
+section 8.1), which is the planned size from then on. The 33,000 of the plan was an estimate made
 before any RTL, and the design is neither padded nor cut to meet it. The chip is
 signed off as one database. The RTL top level ``doris_chip`` holds
 the pads and the core ``doris_core``. No hardened partition is used, because a

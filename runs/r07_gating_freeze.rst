@@ -61,7 +61,7 @@ figures are listed below beside those of R05.
 ==============================================  ======================  ======================
 item                                            R05                     R07
 ==============================================  ======================  ======================
-synthesized cells (synthesis count)             59,383                  45,320
+synthesized cells (sign-off count)              59,356                  45,293
 standard-cell area                              893,073 um2             758,929 um2
 SRAM area                                       409,853 um2             409,853 um2
 core                                            1,527.36 x 1,527.12 um  1,448.16 x 1,447.74 um

@@ -38,7 +38,7 @@ listed below.
 
 | item | R05 | R07 |
 |---|---|---|
-| synthesized cells | 59,383 | 45,320 |
+| synthesized cells (sign-off count) | 59,356 | 45,293 |
 | clock gates in the netlist | 15 | 235 |
 | register bits behind a gate | 4,089 of 8,623 | 7,207 of 8,214 |
 | standard-cell area | 893,073 um2 | 758,929 um2 |
