@@ -214,8 +214,8 @@ The testbench's workload run streams both tuners, runs the background scan,
 one estimate and one switch, and gives the activity for power. On the R07
 layout it draws 15.4 mW from the core supply at the typical corner, with a
 static drop of 0.17% on VDD and 0.14% on VSS against the limit of 3% on each
-rail. Clock gating throughout took the power from the 36.6 mW of the first
-freeze (R05). The drop is computed from the six VDD and six VSS bond pads as ideal
+rail. Clock gating throughout and the two lanes fewer took the power from
+the 36.6 mW of the first freeze (R05). The drop is computed from the six VDD and six VSS bond pads as ideal
 sources, without the pads' own current. The chip is signed off as one flat
 level, so the whole limit is the chip's own, and the drop in the bond wires,
 the package and the board comes on top of it. Three of the six core supply

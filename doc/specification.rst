@@ -1480,7 +1480,7 @@ rank lists. The regions are listed below.
 |             |                                                | sequencer, register file                 |
 +-------------+------------------------------------------------+------------------------------------------+
 
-The macro positions at RTL freeze (run R05) are listed below, as lower-left corners in die coordinates. R0 has the pins on
+The macro positions at the RTL freeze of run R07 are listed below, as lower-left corners in die coordinates. R0 has the pins on
 the south edge and MX on the north edge.
 
 ============  ===========  ================  =========================================
@@ -1488,16 +1488,16 @@ instance      orientation  lower left (um)   pin channel
 ============  ===========  ================  =========================================
 u_filt_a_ram  MX           398.40, 359.10    130 um with u_filt_b_ram
 u_filt_b_ram  R0           398.40, 551.88    130 um with u_filt_a_ram
-u_table_ram   R0           398.40, 1767.44   below, toward the station-table interface
-u_rank0_ram   R0           1223.04, 1767.44  80 um with u_rank1_ram
-u_rank1_ram   MX           1223.04, 1568.70  80 um with u_rank0_ram
-u_hist_b_ram  MX           1469.28, 638.82   180 um with u_hist_a_ram
-u_hist_a_ram  R0           1469.28, 1009.26  180 um with u_hist_b_ram
+u_table_ram   R0           398.40, 1688.06   below, toward the station-table interface
+u_rank0_ram   R0           1223.04, 1688.06  80 um with u_rank1_ram
+u_rank1_ram   MX           1223.04, 1489.32  80 um with u_rank0_ram
+u_hist_b_ram  MX           1390.08, 638.82   180 um with u_hist_a_ram
+u_hist_a_ram  R0           1390.08, 1009.26  180 um with u_hist_b_ram
 ============  ===========  ================  =========================================
 
 The history pair is 2 x 191.34 + 180 = 563 um tall and reaches y = 843 um in
 the core. Its width of 416.64 um bounds the broadcast of x samples to about 420 um. The
-north row needs 784.48 + 236.80 = 1,021 um of the 1,527 um core side. Macros
+north row needs 784.48 + 236.80 = 1,021 um of the 1,448 um core side. Macros
 keep a halo of at least 20 um on their pinless sides and 40 um at the
 core-edge ends of the channels. The channels carry no standard cells other
 than those named above.
@@ -1554,9 +1554,9 @@ The static IR drop limit is 3% of the supply on each rail, which is 36 mV at
 1.2 V. The chip is signed off as one flat level, so the whole limit belongs to
 this level and none is set aside for a parent or a child. The drop is computed
 from the activity of the workload run, and the worst point is expected in the
-centre of the core, furthest from the supply pads. In run R05 the workload
-draws 36.6 mW at the typical corner, and the static drop is 0.33% on VDD and
-0.30% on VSS, with the worst points in the correlator and the core centre.
+centre of the core, furthest from the supply pads. In run R07 the workload
+draws 15.4 mW at the typical corner (36.6 mW in R05, before clock gating
+throughout), and the static drop is 0.17% on VDD and 0.14% on VSS.
 
 ------------------------------------------------------------
 11  Board timing budgets
