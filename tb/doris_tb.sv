@@ -2267,6 +2267,10 @@ module doris_tb;
   // boundary. The demodulator then sees whole blocks from its restart and
   // acquires at the end of the second, 11.1 ms after the retune, where a
   // free start point costs up to one block (5.4 ms) more.
+  //
+  // The first whole block is a B block, so the sync is found on the pair B
+  // and C. Keep a B block first if the start point moves, because this pair
+  // is the bench's only check of the block position of offset word B.
   localparam longint BLOCK_WORDS = 26 * 768;
 
   task automatic run_sync_record();
