@@ -1728,7 +1728,11 @@ the testbench.
 * A PI code at the pins is confirmed by a chip-level run outside the bench
   (``make check-rds-chip``, about 52 ms of chip time), because the
   demodulator needs 25,000 to 45,000 MPX samples.
-* Four mutants of the sign-off run R07 survive, although both rates pass: the
-  output stage's setup state match, the correlator's start while busy, the
-  read gate of rank list 1 held open, and an offset word's match position in
-  the RDS demodulator.
+* Four mutants of the sign-off run R07 survive, although both rates pass. The
+  RDS demodulator's match position of offset word B is caught by the later
+  ``sync_record`` run, which starts on a B block. The other three change no
+  output from any reachable state: the output stage's setup state match
+  moves a clear of two registers that nothing reads in those cycles, the
+  correlator's busy flag is already set wherever a start is then taken, and
+  rank list 1's read gate held open reloads a register with the word it
+  holds (run record R07).

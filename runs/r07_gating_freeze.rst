@@ -179,8 +179,16 @@ the stamp counter's reset and the output stage's pipeline-busy term by the
 foreground select cannot change in the two cycles before a start, its square
 roots do not change between the ratio setup and the peak wait, and the
 switch control never starts it while busy. With two of them applied all ten
-runs of the bench passed. R07's own draw left four survivors, listed in the
-specification's open items.
+runs of the bench passed. R07's own draw left four survivors. The RDS
+demodulator's match position of offset word B is caught by the later
+``sync_record`` run, whose stream starts on a B block and must sync within
+13 ms, where R07's bench allowed 25 ms. The other three were read in the
+mutated netlist and change no output from a reachable state: the output
+stage's compare fires one step early and moves the clear of
+``write_pointer`` and ``recorded`` to cycles in which nothing reads them,
+the correlator's ``busy`` becomes ``busy | start`` where it is already 1,
+and the rank-list read register held open reloads the word it holds, since
+the macro's output changes only on an access.
 
 7. Not run or not met
 =====================

@@ -92,10 +92,11 @@ Each miss below also stands in `signoff/pending` with its figure.
 - The bench takes longer than its 120 s budget (235 s in R07 on a loaded
   machine, about 172 s unloaded): about 280 clock gates make every
   simulated cycle dear, and four runs alone need about 125 s.
-- Four mutants survive R07's draw although both rates pass. Of the seven
-  survivors of R05, four are now killed by the `stopped` and `sync_record`
-  runs, and the correlator's three were found not to show at the pins
-  (R07 record).
+- Four mutants survive R07's draw although both rates pass: one is caught
+  by the later `sync_record` run, and three change no output from any
+  reachable state. Of the seven survivors of R05, four are killed by the
+  `stopped` and `sync_record` runs, and the correlator's three were found
+  not to show at the pins (R07 record).
 - Release 1.0 waits for SIGNOFF PASS.
 
 ## Use
