@@ -80,7 +80,7 @@ flow, judged by part of sign-off.
 
 ## Open items
 
-Each miss below also stands in `signoff/pending` with its figure.
+The misses among these stand in `signoff/pending` with their figures.
 
 - No whole sign-off run has judged the layout at main's head: the rows cut
   2.5 um from the SRAMs (the NW.b1 fix), the tree sizing of R08 and the
@@ -124,6 +124,7 @@ the equivalence of the placed netlist with the RTL.
 | `make gating-report` | clock gates, gated and free register bits of the synthesized netlist |
 | `make check-correlator`, `make check-rds` | the correlator at 3 and 6 lanes and the RDS demodulator alone, each with its `-case` target |
 | `make check-rds-chip` | a PI code read through the host ring at chip level (about 200 s, run by `make signoff`) |
+| `make check-spef-nets` | every pin of each net in the flow's final extraction joins its net (`check-spef-nets-case` shows it failing) |
 | `make bench` | the testbench runs through sign-off |
 | `make coverage` | line and branch coverage of all runs through sign-off |
 | `make check-scan` | shift through every scan chain of the placed netlist |
