@@ -99,11 +99,19 @@ capacitance set to the extracted figures above, were also tried on R09B's
 global routes without a build, and spread the shift further (0.035 to
 0.124 ns).
 
+The share of the top metals in the shift was measured on R09B's global
+routes without a build. Its 37 tree nets with over 30% of their wire on the
+top metals were given the extracted capacitance of their routed layers, as
+lumped loads, which their wire resistance allows. The shift then narrows
+to 0.036 to 0.073 ns, and the span of all sinks on global routes reads
+0.154 ns instead of 0.146 ns. The remaining spread comes from the scatter
+of single nets on the lower metals.
+
 4. Not met
 ==========
 
 No change was kept, and the skew stays at 0.170 ns at the slow corner. A
-fix needs the estimates on global routes to price the top metals as
-extraction does, or the gate balance to allow for the difference, and the
-span on global routes to come down from 0.146 ns, since a perfect estimate
-alone would leave the skew just under the target.
+fix needs the gate balance on global routes to see the top metals priced as
+extraction prices them, and then to bring the span of all sinks under
+about 0.11 ns, because the scatter of single nets still adds up to
+0.037 ns after extraction.
