@@ -72,11 +72,15 @@ before extraction adds 0.024 ns.
 
 R09L1 gives the upper tree nets (those that reach no register clock pin)
 the layers Metal2 to Metal5 on global routes, and R09L2 the top metals
-alone. R09R runs the router's own repair of the routed clock tree after
+alone. R09P keeps the layers and, before each balance and repair on global
+routes, gives every clock net with over 30% of its route guides on the top
+metals a lumped load of its estimate scaled by the per-layer ratios above.
+R09R runs the router's own repair of the routed clock tree after
 detailed routing, with a skew limit of 0.13 ns. The figures are listed
 below. Skew is from ``make clock-report``, setup and hold from the flow's
 reports, and the shift is the range over the sinks of the arrival after
-extraction less the arrival on global routes, at the slow corner.
+extraction less the arrival on global routes as the balance saw it, at
+the slow corner.
 
 =======  ===============  ==============  ===============  =============  ===========  ===========
 build    span of          gates outside   shift after      skew slow /    setup slow   hold fast
@@ -85,13 +89,17 @@ build    span of          gates outside   shift after      skew slow /    setup 
 R09B     0.123 ns         0.031 ns        0.059 to 0.110   0.170 / 0.061  +0.527       +0.090
 R09L1    0.138 ns         0.071 ns        0.024 to 0.180   0.257 / 0.135  +0.753       +0.078
 R09L2    0.099 ns         0.032 ns        0.077 to 0.146   0.192 / 0.083  +0.516       +0.080
+R09P     0.123 ns         0.031 ns        0.052 to 0.101   0.192 / 0.073  +0.920       +0.090
 R09R     as R09B          as R09B         as R09B          0.170 / 0.061  +0.527       +0.090
 =======  ===============  ==============  ===============  =============  ===========  ===========
 
 In R09L1 the trunk on Metal4 and Metal5 is slower and the balance on global
 routes already fails, and one branch (``u_filt_a.u_mult_gate``) gains
 0.18 ns after extraction, so it was dropped. R09L2 puts more top metal
-into every path, and the shift grows with it. In R09R the router judged its
+into every path, and the shift grows with it. In R09P the route guides
+caught 20 nets where the routed layers give 37, the shift narrowed by only
+0.002 ns, and the span of all sinks on global routes ended at 0.165 ns,
+against 0.146 ns in R09B. In R09R the router judged its
 only round worse and undid it. The setup and hold of R09L1 were read from
 its saved 14_final with the extracted parasitics, because its stage log
 was overwritten. The estimates from plain wire values, with each layer's
