@@ -11,7 +11,7 @@ R09 Clock estimates against extraction
 
 R08 left ``clk_core`` at 0.170 ns of skew at the slow corner on main's head
 (commit 91c204b), against a target of 0.150 ns. R09B is that head rebuilt
-with ``make final clock-report THREADS=4``. R09L1, R09L2 and R09R are
+with ``make final clock-report THREADS=4``. R09L1, R09L2, R09P and R09R are
 builds of the same head with one change each, redone from the global-route
 or the detailed-route stage with the same command. No sign-off check was
 run on any of them.
