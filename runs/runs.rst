@@ -36,6 +36,11 @@ R07    whole sign-off, record  +0.676     0          +0.026     16        1     
 R08S1  routed, scratch         +0.771     0          +0.035     -         0      -             r08_tree_resize
 R08S2  routed, scratch         +0.818     0          +0.080     -         0      -             r08_tree_resize
 R08    routed, part sign-off   +0.818     0          +0.080     47        0      1,385,075     r08_tree_resize
+R09B   routed, scratch         +0.527     0          +0.090     -         0      -             r09_clock_layers
+R09L1  routed, scratch         +0.753     0          +0.078     -         0      -             r09_clock_layers
+R09L2  routed, scratch         +0.516     0          +0.080     -         0      -             r09_clock_layers
+R09P   routed, scratch         +0.920     0          +0.090     -         0      -             r09_clock_layers
+R09R   routed, scratch         +0.527     0          +0.090     -         0      -             r09_clock_layers
 =====  ======================  =========  =========  =========  ========  =====  ============  ====================
 
 Hold is the worst at the fast corner in the functional mode, and DRC the
@@ -43,7 +48,8 @@ router's own count, except in R04 to R07, whose figures are sign-off's and
 whose DRC figure counts the failing rules of the filled GDS. From R07 on the
 RTL has 2 lanes and clock gating throughout. The slack of R08S1, R08S2 and
 R08 is sign-off's, from its slack check alone, and R08's DRC figure is the
-router's, since no drc check judged it. R06a and R06b
+router's, since no drc check judged it. R09's builds give the flow's own
+final report; their rows cut 2.5 um from the SRAMs. R06a and R06b
 refill R05's layout and run sign-off's drc check alone. The scratch
 runs R05S1 to R05S3 give the flow's own slack after routing, which reads
 the pad pins' wire into every port path (spi_miso is the worst path), and

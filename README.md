@@ -85,7 +85,7 @@ The misses among these stand in `signoff/pending` with their figures.
 - No whole sign-off run has judged the layout at main's head: the rows cut
   2.5 um from the SRAMs (the NW.b1 fix), the tree sizing of R08 and the
   views taken from R08.
-- `clk_core` skew is 0.172 ns against its 0.150 ns target (R08).
+- `clk_core` skew is 0.170 ns against its 0.150 ns target (R09B); the top-metal tree nets extract 15 to 21% above their estimate (R09 record).
 - Sign-off's extraction splits net7079 in two; the row in
   `signoff/pending` starts with 'tool:', and `make check-spef-nets`, the
   flow's own extraction of every net, stands in for it.
