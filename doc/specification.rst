@@ -1713,9 +1713,11 @@ the sign-off run.
 The items below are open. The first three concern the layout, and the others
 the testbench.
 
-* The ``clk_core`` skew of section 4.1 is 0.172 ns at the slow corner in run
-  R08 against 0.150 ns. Branches still read 0.03 to 0.07 ns apart between
-  global routes and extraction.
+* The ``clk_core`` skew of section 4.1 is 0.170 ns at the slow corner in run
+  R09B against 0.150 ns. The tree nets that are routed on TopMetal1 and
+  TopMetal2 extract 15 to 21% above the capacitance that the gate balance
+  estimates on global routes, so the branches below them come out up to
+  0.05 ns late.
 * The margins of section 11 are estimates. Each port's margin on the R08
   layout is given in the doris Integration Notes.
 * Sign-off's extraction splits one routed net in two (run record R08); the
