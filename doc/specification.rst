@@ -1183,10 +1183,10 @@ The gates sit on the core tree. After the tree is built, and again on global
 routes, each gate is moved to the tree net that brings its registers within
 the span of the ungated registers at both the slow and the fast corner,
 judged from each gate's own arrival rather than from the number of stages.
-The tree is built on placement estimates, which read the branches across
-the filter SRAMs about 0.09 ns early, so on global routes the core tree's
-buffers are first resized to even out the ungated registers, and the gates
-are then balanced in three passes, where a gate with no better net in reach
+The tree is built on placement estimates, which on global routes leave the
+ungated registers up to 0.23 ns apart, so there the core tree's buffers are
+first resized to even out the ungated registers, and the gates are then
+balanced in three passes, where a gate with no better net in reach
 tries other sizes of its buffer. An SRAM's gated clock is kept in the early
 half of that span, no later than the registers' mean, because its address
 and data inputs need hold.
