@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
-load_stage 13_detail_route 1
+load_stage 13_clock_eco 1
 
 # ----------------------------------------------------------------------
 # Extraction and timing

@@ -19,7 +19,7 @@ FLOW_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
 FLOW_STAGES  := 1_floorplan 2_pads 3_macros 4_scan_swap 5_pdn \
                 6_place 6_gate_split 7_scan_stitch 8_detail_place \
                 9_cts 10_cts_repair 10_shift_repair 10_capture_repair 11_global_route 12_fill \
-                13_detail_route 14_final
+                13_detail_route 13_clock_eco 14_final
 
 .PHONY: synth floorplan place cts global-route route final gds flow-clean
 
@@ -28,7 +28,7 @@ floorplan:    $(FLOW_DIR)/5_pdn.odb
 place:        $(FLOW_DIR)/8_detail_place.odb
 cts:          $(FLOW_DIR)/10_capture_repair.odb
 global-route: $(FLOW_DIR)/11_global_route.odb
-route:        $(FLOW_DIR)/13_detail_route.odb
+route:        $(FLOW_DIR)/13_clock_eco.odb
 final:        $(FLOW_DIR)/14_final.odb
 gds:          $(FLOW_DIR)/final/$(FLOW_TOP)_filled.gds
 
@@ -87,7 +87,8 @@ $(eval $(call stage,10_capture_repair,capture_repair,$(FLOW_DIR)/10_shift_repair
 $(eval $(call stage,11_global_route,global_route,$(FLOW_DIR)/10_capture_repair.odb flow/gate_branches.tcl))
 $(eval $(call stage,12_fill,fill,$(FLOW_DIR)/11_global_route.odb))
 $(eval $(call stage,13_detail_route,detail_route,$(FLOW_DIR)/12_fill.odb))
-$(eval $(call stage,14_final,final,$(FLOW_DIR)/13_detail_route.odb))
+$(eval $(call stage,13_clock_eco,clock_eco,$(FLOW_DIR)/13_detail_route.odb flow/gate_branches.tcl))
+$(eval $(call stage,14_final,final,$(FLOW_DIR)/13_clock_eco.odb))
 
 # the final DEF with the cells' layouts, merged by KLayout
 $(FLOW_DIR)/final/$(FLOW_TOP).gds: $(FLOW_DIR)/14_final.odb flow/gds_merge.py
