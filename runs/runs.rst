@@ -41,6 +41,10 @@ R09L1  routed, scratch         +0.753     0          +0.078     -         0     
 R09L2  routed, scratch         +0.516     0          +0.080     -         0      -             r09_clock_layers
 R09P   routed, scratch         +0.920     0          +0.090     -         0      -             r09_clock_layers
 R09R   routed, scratch         +0.527     0          +0.090     -         0      -             r09_clock_layers
+R10    routed, record stopped  +0.527     0          +0.090     -         0      -             r10_clock_eco
+R10E1  clock ECO, scratch      +0.527     0          +0.089     -         0      -             r10_clock_eco
+R10E2  clock ECO, scratch      +0.527     0          +0.070     -         0      -             r10_clock_eco
+R10V   clock ECO, views        +0.527     0          +0.070     -         0      -             r10_clock_eco
 =====  ======================  =========  =========  =========  ========  =====  ============  ====================
 
 Hold is the worst at the fast corner in the functional mode, and DRC the
@@ -49,7 +53,9 @@ whose DRC figure counts the failing rules of the filled GDS. From R07 on the
 RTL has 2 lanes and clock gating throughout. The slack of R08S1, R08S2 and
 R08 is sign-off's, from its slack check alone, and R08's DRC figure is the
 router's, since no drc check judged it. R09's builds give the flow's own
-final report; their rows cut 2.5 um from the SRAMs. R06a and R06b
+final report; their rows cut 2.5 um from the SRAMs. R10's builds give the
+flow's own final report too, on the same rows, and the DRC figure of R10E1
+to R10V is the router's count after the clock ECO. R06a and R06b
 refill R05's layout and run sign-off's drc check alone. The scratch
 runs R05S1 to R05S3 give the flow's own slack after routing, which reads
 the pad pins' wire into every port path (spi_miso is the worst path), and
