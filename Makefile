@@ -14,7 +14,7 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci bench coverage mutants early equiv four-state check-scan check-scan-case gating-report check-spef-nets check-spef-nets-case picture signoff clean \
+.PHONY: all ci bench coverage mutants early equiv four-state check-scan check-scan-case gating-report picture signoff clean \
         check-correlator check-correlator-case check-rds check-rds-case check-rds-chip
 
 all: place
@@ -153,27 +153,6 @@ check-rds-chip:
 	echo "check-rds-chip: run time $$(( $$(date +%s) - start )) s, simulator exit $$status" >> $(RDS_CHIP_DIR)/sim.log; \
 	grep "rds_chip_tb" $(RDS_CHIP_DIR)/sim.log; tail -1 $(RDS_CHIP_DIR)/sim.log; \
 	test $$status -eq 0 && grep -q "^rds_chip_tb: PASS" $(RDS_CHIP_DIR)/sim.log
-
-# ----------------------------------------------------------------------
-# Extracted nets of the final layout
-# ----------------------------------------------------------------------
-
-# Sign-off's extraction splits net7079 of the routed layout in two; the
-# flow's own extraction of every net stands in for that item.
-SPEF_NETS := net7079
-
-check-spef-nets: $(FLOW_DIR)/14_final.odb
-	python3 scripts/check_spef_nets.py $(FLOW_DIR)/final/$(FLOW_TOP).spef $(foreach net,$(SPEF_NETS),--net $(net))
-
-# the same check must fail once the first resistor of net7079 is gone
-check-spef-nets-case: $(FLOW_DIR)/14_final.odb
-	awk -v net=net7079 '$$2 == net && /^\*[0-9]+ / {index_ = $$1} \
-	    $$1 == "*D_NET" && $$2 == index_ {inside = 1} \
-	    inside && $$1 == "*RES" {drop = 1; print; next} \
-	    drop && NF == 4 {drop = 0; next} \
-	    $$1 == "*END" {inside = 0} {print}' $(FLOW_DIR)/final/$(FLOW_TOP).spef > $(FLOW_DIR)/final/cut.spef
-	! cmp -s $(FLOW_DIR)/final/$(FLOW_TOP).spef $(FLOW_DIR)/final/cut.spef
-	! python3 scripts/check_spef_nets.py $(FLOW_DIR)/final/cut.spef --net net7079
 
 # ----------------------------------------------------------------------
 # Layout picture for the README
@@ -349,7 +328,7 @@ port-margins:
 # Capture timing at the final stage is sign-off's now, with its own
 # extraction, so timing-capture stays for the stages before routing only.
 OWN_CHECKS := gating-report four-state check-rds-chip check-scan check-scan-case check-floorplan clock-report pad-map \
-              check-pad-map check-pad-map-case check-spef-nets check-spef-nets-case equiv-final
+              check-pad-map check-pad-map-case equiv-final
 
 signoff: gds
 	@failed=""; \

@@ -1190,6 +1190,13 @@ balanced in three passes, where a gate with no better net in reach
 tries other sizes of its buffer. An SRAM's gated clock is kept in the early
 half of that span, no later than the registers' mean, because its address
 and data inputs need hold.
+The global-route estimates price the top-metal tree nets 15 to 21% below
+their extraction, so a few gate branches still lie outside the span after
+detailed routing. A clock ECO on the routed layout therefore extracts it,
+and each gate branch outside a window of 0.12 ns around the mean arrival of
+all the core clock's sinks, at either corner, takes a tree net in reach, a
+size of its buffer, or, if late, a stronger tree buffer above it; only the
+changed nets are routed again, in up to three passes (run record R10).
 The scan chains take each gate's registers in sequence (section 6).
 
 Skew is the spread of clock arrival over all sinks of a clock (registers and
@@ -1710,18 +1717,11 @@ the sign-off run.
 13  Open items
 ------------------------------------------------------------
 
-The items below are open. The first three concern the layout, and the others
-the testbench.
+The items below are open. The first concerns the layout, and the others the
+testbench.
 
-* The ``clk_core`` skew of section 4.1 is 0.170 ns at the slow corner in run
-  R09B against 0.150 ns. The tree nets that are routed on TopMetal1 and
-  TopMetal2 extract 15 to 21% above the capacitance that the gate balance
-  estimates on global routes, so the branches below them come out up to
-  0.05 ns late.
 * The margins of section 11 are estimates. Each port's margin on the R08
   layout is given in the doris Integration Notes.
-* Sign-off's extraction splits one routed net in two (run record R08); the
-  flow's own extraction finds every net whole.
 * All bench runs together take longer than the 120 s of section 12 (about
   172 s at the machine's unloaded speed).
 * The chip is built with 2 lanes, where no lane lies past lag +255. The lanes
