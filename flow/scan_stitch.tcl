@@ -182,9 +182,18 @@ proc domain_order {keys} {
         foreach flop $sorted {
             dict set by_inst [lindex $flop 0] $flop
         }
+
+        # a second stage waits for its first, wherever the sort put it
+        set seconds {}
         foreach flop $sorted {
             set inst [lindex $flop 0]
-            if {[dict exists $placed $inst]} continue
+            if {[first_stage $inst]} {
+                dict set seconds [reader_of $inst] 1
+            }
+        }
+        foreach flop $sorted {
+            set inst [lindex $flop 0]
+            if {[dict exists $placed $inst] || [dict exists $seconds $inst]} continue
             lappend order $flop
             dict set placed $inst 1
             if {[first_stage $inst]} {
