@@ -1720,19 +1720,17 @@ the sign-off run.
 The items below are open. The first concerns the layout, and the others the
 testbench.
 
-* The margins of section 11 are estimates. Each port's margin on the R08
+* The margins of section 11 are estimates. Each port's margin on the R12
   layout is given in the doris Integration Notes.
-* All bench runs together take longer than the 120 s of section 12 (about
-  172 s at the machine's unloaded speed).
 * The chip is built with 2 lanes, where no lane lies past lag +255. The lanes
   left out of the peak search are covered by a correlator-level run at 3 and
   6 lanes (``make check-correlator``), not at the chip level.
 * A PI code at the pins is confirmed by a chip-level run outside the bench
   (``make check-rds-chip``, about 52 ms of chip time), because the
   demodulator needs 25,000 to 45,000 MPX samples.
-* Four mutants of the sign-off run R07 survive, although both rates pass. The
-  RDS demodulator's match position of offset word B is caught by the later
-  ``sync_record`` run, which starts on a B block. The other three change no
+* Three mutants of the sign-off run R12 survive, although both rates pass
+  (R07 left a fourth, the RDS demodulator's match position of offset word B,
+  which the later ``sync_record`` run kills). The three change no
   output from any reachable state: the output stage's setup state match
   moves a clear of two registers that nothing reads in those cycles, the
   correlator's busy flag is already set wherever a start is then taken, and
