@@ -18,10 +18,11 @@ Specification and the doris Interface Specification remain the reference for
 every register and protocol. These notes give what the board designer and the test
 engineer need beyond them.
 
-Figures marked R07 come from the recorded sign-off run R07 of the frozen
-RTL. Figures marked R08 come from the same RTL laid out by the later flow,
-which sizes the tree and gate buffers on global routes (run R08, judged by
-a part of sign-off), and the committed hand-off views are R08's.
+Figures come from R12, the whole sign-off run of the frozen RTL laid out by
+the final flow (clock ECO after detailed routing, scan order that keeps each
+synchronizer's stages together), unless another run is named. R12 passed
+every sign-off check but the comparison of the hand-off views, which were
+then renewed from its build; the run record names the later runs.
 
 ------------------------------------------------------------
 2  Pins
@@ -161,28 +162,30 @@ it follows the database that those views were built from.
 With ``test_mode`` at 1 the test clock multiplexers give the clock on pin
 ``clk_core`` to every domain, the dividers included, and every reset
 synchronizer is held inactive. ``rst_n`` must be held high. The chains are
-listed below as stitched in run R08.
+listed below as stitched in run R12.
 
 =====  ==========  ===========  ==============
 chain  input       output       flops
 =====  ==========  ===========  ==============
 0      scan_in[0]  scan_out[0]  2,052
 1      scan_in[1]  scan_out[1]  2,054
-2      scan_in[2]  scan_out[2]  2,056
-3      scan_in[3]  scan_out[3]  2,052
+2      scan_in[2]  scan_out[2]  2,054
+3      scan_in[3]  scan_out[3]  2,054
 =====  ==========  ===========  ==============
 
-Every register of the chip is on a chain (8,214 in R08). A chain takes the
+Every register of the chip is on a chain (8,214 in R12). A chain takes the
 falling-edge registers first, then the other domains, and ends on a
 rising-edge register of the core clock. Within a domain the registers of
 each clock gate follow each other. A lockup latch is placed wherever a
 chain passes from one clock domain to another, except after a falling-edge
-register, which gives 8 latches in R08. The exact lengths of a build are
+register, which gives 8 latches in R12. A reset synchronizer's second stage
+follows its first directly, so no chain leaves a synchronizer's first stage
+into a lockup latch. The exact lengths of a build are
 printed by the scan stitching stage.
 
 A pattern is applied in three steps:
 
-1. Shift: ``scan_en`` at 1, 2,056 scan clock cycles at up to 25 MHz load the
+1. Shift: ``scan_en`` at 1, 2,054 scan clock cycles at up to 25 MHz load the
    chains and unload the previous response.
 2. Capture: ``scan_en`` at 0 for one scan clock cycle. Every register takes
    its functional input, and every clock gate follows its enable.
@@ -193,17 +196,13 @@ The tester changes an input no earlier than the scan clock edge at the pin and
 has it settled 10 ns after it, and strobes every output, ``spi_sck`` and
 ``mpx_sck`` included, 10 ns before the next edge. ``scan_en`` and
 ``test_mode`` change only while the scan clock is stopped. The worst slack of
-both scan modes in sign-off on the R08 layout is listed below, in ns. The
-worst setup path of both modes is the SPI output ``spi_cs_n`` against the
-tester strobe, and the worst hold paths are SRAM inputs, a write-data input
-of the station table at the slow corner and one of filter A's delay line at
-the fast corner.
+both scan modes in sign-off on the R12 layout is listed below, in ns.
 
 =======  ==============  ==============  ==============  ==============
 mode     setup, slow     hold, slow      setup, fast     hold, fast
 =======  ==============  ==============  ==============  ==============
-shift    +1.474          +0.267          +5.681          +0.080
-capture  +1.474          +0.267          +5.681          +0.080
+shift    +1.861          +0.325          +5.821          +0.079
+capture  +1.861          +0.325          +5.821          +0.079
 =======  ==============  ==============  ==============  ==============
 
 ------------------------------------------------------------
@@ -211,9 +210,9 @@ capture  +1.474          +0.267          +5.681          +0.080
 ------------------------------------------------------------
 
 The testbench's workload run streams both tuners, runs the background scan,
-one estimate and one switch, and gives the activity for power. On the R07
-layout it draws 15.4 mW from the core supply at the typical corner, with a
-static drop of 0.17% on VDD and 0.14% on VSS against the limit of 3% on each
+one estimate and one switch, and gives the activity for power. On the R12
+layout it draws 15.5 mW at the typical corner (1.8 mW of it in the pads), with
+a worst static drop of 0.17% (2.0 mV) against the limit of 3% on each
 rail. Clock gating throughout and the two lanes fewer took the power from
 the 36.6 mW of the first freeze (R05). The drop is computed from the six VDD and six VSS bond pads as ideal
 sources, without the pads' own current. The chip is signed off as one flat
@@ -276,19 +275,19 @@ are compared with the netlist's ports, the timer links the Liberty model of
 each corner into a board netlist with all 36 ports and times a path through
 every data port, and the timer reads the netlist, the SPEF and the SDC of each
 mode and corner and must give sign-off's worst setup and hold slack within 2%
-of the period. The results on the R08 layout are listed below.
+of the period. The results on the R12 layout are listed below.
 
 ===================  ======================================================================
-view                 result on the R08 layout
+view                 result on the R12 layout
 ===================  ======================================================================
 LEF                  a block of 2,165.94 um square with 40 pins, placed at (500, 501) um
 Liberty, 3 corners   36 pins; a timed path through each of the 28 data ports, and none
                      through ``mpx_sck`` and ``spi_sck``
-netlist, SPEF, SDC   worst setup and hold slack within 0.003 ns of sign-off's in all three
+netlist, SPEF, SDC   worst setup and hold slack within 0.002 ns of sign-off's in all three
                      modes at all three corners (limit 0.17 ns in func, 0.8 ns in the scan
                      modes)
-committed views      taken from R08's build; sign-off's ``rebuilt`` check was last run in
-                     R07, where the views of the first freeze failed it (section 10)
+committed views      taken from R12's build after R12's ``rebuilt`` check failed on the
+                     views of R10; the run record gives the later runs that compare them
 ===================  ======================================================================
 
 ``make check-views-case`` shows the read-back failing on a LEF without one

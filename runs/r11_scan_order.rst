@@ -1,0 +1,109 @@
+.. ----------------------------------------------------------------------
+.. r11_scan_order.rst  :  whole sign-off runs after the clock ECO
+.. ----------------------------------------------------------------------
+
+==============================================
+R11 to R13 Whole sign-off after the clock ECO
+==============================================
+
+1. Runs
+=======
+
+Each run below is ``make signoff THREADS=8`` on a clean clone of the named
+commit, with the flow built from scratch into an empty build folder.
+
+=====  =======  ========================  ==================================================
+run    commit   flags                     verdict
+=====  =======  ========================  ==================================================
+R11    eb8086e  ``--record``              SIGNOFF FAIL: 29 passed, crossings failed
+R12    ffcbb86  ``--record``              SIGNOFF FAIL: 28 passed, rebuilt failed
+=====  =======  ========================  ==================================================
+
+R11 and R12 were run from a clone outside the project's usual place, so
+sign-off found no locked limits beside it and reported the lock comparison
+as not applicable; their goals and limits come from the committed
+``signoff/doris.limits.toml``.
+
+2. R11: a chain leaving a synchronizer's first stage
+====================================================
+
+R11 passed every check but crossings, which failed on two reset
+synchronizers. The chain order sorts each clock domain's registers along the
+clock tree. For ``u_clk_rst.u_div_reset`` and ``u_tunb_reset`` the sort put
+the second stage earlier in the chain than the first, so the first stage
+(``meta``) was the last register of its domain and fed the lockup latch
+that leads into the next domain (``scan_lockup_2_3`` and
+``scan_lockup_3_5``). Sign-off read the lockup latch as a second reader of
+the synchronizer's first stage::
+
+    FAIL reset/rst_n: u_clk_rst.u_div_reset.meta feeds scan_lockup_2_3
+    FAIL reset/u_core.u_regs.ctrl: u_tunb_reset.meta feeds scan_lockup_3_5
+
+The fix (commit ffcbb86, ``flow/scan_stitch.tcl``) skips a second stage
+wherever the sort puts it and places it right after its first stage, so a
+first stage always feeds its own second stage on the chain. R11's other
+figures: DRC of the sealed, filled GDS passed in every deck (5,997 s of
+drc, the NW.b1 fix of R09 holding), ``clk_core`` skew 0.136 ns slow and
+0.053 ns fast (``make clock-report``), func setup +0.609 ns slow and hold
++0.080 ns fast at sign-off.
+
+3. R12: the renewed scan order
+==============================
+
+R12 passed 28 checks and failed only ``rebuilt``: the scan order moves
+registers and so their clock pins, and the chip's Liberty models of R10
+differed from those built, by up to 0.13 ns on the ``clk_core`` arcs (117 to
+131 entries a corner). Commit 67f2a91 renews the three Liberty views from
+R12's build; the LEF and SDC views were equal. Crossings passed 10 of 10
+items. The figures below are sign-off's unless a project check is named.
+
+================================================  =============================
+figure                                            R12
+================================================  =============================
+setup, func, slow / typ / fast                    +0.617 / +3.620 / +3.986 ns
+hold, func, slow / typ / fast                     +0.325 / +0.185 / +0.097 ns
+setup, shift and capture, slow                    +1.861 ns
+hold, shift and capture, fast                     +0.079 ns
+``clk_core`` skew (``make clock-report``)         0.109 ns slow, 0.048 ns fast
+``clk_core`` insertion, slow                      1.821 ns
+other clocks' skew, slow                          0.051 to 0.098 ns
+clock slew                                        73 ps
+DRC, router and sealed filled GDS                 0 and 0 (drc 3 of 3 items)
+LVS                                               25 of 25 items
+synthesized cells                                 45,293
+placed cells (fill and taps left out)             53,127
+cell area                                         976,209 um2
+utilization at the floorplan, routed              55.7%, 66.1%
+die                                               2,165.94 um square, 4,691,296 um2
+power on the workload, typical                    15.5 mW (clock 6.7 mW, pads 1.8 mW)
+static IR drop                                    0.17% (2.0 mV)
+one estimate                                      131,103 cycles
+bench, eleven runs                                107 s together
+coverage                                          96.7% lines, 95.5% branches
+mutants                                           96.7% of all, 90% in control
+scan chains                                       2,052, 2,054, 2,054, 2,054; 8 lockup latches
+four-state reset, scan shift, floorplan, pad map  passed (project checks)
+PI code at the pins (``make check-rds-chip``)     d322 after 52.3 ms of chip time
+================================================  =============================
+
+The clock ECO made four changes on R12's routed database in two passes
+(three tree buffers from buf_8 to buf_16 and one gate's clock pin moved to
+another leaf net), and left no rule or antenna violation. The skew fell from
+R11's 0.136 ns to 0.109 ns at the slow corner with the new chain order, since
+the stitching moves registers before the tree is built.
+
+Utilization grows from 55.7% to 66.1% as in R07, whose record breaks the
+growth down by kind (scan registers 5.7 points, tree 1.7, repair 1.5, gate
+copies 0.8, hold cells 0.7); the breakdown was not measured again on R12.
+
+Three mutants survive R12's draw, the same three as in R07, which change no
+output from any reachable state (R07 record): the output stage's
+``step == ST_WRITE`` match, the correlator's ``start`` case match held at 1,
+and rank list 1's ``read_done`` held at 1.
+
+The bench's eleven runs took 4.4 to 38.7 s each, 107.4 s together by the
+simulator's own wall times, inside sign-off's bench check with other checks
+running beside it. R07's bench took 235 s on an earlier machine. Since R07
+the RTL is unchanged and the bench was shortened from 7.22 M to 6.87 M core
+cycles (5%), so most of the gain is this machine's speed: a slower or more
+loaded machine can miss the 120 s budget again.
