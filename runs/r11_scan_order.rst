@@ -17,12 +17,17 @@ run    commit   flags                     verdict
 =====  =======  ========================  ==================================================
 R11    eb8086e  ``--record``              SIGNOFF FAIL: 29 passed, crossings failed
 R12    ffcbb86  ``--record``              SIGNOFF FAIL: 28 passed, rebuilt failed
+R13    67f2a91  ``--record``              SIGNOFF PASS: 30 passed
+REL1   64dc30c  ``--release``             SIGNOFF PASS: 31 passed, record 16 of 16 items
 =====  =======  ========================  ==================================================
 
 R11 and R12 were run from a clone outside the project's usual place, so
 sign-off found no locked limits beside it and reported the lock comparison
 as not applicable; their goals and limits come from the committed
-``signoff/doris.limits.toml``.
+``signoff/doris.limits.toml``. R13 and REL1 ran from clones beside the
+locked limits, and the lock check passed 2 of 2 items in both. Every
+project check of ``make signoff`` passed in R13 and REL1, and each
+``-case`` target failed on its bad input as it must.
 
 2. R11: a chain leaving a synchronizer's first stage
 ====================================================
@@ -107,3 +112,22 @@ running beside it. R07's bench took 235 s on an earlier machine. Since R07
 the RTL is unchanged and the bench was shortened from 7.22 M to 6.87 M core
 cycles (5%), so most of the gain is this machine's speed: a slower or more
 loaded machine can miss the 120 s budget again.
+
+4. R13 and the release run
+==========================
+
+R13 is the record run of commit 67f2a91, which adds R12's Liberty views to
+ffcbb86. Its layout is R12's: every sign-off figure of runs/signoff.csv
+came out equal to R12's, and ``make clock-report`` again gave 0.109 ns of
+``clk_core`` skew slow and 0.048 ns fast. It gave SIGNOFF PASS with 30
+checks passed; frozen, levels, faults and record were not applicable (a
+record run writes the figures and does not compare them). Its bench took
+112 s together.
+
+REL1 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone
+of commit 64dc30c, with ``signoff/pending`` empty and runs/signoff.csv
+holding R12's figures. It gave SIGNOFF PASS with 31 checks passed, the record
+check comparing 16 of 16 items within its tolerance, and a bench time of
+114 s. Sign-off noted that the kit's extra DRC rules were not run, since the
+release has over 10,000 cells, and that 806 markers where a bond pad meets
+its I/O cell (Pad.fR rules, inside the kit's black boxes) were not counted.

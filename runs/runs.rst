@@ -47,6 +47,8 @@ R10E2  clock ECO, scratch      +0.527     0          +0.070     -         0     
 R10V   clock ECO, views        +0.527     0          +0.070     -         0      -             r10_clock_eco
 R11    whole sign-off, record  +0.609     0          +0.080     -         0      -             r11_scan_order
 R12    whole sign-off, record  +0.617     0          +0.097     43        0      1,386,062     r11_scan_order
+R13    whole sign-off, record  +0.617     0          +0.097     43        0      1,386,062     r11_scan_order
+REL1   sign-off, release       +0.617     0          +0.097     43        0      1,386,062     r11_scan_order
 =====  ======================  =========  =========  =========  ========  =====  ============  ====================
 
 Hold is the worst at the fast corner in the functional mode, and DRC the
@@ -57,9 +59,9 @@ R08 is sign-off's, from its slack check alone, and R08's DRC figure is the
 router's, since no drc check judged it. R09's builds give the flow's own
 final report; their rows cut 2.5 um from the SRAMs. R10's builds give the
 flow's own final report too, on the same rows, and the DRC figure of R10E1
-to R10V is the router's count after the clock ECO. R11 and R12 give
+to R10V is the router's count after the clock ECO. R11 to REL1 give
 sign-off's figures; their DRC figure counts the failing rules of the filled
-GDS, R12's area is its cell and SRAM area as in R07, and R11's overflow and
+GDS, the area of R12 to REL1 is cell and SRAM area as in R07, and R11's overflow and
 area were not read. R06a and R06b
 refill R05's layout and run sign-off's drc check alone. The scratch
 runs R05S1 to R05S3 give the flow's own slack after routing, which reads

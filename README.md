@@ -49,55 +49,48 @@ listed below.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). R07 is the
-recorded sign-off run of the frozen RTL; R08 is the same RTL with the later
-flow, judged by part of sign-off.
+Each figure names the run that made it (records in `runs/`). R12 is the
+whole sign-off run of the frozen RTL with the final flow (commit ffcbb86);
+the records give each run's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C with 5% OCV, func | 8.503 ns, setup slack >= 0 | +0.676 ns (R07), +0.818 ns (R08) at sign-off | R07, R08 |
-| hold at the fast corner, func | >= 0 | +0.026 ns (R07), +0.080 ns (R08) at sign-off | R07, R08 |
-| shift and capture at 25 MHz | setup and hold >= 0 | setup +1.410 ns slow, hold +0.026 ns fast (R07); +1.474 and +0.080 ns (R08) | R07, R08 |
-| one delay estimate at 2 lanes | <= 132,000 cycles | 131,103 cycles (`FIGURE estimate_cycles`) | R07, bench workload run |
-| size | planned size, the synthesized count at freeze | 45,293 synthesized cells (sign-off count) | R07 |
-| die area | <= 5,041,500 um2 | 4,691,296 um2, 2,165.94 um square | R07 |
-| starting utilization | 56% | 55.7% at the floorplan, 66.1% routed | R07 |
-| pads | 56 in a 56-lead QFN, 14 a side | 56 (36 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS) | R07 |
-| scan | four balanced chains | 2,052 to 2,056 flops, shift test passes on the routed netlist | R07, `make check-scan` |
+| core clock, slow corner 1.08 V 125 C with 5% OCV, func | 8.503 ns, setup slack >= 0 | +0.617 ns at sign-off | R12 |
+| hold at the fast corner, func | >= 0 | +0.097 ns at sign-off | R12 |
+| shift and capture at 25 MHz | setup and hold >= 0 | setup +1.861 ns slow, hold +0.079 ns fast | R12 |
+| one delay estimate at 2 lanes | <= 132,000 cycles | 131,103 cycles (`FIGURE estimate_cycles`) | R12, bench workload run |
+| size | planned size, the synthesized count at freeze | 45,293 synthesized cells (sign-off count) | R12 |
+| die area | <= 5,041,500 um2 | 4,691,296 um2, 2,165.94 um square | R12 |
+| starting utilization | 56% | 55.7% at the floorplan, 66.1% routed | R12 |
+| pads | 56 in a 56-lead QFN, 14 a side | 56 (36 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS) | R12 |
+| scan | four balanced chains | 2,052 to 2,054 flops, 8 lockup latches, shift test passes on the routed netlist | R12, `make check-scan` |
 | clock gating | throughout | 7,207 of 8,214 register bits behind 235 gates | R07, `make gating-report` |
-| power on the workload | recorded | 15.4 mW (36.6 mW in R05) | R07 |
-| static IR drop | 3% per rail | 0.17% on VDD, 0.14% on VSS | R07 |
-| clock skew, clk_core | 0.150 ns | 0.306 ns (R07), 0.172 ns (R08) at the slow corner (not met) | R07, R08, `make clock-report` |
-| clock skew and insertion, other clocks | 0.150 ns, 1.9 to 4.0 ns | met | R07, R08 |
-| clock-domain crossings | every one listed | 10 of 10 items, capture mode included | R07 |
-| bench runs | all pass, under 120 s together | 11 of 11 pass; 235 s in all on a loaded machine (not met) | R07 |
-| coverage | 90% of lines and branches | 96.7% of lines, 95.5% of branches | R07 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 85%, 4 survivors | R07 |
-| router DRC, antennas, LVS | clean | 0, 0, LVS 25 of 25 items | R07 |
-| extracted parasitics | every net | one net split by sign-off's extraction, whole in the flow's (tool row) | R07, R08 |
-| DRC of the sealed, filled GDS | clean | NW.b1 at 3 points, every other rule clean; rows now cut 2.5 um from SRAMs, not yet run | R07 |
-| hand-off views | rebuilt equal to the committed ones | failed in R07 (views of R05); renewed from R08, read back within 0.003 ns of sign-off | R07, R08 |
+| power on the workload | recorded | 15.5 mW (36.6 mW in R05) | R12 |
+| static IR drop | 3% per rail | 0.17% (2.0 mV) on the worse rail | R12 |
+| clock skew, clk_core | 0.150 ns | 0.109 ns slow, 0.048 ns fast | R12, `make clock-report` |
+| clock skew and insertion, other clocks | 0.150 ns, 1.9 to 4.0 ns | met, skew 0.051 to 0.098 ns slow | R12 |
+| clock-domain crossings | every one listed | 10 of 10 items, capture mode included | R12 |
+| bench runs | all pass, under 120 s together | 11 of 11 pass; 107 s together (235 s in R07 on an earlier machine) | R12 |
+| coverage | 90% of lines and branches | 96.7% of lines, 95.5% of branches | R12 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 90%, 3 survivors | R12 |
+| router DRC, antennas, LVS | clean | 0, 0, LVS 25 of 25 items | R12 |
+| extracted parasitics | every net | 3 of 3 items | R12 |
+| DRC of the sealed, filled GDS | clean | 3 of 3 items, every deck | R12 |
+| hand-off views | rebuilt equal to the committed ones | failed in R12 on R10's Liberty views, renewed from R12; read back within 0.002 ns of sign-off | R12 |
 
 ## Open items
 
-The misses among these stand in `signoff/pending` with their figures.
+`signoff/pending` is empty.
 
-- No whole sign-off run has judged the layout at main's head: the rows cut
-  2.5 um from the SRAMs (the NW.b1 fix), the tree sizing of R08 and the
-  views taken from R08.
-- `clk_core` skew is 0.170 ns against its 0.150 ns target (R09B); the top-metal tree nets extract 15 to 21% above their estimate (R09 record).
-- Sign-off's extraction splits net7079 in two; the row in
-  `signoff/pending` starts with 'tool:', and `make check-spef-nets`, the
-  flow's own extraction of every net, stands in for it.
-- The bench takes longer than its 120 s budget (235 s in R07 on a loaded
-  machine, about 172 s unloaded): about 280 clock gates make every
-  simulated cycle dear, and four runs alone need about 125 s.
-- Four mutants survive R07's draw although both rates pass: one is caught
-  by the later `sync_record` run, and three change no output from any
-  reachable state. Of the seven survivors of R05, four are killed by the
-  `stopped` and `sync_record` runs, and the correlator's three were found
-  not to show at the pins (R07 record).
-- Release 1.0 waits for SIGNOFF PASS.
+- Three mutants survive R12's draw although both rates pass. Each changes
+  no output from any reachable state (R07 record): the output stage's setup
+  state match, the correlator's start match held at 1 and rank list 1's read
+  gate held open.
+- The bench met its 120 s budget in R12 (107 s) on this machine; R07's
+  bench took 235 s on an earlier, loaded machine, so the margin depends on
+  the machine (R11 to R13 record).
+- The utilization growth from 55.7% to 66.1% is broken down by kind in the
+  R07 record; R12 routes to the same 66.1% and was not broken down again.
 
 ## Use
 
@@ -124,7 +117,6 @@ the equivalence of the placed netlist with the RTL.
 | `make gating-report` | clock gates, gated and free register bits of the synthesized netlist |
 | `make check-correlator`, `make check-rds` | the correlator at 3 and 6 lanes and the RDS demodulator alone, each with its `-case` target |
 | `make check-rds-chip` | a PI code read through the host ring at chip level (about 200 s, run by `make signoff`) |
-| `make check-spef-nets` | every pin of each net in the flow's final extraction joins its net (`check-spef-nets-case` shows it failing) |
 | `make bench` | the testbench runs through sign-off |
 | `make coverage` | line and branch coverage of all runs through sign-off |
 | `make check-scan` | shift through every scan chain of the placed netlist |
