@@ -9,25 +9,20 @@ audio, aligns and level-matches the new path and crossfades onto it under a
 mute ramp. It is one flat chip in IHP SG13G2 at 117.6 MHz: a 56-pad ring,
 seven single-port SRAMs and the standard cells, signed off as one database.
 
-![doris routed, run R07](doc/images/doris_routed.png)
+![doris routed, run R12](doc/images/doris_routed.png)
 
-The picture is the routed layout of run R07 (`runs/r07_gating_freeze.rst`),
+The picture is the routed layout of run R12 (`runs/r11_scan_order.rst`),
 made by `make picture`: cells, SRAMs, Metal4 to TopMetal2 and the pad ring.
 
-**Status: not signed off.** The RTL was frozen again with 2 correlator
-lanes and clock gating throughout, and the whole flow runs from a clean
-checkout to a sealed, filled GDS. The recorded sign-off run R07
-(`make signoff THREADS=8 SIGNOFF_FLAGS=--record`, commit 68d1a6c) gave
-SIGNOFF FAIL with 27 checks passed. It failed on three
-points of one well-spacing rule (NW.b1) below the north SRAMs, on one net
-that sign-off's extraction splits although the router and LVS find it
-whole, and on hand-off views that were still those of the first freeze;
-the rows are now cut further from the SRAMs and the views renewed, but no
-whole run has judged that yet. The flow after R07 also resizes the tree and gate
-buffers on global routes and repairs hold on the extraction-rule
-estimates; its layout (R08, commit a307fd1) was judged by a part of
-sign-off only. Each miss stands in `signoff/pending`, and
-`runs/signoff.csv` holds R07's figures.
+**Status: release 1.0, signed off.** The record run R13
+(`make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
+commit 67f2a91) gave SIGNOFF PASS with 30 checks passed, and every project
+check of `make signoff` passed. The release run REL1
+(`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of
+commit 64dc30c, with `signoff/pending` empty) gave SIGNOFF PASS with 31
+checks passed, the record comparison included. `runs/signoff.csv` holds
+R12's figures, which R13 and REL1 repeat. The release notes are in
+`doc/release.rst`.
 
 ## RTL freeze
 
