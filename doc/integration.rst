@@ -299,13 +299,11 @@ Liberty delay.
 10  Open items
 ------------------------------------------------------------
 
-The chip is not signed off. ``signoff/pending`` lists each open item with its
-figure, and the README's table of targets gives the measured results. The
-items below concern the hand-off.
+The chip is signed off: the record run R13 and the release run REL1 gave
+SIGNOFF PASS, and ``signoff/pending`` is empty (doris Release 1.0 notes).
+The items below concern the hand-off.
 
 * The Liberty models give ``mpx_sck`` and ``spi_sck`` no arc and leave out the
   exceptions with ``-through`` or ``-to`` (section 9).
-* The chip is not signed off (README). The figures of these notes come from
-  R07 and R08 and are renewed with the signed-off database.
-* No whole sign-off run has judged R08's layout and the views taken from it:
-  its ``rebuilt``, drc, LVS, power and IR checks are still to run.
+* The kit's extra DRC rules were not run for the release, and the IR drop
+  leaves out the pads' own current (doris Release 1.0 notes, section 4).
