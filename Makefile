@@ -303,6 +303,20 @@ views-update:
 	   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(FLOW_TOP)_$(mode).sdc) views/
 
 # ----------------------------------------------------------------------
+# Utilization growth from the floorplan to routing
+# ----------------------------------------------------------------------
+
+.PHONY: util-growth
+
+# UTIL_RUN names the run whose build is read, for the table's text
+UTIL_RUN ?= $(error give UTIL_RUN, the name of the run whose build this is)
+
+util-growth: $(FLOW_DIR)/14_final.odb
+	$(PYTHON_EXE) scripts/util_growth.py --build $(FLOW_DIR) --stages "$(FLOW_STAGES)" --run "$(UTIL_RUN)" \
+	    --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	    $(foreach macro,$(FLOW_SRAMS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef) --out doc/util_growth.rst
+
+# ----------------------------------------------------------------------
 # Port margins for the integration notes
 # ----------------------------------------------------------------------
 

@@ -131,3 +131,36 @@ check comparing 16 of 16 items within its tolerance, and a bench time of
 114 s. Sign-off noted that the kit's extra DRC rules were not run, since the
 release has over 10,000 cells, and that 806 markers where a bond pad meets
 its I/O cell (Pad.fR rules, inside the kit's black boxes) were not counted.
+
+5. R14: utilization growth of the signed-off layout
+===================================================
+
+R14 is ``make gds THREADS=8`` on commit d08a4a6, whose flow inputs equal
+those of R13 (only documents, the pad map and runs/signoff.csv changed
+since 67f2a91), built from scratch into an empty build folder in a later session,
+followed by ``make util-growth UTIL_RUN=R14``.
+It gave 53,127 placed cells and 976,209 um2 of cell area, the figures of
+R12 and R13 at sign-off, and the flow's last report read +0.596 ns of setup
+at the slow corner and +0.107 ns of hold at the fast corner in the
+functional mode. No sign-off run judged R14's database.
+
+``scripts/util_growth.py`` sums the cells of every stage's DEF by the kit's
+LEF sizes and sorts the cells that the final stage holds beyond the
+floorplan's by kind: a cell in both is a scan swap or a resize, and an added
+cell is known by the name its stage gives it. Hold cells are split by what
+their chain drives, read from the final DEF's nets. The script stops with
+an error unless the kinds add up to the growth it measured between the two
+stages. Its table, generated and committed as ``doc/util_growth.rst``:
+
+.. include:: ../doc/util_growth.rst
+
+Of the 10.4 points, 5.7 come from the scan swap at the floorplan, before
+placement; the tree adds 1.7 points and timing and design repair 2.6,
+less 1.4 points of synthesized buffers and logic that placement and repair
+took out. Hold cells add 0.65 points, three quarters of them (706 cells) at
+the SRAMs' inputs and none at the ports. The gates' copies and the buffers
+that give each gate a fixed load add 0.9 points, and the tie cells that
+hold the SRAMs' test and delay pins 0.25. R07's breakdown (its record,
+section 4) counted 1,032 hold cells against R14's 931; the tree sizing, the
+clock ECO and the scan order changed between the two layouts, and the
+difference was not traced further.

@@ -49,6 +49,7 @@ R11    whole sign-off, record  +0.609     0          +0.080     -         0     
 R12    whole sign-off, record  +0.617     0          +0.097     43        0      1,386,062     r11_scan_order
 R13    whole sign-off, record  +0.617     0          +0.097     43        0      1,386,062     r11_scan_order
 REL1   sign-off, release       +0.617     0          +0.097     43        0      1,386,062     r11_scan_order
+R14    GDS, growth table       +0.596     0          +0.107     -         0      1,386,062     r11_scan_order
 =====  ======================  =========  =========  =========  ========  =====  ============  ====================
 
 Hold is the worst at the fast corner in the functional mode, and DRC the

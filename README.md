@@ -56,7 +56,7 @@ the records give each run's commit.
 | one delay estimate at 2 lanes | <= 132,000 cycles | 131,103 cycles (`FIGURE estimate_cycles`) | R12, bench workload run |
 | size | planned size, the synthesized count at freeze | 45,293 synthesized cells (sign-off count) | R12 |
 | die area | <= 5,041,500 um2 | 4,691,296 um2, 2,165.94 um square | R12 |
-| starting utilization | 56% | 55.7% at the floorplan, 66.1% routed | R12 |
+| starting utilization | 56% | 55.7% at the floorplan, 66.1% routed; growth by kind in doc/util_growth.rst | R12; R14 for the growth |
 | pads | 56 in a 56-lead QFN, 14 a side | 56 (36 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS) | R12 |
 | scan | four balanced chains | 2,052 to 2,054 flops, 8 lockup latches, shift test passes on the routed netlist | R12, `make check-scan` |
 | clock gating | throughout | 7,207 of 8,214 register bits behind 235 gates | R07, `make gating-report` |
@@ -84,8 +84,6 @@ the records give each run's commit.
 - The bench met its 120 s budget in R12 (107 s) on this machine; R07's
   bench took 235 s on an earlier, loaded machine, so the margin depends on
   the machine (R11 to R13 record).
-- The utilization growth from 55.7% to 66.1% is broken down by kind in the
-  R07 record; R12 routes to the same 66.1% and was not broken down again.
 
 ## Use
 
@@ -108,6 +106,7 @@ the equivalence of the placed netlist with the RTL.
 | `make check-views` | each view read back, the netlist and SPEF against sign-off's slack |
 | `make port-margins` | the port margin table of the integration notes (`PORT_MARGINS_RUN` names the run) |
 | `make clock-report` | skew and insertion delay of each clock domain against its target |
+| `make util-growth` | utilization at each stage and its growth by kind of cell, from the stage DEFs (doc/util_growth.rst; `UTIL_RUN` names the run) |
 | `make timing-capture` | capture-mode timing at both corners on a stage before routing (TIMING_STAGE selects the database); sign-off times capture on the final layout |
 | `make gating-report` | clock gates, gated and free register bits of the synthesized netlist |
 | `make check-correlator`, `make check-rds` | the correlator at 3 and 6 lanes and the RDS demodulator alone, each with its `-case` target |
