@@ -15,6 +15,7 @@ include flow/flow.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all ci bench coverage mutants early equiv four-state check-scan check-scan-case gating-report picture signoff clean \
+        check-survivors check-survivors-case \
         check-correlator check-correlator-case check-rds check-rds-case check-rds-chip
 
 all: place
@@ -83,6 +84,19 @@ check-scan-case: $(SCAN_NETLIST)
 gating-report: $(FLOW_NETLIST)
 	python3 scripts/gating_report.py $< \
 	    --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib | tee $(FLOW_DIR)/gating.rpt
+
+# ----------------------------------------------------------------------
+# Proofs that the surviving mutants change no output
+# ----------------------------------------------------------------------
+
+SURVIVOR_DIR := build/formal/survivors
+
+check-survivors:
+	python3 scripts/survivor_proofs.py --out $(SURVIVOR_DIR)
+
+# each proof run on a planted fault must not pass
+check-survivors-case:
+	python3 scripts/survivor_proofs.py --case --out $(SURVIVOR_DIR)
 
 # ----------------------------------------------------------------------
 # Unit testbenches
@@ -359,7 +373,7 @@ signoff: gds
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: bench coverage mutants four-state check-correlator check-correlator-case check-rds check-rds-case place check-place-case early check-floorplan check-floorplan-case check-scan check-scan-case equiv
+ci: bench coverage mutants check-survivors check-survivors-case four-state check-correlator check-correlator-case check-rds check-rds-case place check-place-case early check-floorplan check-floorplan-case check-scan check-scan-case equiv
 
 early: $(FLOW_DIR)/8_detail_place.def
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/early --early $<
