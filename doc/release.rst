@@ -14,12 +14,12 @@ The layout of that commit equals that of 67f2a91 and ffcbb86: the commits
 between them change committed views, documents and the list of open items
 only.
 
-==========  =======  =================================================  =================================
-run         commit   command                                            verdict
-==========  =======  =================================================  =================================
-R13         67f2a91  ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``   SIGNOFF PASS, 30 checks passed
-REL1        64dc30c  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``  SIGNOFF PASS, 31 checks passed
-==========  =======  =================================================  =================================
+==========  =======  ==================================================  =================================
+run         commit   command                                             verdict
+==========  =======  ==================================================  =================================
+R13         67f2a91  ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``    SIGNOFF PASS, 30 checks passed
+REL1        64dc30c  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``   SIGNOFF PASS, 31 checks passed
+==========  =======  ==================================================  =================================
 
 Both ran on a clean clone with an empty build folder; every project check
 of ``make signoff`` passed in both. ``signoff/pending`` was empty in REL1,
@@ -99,5 +99,7 @@ its bad-input case) and every sign-off check. Not run or not counted:
   the project's machine after the release was recorded.
 
 Three mutants survive the draw although both rates pass; each changes no
-output from any reachable state (R07 record). The bench met its 120 s budget
+output from any reachable state. That was read in the mutated netlist for
+the release (R07 record) and proved after it by ``make check-survivors``
+(run record of R11 to R14, section 6). The bench met its 120 s budget
 on this machine by a margin of 6 to 13 s.

@@ -1735,4 +1735,7 @@ testbench.
   moves a clear of two registers that nothing reads in those cycles, the
   correlator's busy flag is already set wherever a start is then taken, and
   rank list 1's read gate held open reloads a register with the word it
-  holds (run record R07).
+  holds (run record R07). ``make check-survivors`` proves each: the read
+  gate's mutant is sequentially equivalent to the wrapper with the kit's
+  SRAM model, and the properties that the other two rely on hold from the
+  first reset on, by induction (the output stage's with scan_en low).

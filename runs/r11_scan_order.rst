@@ -2,9 +2,9 @@
 .. r11_scan_order.rst  :  whole sign-off runs after the clock ECO
 .. ----------------------------------------------------------------------
 
-==============================================
-R11 to R13 Whole sign-off after the clock ECO
-==============================================
+====================================================================
+R11 to R14 Whole sign-off after the clock ECO, and later reads of it
+====================================================================
 
 1. Runs
 =======
@@ -164,3 +164,67 @@ hold the SRAMs' test and delay pins 0.25. R07's breakdown (its record,
 section 4) counted 1,032 hold cells against R14's 931; the tree sizing, the
 clock ECO and the scan order changed between the two layouts, and the
 difference was not traced further.
+
+6. Proofs on the three surviving mutants
+========================================
+
+The draw of R12 and R13 leaves three survivors, and a draw repeated in the
+session of R14 (``make mutants`` on commit d08a4a6) left the same three::
+
+    survivor 4 (all): rtl/output_stage.sv:931: u_core.u_output.step[0] inverted in 'step == ST_WRITE', in the logic of u_core.u_output.setup_accept
+    survivor 97 (control): rtl/correlator.sv:1015: the case match for 'if (start) begin' stuck at 1, in the logic of u_core.u_corr.busy
+    survivor 99 (control): rtl/sram_256x16.sv:53: u_core.u_rank1_ram.read_done stuck at 1
+
+Since each was read as changing no output (R07 record), no bench run can
+kill it, and ``make check-survivors`` (``scripts/survivor_proofs.py``)
+replaces the reading by a proof on the RTL, with Yosys, SymbiYosys, Yices
+and ABC. The kit's clock gate enters the proofs as its function, a latch
+open while the clock is low and an AND (``tests/formal/icg_model.sv``), and
+every clock is kept as it is.
+
+==================  ================================================  =========================================  ======
+survivor            proof                                             result                                     time
+==================  ================================================  =========================================  ======
+rank list read      the wrapper with the read gate's enable held at   networks are equivalent (ABC dsec)         45 s
+gate, 99            1 against the wrapper as it stands, each with
+                    the kit's behavioural SRAM model, inputs free
+correlator start    busy set in every sequencer state but idle,       proved by k-induction (SymbiYosys,         1 s
+match, 97           from the first reset on, inputs free              smtbmc with Yices)
+output stage step   an ST_OPS cycle with the setup pending is         proved by k-induction (SymbiYosys,         1 s
+match, 4            followed by ST_OPS or ST_WRITE with it still      smtbmc with Yices)
+                    pending, ST_WRITE with it pending follows such
+                    a cycle, and such a cycle writes no delay-line
+                    word, starts no record and loads no count;
+                    from the first reset on, scan_en low
+==================  ================================================  =========================================  ======
+
+The equivalence starts both designs from the same all-zero state and lets
+every input, reset and scan enable included, take any value in every
+cycle; the bench starts the register that the gate loads at an unknown
+value in both, which the proof does not model. The two properties are
+enough for equivalence by the following steps, which are read and not
+machine-checked:
+
+* Correlator: in the mutated netlist busy's next value is 0 in CALC_CHECK
+  and ``busy | start`` in every other state, where the design gives
+  ``busy | start`` in CALC_IDLE, 0 in CALC_CHECK and ``busy`` elsewhere.
+  They differ only outside CALC_IDLE with busy clear, which the property
+  rules out, so the mutant follows the design's states cycle by cycle.
+* Output stage: ``setup_accept`` only clears the write pointer and the
+  recorded count. The mutant clears them in the ST_OPS cycles of a setup,
+  the design in the ST_WRITE cycle that follows them at once. In those
+  ST_OPS cycles neither register is read (the readers are the delay-line
+  write, the record start, the count load and the fill state's compare,
+  all idle there) or advanced, and after the ST_WRITE cycle both hold zero
+  in both designs. With scan_en high the gates open in every cycle and the
+  two designs do differ, so the proof holds in the functional mode only,
+  which is the mode of every bench run.
+
+``make check-survivors-case`` runs each proof on a copy of the RTL with a
+planted fault, and each must fail: the read register loading only on a
+read that writes gives "networks are NOT EQUIVALENT after simulation", a
+start that leaves busy clear fails the correlator's property at step 3 of
+the base case, and an ST_OPS that returns to idle in place of ST_WRITE
+fails the output stage's induction step, which leaves the proof unknown
+(not a counterexample from reset: a bounded run of 40 clock cycles did not
+reach a setup's ST_OPS step). Both targets run in ``make ci``.

@@ -67,7 +67,7 @@ the records give each run's commit.
 | clock-domain crossings | every one listed | 10 of 10 items, capture mode included | R12 |
 | bench runs | all pass, under 120 s together | 11 of 11 pass; 107 s together (235 s in R07 on an earlier machine) | R12 |
 | coverage | 90% of lines and branches | 96.7% of lines, 95.5% of branches | R12 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 90%, 3 survivors | R12 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 90%, 3 survivors, each proved to change no output | R12; `make check-survivors` |
 | router DRC, antennas, LVS | clean | 0, 0, LVS 25 of 25 items | R12 |
 | extracted parasitics | every net | 3 of 3 items | R12 |
 | DRC of the sealed, filled GDS | clean | 3 of 3 items, every deck | R12 |
@@ -77,10 +77,14 @@ the records give each run's commit.
 
 `signoff/pending` is empty.
 
-- Three mutants survive R12's draw although both rates pass. Each changes
-  no output from any reachable state (R07 record): the output stage's setup
-  state match, the correlator's start match held at 1 and rank list 1's read
-  gate held open.
+- Three mutants survive R12's draw although both rates pass: the output
+  stage's setup state match, the correlator's start match held at 1 and
+  rank list 1's read gate held open. No bench run can kill them, since each
+  changes no output: `make check-survivors` proves the read gate's mutant
+  equivalent to the design with the kit's SRAM model, and proves by
+  induction from the first reset the properties on which the other two
+  change nothing (the output stage's in the functional mode, scan_en low).
+  The mutants themselves stay in sign-off's draw as survivors.
 - The bench met its 120 s budget in R12 (107 s) on this machine; R07's
   bench took 235 s on an earlier, loaded machine, so the margin depends on
   the machine (R11 to R13 record).
@@ -88,7 +92,8 @@ the records give each run's commit.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls: the bench, coverage
-and mutants through sign-off, the four-state reset check, the correlator
+and mutants through sign-off, the proofs on the surviving mutants, the
+four-state reset check, the correlator
 at 3 and 6 lanes and the RDS demodulator alone, the flow through
 detailed placement, the early constraint check on the placed layout, the
 floorplan check, the scan shift test, each with its bad-input case, and
@@ -115,6 +120,7 @@ the equivalence of the placed netlist with the RTL.
 | `make coverage` | line and branch coverage of all runs through sign-off |
 | `make check-scan` | shift through every scan chain of the placed netlist |
 | `make four-state` | no unknown control output after reset |
+| `make check-survivors` | proofs that the three surviving mutants change no output (`check-survivors-case` shows each proof failing on a planted fault) |
 | `make picture` | the layout picture above |
 
 The sign-off configuration reads the flow's results from `build/doris`;
@@ -122,7 +128,7 @@ The sign-off configuration reads the flow's results from `build/doris`;
 folder's netlist, DEF and GDS instead.
 
 Required tools: the `signoff` command (the project's sign-off, which judges
-every check it names), Verilator, Yosys, OpenROAD, KLayout, Python 3 with
+every check it names), Verilator, Yosys with SymbiYosys, Yices and ABC, OpenROAD, KLayout, Python 3 with
 NumPy, and the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`. The IHP SG13G2 kit is read from `$PDK_ROOT` and the
 platform views from `$FLOW_HOME`. `build/` holds every result and is never
@@ -136,6 +142,7 @@ committed.
 | `tb/` | the chip testbench and its bus-functional models |
 | `model/` | the Python reference model of the datapath |
 | `tests/cases/` | generated stimulus and expected values, with their generators |
+| `tests/formal/` | properties bound into the RTL for the survivor proofs, and the clock gate's function for the proof tools |
 | `constraints/` | SDC for the functional, shift and capture modes |
 | `flow/` | one layout script per stage, driven by `flow/flow.mk` |
 | `tools/` | the tool layer: command lines, synthesis script, versions |
