@@ -228,3 +228,31 @@ the base case, and an ST_OPS that returns to idle in place of ST_WRITE
 fails the output stage's induction step, which leaves the proof unknown
 (not a counterexample from reset: a bounded run of 40 clock cycles did not
 reach a setup's ST_OPS step). Both targets run in ``make ci``.
+
+7. R15: the release run on the later head
+=========================================
+
+R15 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone
+of commit f5a6714, which adds the growth table and the survivor proofs to
+the released design; no flow input changed. It gave SIGNOFF PASS with 31
+checks passed, the record check comparing 16 of 16 items with
+runs/signoff.csv, and every project check of ``make signoff`` passed, the
+``-case`` targets failing on their bad inputs as they must. Its figures
+equal R12's: func setup +0.617 ns slow, hold +0.097 ns fast, ``clk_core``
+skew 0.109 ns slow and 0.048 ns fast, 53,127 placed cells, 66.1% routed,
+15.5 mW and 0.17% of static drop. The chip-level PI-code run read d322
+after 52.3 ms of chip time in 177 s.
+
+The bench's eleven runs took 127 s together inside sign-off's bench check::
+
+    PASS  bench        17 of 17 items passed, 432 s
+            note: the runs took 127 s in all; over 40 s makes gatesim and mutants slow
+
+That is over the specification's 120 s budget, which R12 (107 s), R13
+(112 s) and REL1 (114 s) met on the machine of the earlier session. A
+trial of the continuous-integration target on this session's machine, with
+the bench check running alone, summed 140 s. The per-run wall times
+(workload 40.9 s, sync_record 30.3 s, switch_lag 21.2 s, the other eight
+2.4 to 7.6 s) run at 340 to 750 us of chip time a second. The bench and
+the RTL are those of R12, whose workload run took 38.7 s, so the budget is
+met or missed by the machine's speed and load.

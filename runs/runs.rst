@@ -50,6 +50,7 @@ R12    whole sign-off, record  +0.617     0          +0.097     43        0     
 R13    whole sign-off, record  +0.617     0          +0.097     43        0      1,386,062     r11_scan_order
 REL1   sign-off, release       +0.617     0          +0.097     43        0      1,386,062     r11_scan_order
 R14    GDS, growth table       +0.596     0          +0.107     -         0      1,386,062     r11_scan_order
+R15    sign-off, release       +0.617     0          +0.097     -         0      1,386,062     r11_scan_order
 =====  ======================  =========  =========  =========  ========  =====  ============  ====================
 
 Hold is the worst at the fast corner in the functional mode, and DRC the
@@ -63,7 +64,9 @@ flow's own final report too, on the same rows, and the DRC figure of R10E1
 to R10V is the router's count after the clock ECO. R11 to REL1 give
 sign-off's figures; their DRC figure counts the failing rules of the filled
 GDS, the area of R12 to REL1 is cell and SRAM area as in R07, and R11's overflow and
-area were not read. R06a and R06b
+area were not read. R14 gives the flow's own final report and the router's
+DRC count, and R15 sign-off's figures as R12; neither overflow was read.
+R06a and R06b
 refill R05's layout and run sign-off's drc check alone. The scratch
 runs R05S1 to R05S3 give the flow's own slack after routing, which reads
 the pad pins' wire into every port path (spi_miso is the worst path), and
