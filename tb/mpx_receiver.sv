@@ -158,10 +158,54 @@ module mpx_receiver (
       report("mpx_sck stopped");
   endtask
 
+  // The check polls on a grid of one half period, but each poll is a time
+  // step of its own for the simulator, so the poller sleeps through the
+  // polls that cannot fail. Those are the polls before both edges are 2.5
+  // half periods old, and every poll while a flag is clear, since only an
+  // edge of mpx_sck sets the flags again. A sleep ends on the grid only
+  // for a half period of whole picoseconds; the bench sets the half period
+  // before the first poll.
+  function automatic bit whole_picoseconds(input real value_ns);
+    real picoseconds;
+    picoseconds = value_ns * 1000.0;
+    return picoseconds - real'(longint'(picoseconds)) < 1.0e-6
+           && real'(longint'(picoseconds)) - picoseconds < 1.0e-6;
+  endfunction
+
   initial begin
+    realtime now;
+    longint  poll_ps;
+    longint  step_ps;
+    longint  quiet_ps;
+    longint  now_ps;
+    longint  next_ps;
+
+    #(half_period_ns);
     forever begin
-      #(half_period_ns);
       check_running($realtime);
+
+      // plain poll
+      if (!whole_picoseconds(half_period_ns)) begin
+        #(half_period_ns);
+        continue;
+      end
+
+      // next poll that can fail; the time goes through a variable, since
+      // $realtime inside a cast loses its fraction in compiled simulation
+      now     = $realtime;
+      poll_ps = longint'(now * 1000.0);
+      step_ps = longint'(half_period_ns * 1000.0);
+      if (!(seen_rise && seen_fall))
+        @(sck);
+      now      = $realtime;
+      now_ps   = longint'(now * 1000.0);
+      quiet_ps = longint'((last_rise > last_fall ? last_rise : last_fall) * 1000.0) + (5 * step_ps) / 2;
+      next_ps  = poll_ps + step_ps;
+      if (next_ps <= now_ps)
+        next_ps = next_ps + ((now_ps - next_ps) / step_ps + 1) * step_ps;
+      if (next_ps < quiet_ps)
+        next_ps = next_ps + ((quiet_ps - next_ps + step_ps - 1) / step_ps) * step_ps;
+      #(real'(next_ps - now_ps) / 1000.0);
     end
   end
 
