@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------
 
 ====================================================================
-R11 to R14 Whole sign-off after the clock ECO, and later reads of it
+R11 to R15 Whole sign-off after the clock ECO, and later reads of it
 ====================================================================
 
 1. Runs
@@ -256,3 +256,29 @@ the bench check running alone, summed 140 s. The per-run wall times
 2.4 to 7.6 s) run at 340 to 750 us of chip time a second. The bench and
 the RTL are those of R12, whose workload run took 38.7 s, so the budget is
 met or missed by the machine's speed and load.
+
+The simulator's time was profiled on the switch_lag and workload runs, with
+a copy of sign-off's compile command that tags each generated function
+with its source module. The shares of the samples were:
+
+=========================================================  ==========  ==========
+part                                                       switch_lag  workload
+=========================================================  ==========  ==========
+the kit clock gate's model (173 gates in the design)       41.7%       39.3%
+the simulator's scheduling of the design's regions         26.2%       27.6%
+trigger evaluation (257 of 267 triggers are gated clocks)  10.4%       9.9%
+the design's own RTL and the SRAM models                   13.0%       17.4%
+delays and coroutines, mostly the bench's clocks           4.6%        4.5%
+the testbench's own code                                   1.3%        0.9%
+=========================================================  ==========  ==========
+
+The one saving on the testbench's side was its MPX receiver's check for a
+stopped ``mpx_sck``, which polled every half period, a time step of its
+own each time. Commit 5d88d6b keeps the poll grid and skips only the polls
+that cannot fail. Every chip pin's changes with their times hashed equal
+before and after in all eleven runs, and every log was equal apart from
+its wall times. The eleven runs took 108.5 s before and 103.2 s after
+with the bench check alone at 4 jobs, and 149 s and 140 s in a pair
+measured under other load; the same build varied by up to 40% from run to
+run. Coverage, mutants and gate simulation had not been run with it when
+this was written. The bench-time row stands again in ``signoff/pending``.

@@ -22,7 +22,9 @@ check of `make signoff` passed. The release run REL1
 commit 64dc30c, with `signoff/pending` empty) gave SIGNOFF PASS with 31
 checks passed, the record comparison included. `runs/signoff.csv` holds
 R12's figures, which R13 and REL1 repeat. The release notes are in
-`doc/release.rst`.
+`doc/release.rst`. A later release run of the same design, R15 on commit
+f5a6714, again gave SIGNOFF PASS with 31 checks, but its bench took 127 s
+against the 120 s budget, which is pending again (see open items).
 
 ## RTL freeze
 
@@ -65,7 +67,7 @@ the records give each run's commit.
 | clock skew, clk_core | 0.150 ns | 0.109 ns slow, 0.048 ns fast | R12, `make clock-report` |
 | clock skew and insertion, other clocks | 0.150 ns, 1.9 to 4.0 ns | met, skew 0.051 to 0.098 ns slow | R12 |
 | clock-domain crossings | every one listed | 10 of 10 items, capture mode included | R12 |
-| bench runs | all pass, under 120 s together | 11 of 11 pass; 107 s together (235 s in R07 on an earlier machine) | R12 |
+| bench runs | all pass, under 120 s together | 11 of 11 pass; 107 s together in R12, 127 s in R15 on a later machine (not met) | R12, R15 |
 | coverage | 90% of lines and branches | 96.7% of lines, 95.5% of branches | R12 |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 90%, 3 survivors, each proved to change no output | R12; `make check-survivors` |
 | router DRC, antennas, LVS | clean | 0, 0, LVS 25 of 25 items | R12 |
@@ -75,7 +77,7 @@ the records give each run's commit.
 
 ## Open items
 
-`signoff/pending` is empty.
+`signoff/pending` holds one row, `bench-time`.
 
 - Three mutants survive R12's draw although both rates pass: the output
   stage's setup state match, the correlator's start match held at 1 and
@@ -85,9 +87,13 @@ the records give each run's commit.
   induction from the first reset the properties on which the other two
   change nothing (the output stage's in the functional mode, scan_en low).
   The mutants themselves stay in sign-off's draw as survivors.
-- The bench met its 120 s budget in R12 (107 s) on this machine; R07's
-  bench took 235 s on an earlier, loaded machine, so the margin depends on
-  the machine (R11 to R13 record).
+- Bench time: the eleven runs took 107 to 114 s together in R12, R13 and
+  REL1, but 127 s in R15 and 140 s in a trial of `make ci` on a later,
+  slower machine, against the 120 s budget; alone at 4 jobs they take 103
+  to 108 s there. About 40% of the simulator's time goes to the kit clock
+  gate's model and about 37% to its handling of the gated clocks, and the
+  testbench takes about 1%, so only fewer gates or a faster machine would
+  gain much; the gates stay (run record of R11 to R15, section 7).
 
 ## Use
 
