@@ -101,6 +101,7 @@ its bad-input case) and every sign-off check. Not run or not counted:
 Three mutants survive the draw although both rates pass; each changes no
 output from any reachable state. That was read in the mutated netlist for
 the release (R07 record) and proved after it by ``make check-survivors``
-(run record of R11 to R15, section 6). The bench met its 120 s budget
+(run record of R11 to R16, section 6). The bench met its 120 s budget
 on this machine by a margin of 6 to 13 s; on the slower machine of the
-later release run R15 it took 127 s, and the budget is pending again.
+later release runs R15 and R16 it took 127 s and 130 s, and the budget is
+pending again.

@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------
 
 ====================================================================
-R11 to R15 Whole sign-off after the clock ECO, and later reads of it
+R11 to R16 Whole sign-off after the clock ECO, and later reads of it
 ====================================================================
 
 1. Runs
@@ -280,5 +280,19 @@ before and after in all eleven runs, and every log was equal apart from
 its wall times. The eleven runs took 108.5 s before and 103.2 s after
 with the bench check alone at 4 jobs, and 149 s and 140 s in a pair
 measured under other load; the same build varied by up to 40% from run to
-run. Coverage, mutants and gate simulation had not been run with it when
-this was written. The bench-time row stands again in ``signoff/pending``.
+run. Coverage, mutants and gate simulation had not been run with it in the
+profile's measurements.
+
+A trial of ``make ci`` on a clean clone of commit 55d889f, which holds the
+change, passed in about 19 minutes: the bench's runs took 116 s in all,
+coverage gave 96.7% of lines and 95.5% of branches and mutants 96.7% and
+90% with the same three survivors, as before the change.
+
+R16 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean clone
+of commit 55d889f. It gave SIGNOFF PASS with 31 checks passed and the
+record check 16 of 16, every project check of ``make signoff`` passed
+(the chip-level PI-code run took 190 s), and its figures again equal
+R12's. Its bench took 130 s in all, against 127 s in R15 without the
+change, so inside a whole sign-off run, where the other checks load the
+machine, the budget stays missed on this machine. The bench-time row
+stands again in ``signoff/pending``.

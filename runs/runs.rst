@@ -51,6 +51,7 @@ R13    whole sign-off, record  +0.617     0          +0.097     43        0     
 REL1   sign-off, release       +0.617     0          +0.097     43        0      1,386,062     r11_scan_order
 R14    GDS, growth table       +0.596     0          +0.107     -         0      1,386,062     r11_scan_order
 R15    sign-off, release       +0.617     0          +0.097     -         0      1,386,062     r11_scan_order
+R16    sign-off, release       +0.617     0          +0.097     -         0      1,386,062     r11_scan_order
 =====  ======================  =========  =========  =========  ========  =====  ============  ====================
 
 Hold is the worst at the fast corner in the functional mode, and DRC the
@@ -65,7 +66,7 @@ to R10V is the router's count after the clock ECO. R11 to REL1 give
 sign-off's figures; their DRC figure counts the failing rules of the filled
 GDS, the area of R12 to REL1 is cell and SRAM area as in R07, and R11's overflow and
 area were not read. R14 gives the flow's own final report and the router's
-DRC count, and R15 sign-off's figures as R12; neither overflow was read.
+DRC count, and R15 and R16 sign-off's figures as R12; no overflow was read.
 R06a and R06b
 refill R05's layout and run sign-off's drc check alone. The scratch
 runs R05S1 to R05S3 give the flow's own slack after routing, which reads

@@ -22,9 +22,10 @@ check of `make signoff` passed. The release run REL1
 commit 64dc30c, with `signoff/pending` empty) gave SIGNOFF PASS with 31
 checks passed, the record comparison included. `runs/signoff.csv` holds
 R12's figures, which R13 and REL1 repeat. The release notes are in
-`doc/release.rst`. A later release run of the same design, R15 on commit
-f5a6714, again gave SIGNOFF PASS with 31 checks, but its bench took 127 s
-against the 120 s budget, which is pending again (see open items).
+`doc/release.rst`. Later release runs of the same design, R15 on commit
+f5a6714 and R16 on commit 55d889f, again gave SIGNOFF PASS with 31 checks,
+but their benches took 127 s and 130 s against the 120 s budget, which is
+pending again (see open items).
 
 ## RTL freeze
 
@@ -67,7 +68,7 @@ the records give each run's commit.
 | clock skew, clk_core | 0.150 ns | 0.109 ns slow, 0.048 ns fast | R12, `make clock-report` |
 | clock skew and insertion, other clocks | 0.150 ns, 1.9 to 4.0 ns | met, skew 0.051 to 0.098 ns slow | R12 |
 | clock-domain crossings | every one listed | 10 of 10 items, capture mode included | R12 |
-| bench runs | all pass, under 120 s together | 11 of 11 pass; 107 s together in R12, 127 s in R15 on a later machine (not met) | R12, R15 |
+| bench runs | all pass, under 120 s together | 11 of 11 pass; 107 s together in R12, 130 s in R16 on a later machine (not met) | R12, R16 |
 | coverage | 90% of lines and branches | 96.7% of lines, 95.5% of branches | R12 |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% and 90%, 3 survivors, each proved to change no output | R12; `make check-survivors` |
 | router DRC, antennas, LVS | clean | 0, 0, LVS 25 of 25 items | R12 |
@@ -88,12 +89,12 @@ the records give each run's commit.
   change nothing (the output stage's in the functional mode, scan_en low).
   The mutants themselves stay in sign-off's draw as survivors.
 - Bench time: the eleven runs took 107 to 114 s together in R12, R13 and
-  REL1, but 127 s in R15 and 140 s in a trial of `make ci` on a later,
-  slower machine, against the 120 s budget; alone at 4 jobs they take 103
-  to 108 s there. About 40% of the simulator's time goes to the kit clock
+  REL1, but 127 s in R15 and 130 s in R16 on a later, slower machine,
+  against the 120 s budget; 116 s in a trial of `make ci` and 103 to 108 s
+  alone at 4 jobs there. About 40% of the simulator's time goes to the kit clock
   gate's model and about 37% to its handling of the gated clocks, and the
   testbench takes about 1%, so only fewer gates or a faster machine would
-  gain much; the gates stay (run record of R11 to R15, section 7).
+  gain much; the gates stay (run record of R11 to R16, section 7).
 
 ## Use
 
