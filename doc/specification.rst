@@ -1740,6 +1740,7 @@ testbench.
   SRAM model, and the properties that the other two rely on hold from the
   first reset on, by induction (the output stage's with scan_en low).
 * The bench's eleven runs met the 120 s budget in R12 (107 s) but took
-  127 s and 130 s in the later release runs R15 and R16 on a slower machine. The kit clock
-  gate's model and the simulator's handling of the gated clocks take about
-  three quarters of the time, the testbench about 1%.
+  127 s and 130 s in the later release runs R15 and R16 on a slower
+  machine. The kit clock gate's model and the simulator's handling of the
+  gated clocks take about three quarters of the time, the testbench
+  about 1%.
