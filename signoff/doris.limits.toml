@@ -137,8 +137,9 @@ load_ff = 10000.0
 figure = "bench_estimate_cycles"
 max    = 132000
 
-# the square die that the core at 56% utilization gives at RTL freeze,
-# with its power ring, pad ring, bond pads and seal ring
+# the square die that the core at 56% utilization gives at the RTL freeze
+# of two lanes and clock gating throughout, with its power ring, pad ring,
+# bond pads and seal ring (2,165.94 um a side)
 [[goal]]
 figure = "die_area_um2"
-max    = 5041500
+max    = 4691300
