@@ -35,6 +35,7 @@ set core_side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
 
 # rows start on the row grid and sites on the site grid, both counted
 # from the die origin; the die is square and the core square to a site
+set core_ring_width [expr {$ring_core_offset + 2 * $ring_width + $ring_spacing}]
 set margin [expr {$core_ring_width + $pad_gap + $pad_height + $bond_pad_size + $seal_ring_offset}]
 set origin_y [expr {ceil($margin / $row_height) * $row_height}]
 

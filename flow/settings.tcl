@@ -58,12 +58,17 @@ set capture_sdc constraints/doris_capture.sdc
 # starting utilization of cells and macros over the core
 set core_utilization 0.56
 
-# from the core edge outwards: ring, routing gap, pad cell, bond pad, seal ring
-set core_ring_width  17.0
-set pad_gap          20.0
+# From the core edge outwards: core ring, routing gap, pad cell, bond pad
+# and seal allowance, each derived in the specification's floorplan
+# section. The core ring is two rings beside the core, one on TopMetal1
+# and one on TopMetal2.
+set ring_core_offset  2.0
+set ring_width        3.0
+set ring_spacing      2.0
+set pad_gap          10.0
 set pad_height      180.0
 set bond_pad_size    70.0
-set seal_ring_offset 70.0
+set seal_ring_offset 61.5
 
 set core_site  CoreSite
 set row_height 3.78
@@ -162,10 +167,6 @@ set macro_plan {
 # ----------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------
-
-set ring_width        5.0
-set ring_spacing      2.0
-set ring_core_offset  5.0
 
 set followpin_width   0.44
 set strap_width       2.2
