@@ -248,3 +248,14 @@ built     = "$flow_dir/views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built     = "$flow_dir/views/*.sdc"
+
+# ----------------------------------------------------------------------
+# Release goals
+# ----------------------------------------------------------------------
+
+# release 1.1: every margin from the kit's rules and the ring's measured
+# current, and the core again at 56% of the synthesized cells and macros,
+# take the die at least 4.1% below release 1.0's 4,691,296 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 4500000
