@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import math
 import sys
 
 import klayout.db as kdb
@@ -14,6 +15,13 @@ FIRST_LEAD = {"west": 1, "south": 15, "east": 29, "north": 43}
 PADS_PER_SIDE = 14
 PIN_TEXT = (134, 25)
 TOLERANCE_UM = 0.0005
+
+# EdgeSeal drawing layer of the kit's layer map
+EDGE_SEAL = (39, 0)
+
+# Pad.dR, the kit's recommended bond pad to EdgeSeal space for wire
+# bonding; sign-off leaves the kit's extra rules out at this die size
+PAD_TO_SEAL_UM = 25.0
 
 KINDS = {
     "sg13g2_IOPadIn": "input",
@@ -80,7 +88,53 @@ def read_gds(path, bond_cell):
             "labels": labels,
             "cell": beside[0] if len(beside) == 1 else None,
         })
-    return top.bbox(), unit, found
+    return top.bbox(), unit, found, edge_seal(layout, top)
+
+
+# ----------------------------------------------------------------------
+# EdgeSeal ring and its distance to each bond pad
+# ----------------------------------------------------------------------
+
+def edge_seal(layout, top):
+    layer = layout.find_layer(*EDGE_SEAL)
+    if layer is None:
+        fail("seal", f"the GDS has no EdgeSeal layer {EDGE_SEAL[0]}/{EDGE_SEAL[1]}, so no seal ring")
+        return None
+    ring = kdb.Region(top.begin_shapes_rec(layer))
+    ring.merge()
+    if ring.is_empty():
+        fail("seal", f"no EdgeSeal shapes ({EDGE_SEAL[0]}/{EDGE_SEAL[1]}) under {top.name}")
+        return None
+    holes = ring.holes()
+    if ring.count() != 1 or holes.count() != 1:
+        fail("seal", f"the EdgeSeal shapes form {ring.count()} polygons with {holes.count()} holes, "
+                     "not one closed ring")
+        return None
+    return {"ring": ring, "inside": holes, "edges": list(holes.edges().each())}
+
+
+def point_to_segment(x, y, edge):
+    ax, ay, bx, by = edge.x1, edge.y1, edge.x2, edge.y2
+    length = (bx - ax) ** 2 + (by - ay) ** 2
+    step = 0.0 if length == 0 else max(0.0, min(1.0, ((x - ax) * (bx - ax) + (y - ay) * (by - ay)) / length))
+    return math.hypot(x - ax - step * (bx - ax), y - ay - step * (by - ay))
+
+
+def point_to_box(x, y, box):
+    return math.hypot(max(box.left - x, 0, x - box.right), max(box.bottom - y, 0, y - box.top))
+
+
+# the bond pad lies inside the ring, so the least distance between the
+# two is between a corner of one and an edge of the other
+def box_to_seal(box, edges):
+    corners = [(box.left, box.bottom), (box.left, box.top), (box.right, box.bottom), (box.right, box.top)]
+    least = math.inf
+    for edge in edges:
+        least = min(least,
+                    min(point_to_segment(x, y, edge) for x, y in corners),
+                    point_to_box(edge.x1, edge.y1, box),
+                    point_to_box(edge.x2, edge.y2, box))
+    return least
 
 
 def side_of(bond, die):
@@ -106,7 +160,7 @@ def main():
     arguments = parser.parse_args()
 
     rows = read_map(arguments.map)
-    die, unit, bonds = read_gds(arguments.gds, arguments.bond_cell)
+    die, unit, bonds, seal = read_gds(arguments.gds, arguments.bond_cell)
     half_width = die.width() * unit / 2
     half_height = die.height() * unit / 2
 
@@ -170,11 +224,40 @@ def main():
                 fail("order", f"lead {lead} {by_lead[lead]['name']}: the map gives order "
                               f"{by_lead[lead]['order']}, the layout {position}")
 
+    # ------------------------------------------------------------------
+    # Bond pads to the EdgeSeal ring's inner edge
+    # ------------------------------------------------------------------
+
+    least = {}
+    if seal is not None:
+        for bond in bonds:
+            name = bond["label"] or bond["labels"]
+            if not seal["ring"].interacting(kdb.Region(bond["box"])).is_empty() or \
+               kdb.Region(bond["box"]).inside(seal["inside"]).is_empty():
+                fail("edgeseal", f"bond pad {name} at ({bond['x']:.3f}, {bond['y']:.3f}) is not inside the ring")
+                continue
+            distance = box_to_seal(bond["box"], seal["edges"]) * unit
+            side = side_of(bond, die)
+            if side not in least or distance < least[side][0]:
+                least[side] = (distance, name, bond)
+            if distance < PAD_TO_SEAL_UM:
+                fail("edgeseal", f"bond pad {name} at ({bond['x']:.3f}, {bond['y']:.3f}) on the {side} side "
+                                 f"is {distance:.3f} um from EdgeSeal, under {PAD_TO_SEAL_UM:.1f} um")
+        for side in SIDES:
+            if side not in least:
+                fail("edgeseal", f"{side}: no bond pad measured against EdgeSeal")
+                continue
+            distance, name, bond = least[side]
+            print(f"check_pad_map: EdgeSeal {side:<5} least {distance:.3f} um, bond pad {name} "
+                  f"at ({bond['x']:.3f}, {bond['y']:.3f})")
+
     if failures:
         print(f"check_pad_map: FAIL {len(failures)} faults in {arguments.map} against {arguments.gds}")
         sys.exit(1)
     print(f"check_pad_map: PASS {len(rows)} pads of {arguments.map} match {arguments.gds}: "
-          f"positions, signals, pad cells, sides, and leads in the pads' order on every side")
+          f"positions, signals, pad cells, sides, leads in the pads' order on every side, and "
+          f"every bond pad at least {PAD_TO_SEAL_UM:.1f} um from EdgeSeal "
+          f"(least {min(entry[0] for entry in least.values()):.3f} um)")
 
 
 if __name__ == "__main__":
