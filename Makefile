@@ -198,13 +198,20 @@ define pad_map_fault
 	@grep -m 3 "FAIL $(3) " $(PAD_MAP_CASE)/$(3).log
 endef
 
-# a moved bond pad, two swapped signals and two crossed leads
+# a moved bond pad, two swapped signals, two crossed leads, and a pad and
+# its bond pad moved 10 um toward the die edge, which must fail on the
+# distance to EdgeSeal alone because its map row moves with it
 check-pad-map-case: $(PAD_MAP_GDS)
 	@mkdir -p $(PAD_MAP_CASE)
 	$(PYTHON_EXE) tests/cases/pad_map_broken.py --gds $(PAD_MAP_GDS) --map $(PAD_MAP_CSV) --out $(PAD_MAP_CASE)
 	$(call pad_map_fault,$(PAD_MAP_CASE)/moved.gds,$(PAD_MAP_CSV),position)
 	$(call pad_map_fault,$(PAD_MAP_CASE)/swapped.gds,$(PAD_MAP_CSV),signal)
 	$(call pad_map_fault,$(PAD_MAP_GDS),$(PAD_MAP_CASE)/crossed.csv,order)
+	$(PYTHON_EXE) scripts/pad_map_outward.py --gds $(PAD_MAP_GDS) --map $(PAD_MAP_CSV) --out $(PAD_MAP_CASE) \
+	    --signal mpx_sd --step 10
+	$(call pad_map_fault,$(PAD_MAP_CASE)/outward.gds,$(PAD_MAP_CASE)/outward.csv,edgeseal)
+	@grep "EdgeSeal east " $(PAD_MAP_CASE)/edgeseal.log
+	@! grep "FAIL " $(PAD_MAP_CASE)/edgeseal.log | grep -v "FAIL edgeseal \|FAIL [0-9]* faults"
 
 # ----------------------------------------------------------------------
 # Hand-off views
