@@ -233,8 +233,18 @@ bond pads are 70 um square and stand about 115 um apart on each side.
 ``make check-pad-map`` holds the map to the bond pads, their labels and pad
 cells in the final GDS, and checks that the leads run in the pads' order on
 every side, so that no two bond wires cross. ``make check-pad-map-case`` shows
-the check failing on a moved bond pad, two swapped signals and two crossed
-leads.
+the check failing on a moved bond pad, two swapped signals, two crossed
+leads, and a pad moved 10 um toward the die edge.
+
+The kit recommends at least 25 um from a bond pad to the seal ring's EdgeSeal
+shapes for wire bonding (SG13G2 Process Layout Rules, pad rules, Pad.dR).
+Sign-off does not run the kit's extra rules at this die size, so
+``make check-pad-map`` stands for Pad.dR. It measures each of the 56 bond pads'
+metal edges, 2.1 um outside the passivation opening that the rule names, to
+the inner edge of the EdgeSeal ring in the sealed GDS. On trial outline T1
+(make gds of 90d3f98 with the trial margins, die 2,113.02 um) the least
+distance was 25.100 um on the west and south sides and 25.120 um on the east
+and north sides.
 
 ------------------------------------------------------------
 9  Hand-off views
