@@ -85,16 +85,18 @@ metal_bar = metal_bar.sized(um(1.0))
 die_area = design.bbox().area()
 
 
-def tile_grid(width, height, space):
-    """Every tile of a grid over the fill area that lies wholly inside it."""
-    box = inside.bbox()
+def tile_grid(width, height, space, area=None):
+    """Every tile of a grid over AREA (the fill area) that lies wholly inside it."""
+    if area is None:
+        area = inside
+    box = area.bbox()
     pitch_x = um(width + space)
     pitch_y = um(height + space)
     grid = db.Region()
     for x in range(box.left, box.right - um(width), pitch_x):
         for y in range(box.bottom, box.top - um(height), pitch_y):
             grid.insert(db.Box(x, y, x + um(width), y + um(height)))
-    return grid.inside(inside)
+    return grid.inside(area)
 
 
 def drawn_keep_out(number, space_to_drawn, front_end):
@@ -116,10 +118,10 @@ def report(name, shapes):
     sys.stdout.flush()
 
 
-def fill_tiles(name, number, space_to_drawn, width, height, space, front_end):
+def fill_tiles(name, number, space_to_drawn, width, height, space, front_end, area=None):
     """Tiles of width x height, space apart, clear of the layer's shapes."""
     keep_out = drawn_keep_out(number, space_to_drawn, front_end)
-    tiles = tile_grid(width, height, space).not_interacting(keep_out)
+    tiles = tile_grid(width, height, space, area).not_interacting(keep_out)
     design.shapes(layer(number, 22)).insert(tiles)
     report(name, tiles)
     return tiles
@@ -129,15 +131,29 @@ def fill_tiles(name, number, space_to_drawn, width, height, space, front_end):
 # Front end
 # ----------------------------------------------------------------------
 
-# Diffusion squares, each crossed by two poly strips that reach 0.2 um past
-# both of its edges, as the end cap rule for fill (GFil.j) asks. A strip
-# that would come too near a cell or drawn poly is left out.
+# The band of the bond pads, between the pad cells and the seal band,
+# takes poly squares alone, the pattern with the most poly. With the
+# narrow margins the diffusion pattern everywhere left global GatPoly
+# density under the 15% minimum (GFil.g), and poly squares in the seal
+# band as well left Activ only just over its 35% (AFil.g).
+pad_ring = outlines(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler"), 0.0)
+bond_pads = outlines(("bondpad_",), 0.0)
+if pad_ring.is_empty() or bond_pads.is_empty():
+    fail("no pad ring cells or bond pads")
+bond_band = (db.Region(bond_pads.bbox()) - db.Region(pad_ring.bbox())) & inside
+poly_square = 4.8
+poly_square_space = 1.0
+
+# Diffusion squares inside the pad ring, each crossed by two poly strips
+# that reach 0.2 um past both of its edges, as the end cap rule for fill
+# (GFil.j) asks. A strip that would come too near a cell or drawn poly is
+# left out.
 activ_size = 4.6
 strip_length = 5.0
 strip_width = 1.4
 strip_offsets = (0.3, 2.9)
 
-activ = fill_tiles("Activ", 1, 1.1, activ_size, activ_size, 1.4, True)
+activ = fill_tiles("Activ", 1, 1.1, activ_size, activ_size, 1.4, True, inside - bond_band)
 
 strips = db.Region()
 overhang = um((strip_length - activ_size) / 2)
@@ -149,12 +165,16 @@ for tile in activ.each():
 poly_keep_out = drawn_keep_out(5, 1.1, True)
 strips = strips.not_interacting(poly_keep_out)
 
-# further poly strips away from the diffusion fill, where it found no room
+# poly squares in the outer bands, then further poly strips away from the
+# diffusion fill, where it found no room
 poly_keep_out += activ.sized(um(1.1))
+squares = tile_grid(poly_square, poly_square, poly_square_space, bond_band).not_interacting(poly_keep_out)
+poly_keep_out += squares.sized(um(poly_square_space))
 loose = tile_grid(strip_length, strip_width, 1.0).not_interacting(poly_keep_out)
 design.shapes(layer(5, 22)).insert(strips)
+design.shapes(layer(5, 22)).insert(squares)
 design.shapes(layer(5, 22)).insert(loose)
-report("GatPoly", strips + loose)
+report("GatPoly", strips + squares + loose)
 
 # ----------------------------------------------------------------------
 # Metals

@@ -68,7 +68,7 @@ set ring_spacing      2.0
 set pad_gap          10.0
 set pad_height      180.0
 set bond_pad_size    70.0
-set seal_ring_offset 61.5
+set seal_ring_offset 62.0
 
 set core_site  CoreSite
 set row_height 3.78
