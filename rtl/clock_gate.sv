@@ -9,11 +9,30 @@ module clock_gate (
   output logic gated_clk
 );
 
+`ifdef CLOCK_GATE_MODEL
+
+  // The kit cell's function, which the bench sets for speed. Every other
+  // reader takes the cell itself, and make check-clock-gate proves the
+  // two equal.
+  logic enable_latch;
+
+  always_latch begin
+    if (!clk) begin
+      enable_latch = enable | scan_en;
+    end
+  end
+
+  assign gated_clk = clk & enable_latch;
+
+`else
+
   sg13g2_slgcp_1 u_icg (
     .CLK  (clk),
     .GATE (enable),
     .SCE  (scan_en),
     .GCLK (gated_clk)
   );
+
+`endif
 
 endmodule
