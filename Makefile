@@ -15,7 +15,7 @@ include flow/flow.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all ci bench coverage mutants early equiv four-state check-scan check-scan-case gating-report picture signoff clean \
-        check-survivors check-survivors-case \
+        check-survivors check-survivors-case check-clock-gate check-clock-gate-case \
         check-correlator check-correlator-case check-rds check-rds-case check-rds-chip
 
 all: place
@@ -97,6 +97,20 @@ check-survivors:
 # each proof run on a planted fault must not pass
 check-survivors-case:
 	python3 scripts/survivor_proofs.py --case --out $(SURVIVOR_DIR)
+
+# ----------------------------------------------------------------------
+# Clock gate simulation model against the kit cell
+# ----------------------------------------------------------------------
+
+CLOCK_GATE_DIR := build/formal/clock_gate
+CLOCK_GATE_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+check-clock-gate:
+	python3 scripts/clock_gate_proof.py --liberty $(CLOCK_GATE_LIB) --out $(CLOCK_GATE_DIR)
+
+# the proof on a model whose latch is open while the clock is high must not pass
+check-clock-gate-case:
+	python3 scripts/clock_gate_proof.py --case --liberty $(CLOCK_GATE_LIB) --out $(CLOCK_GATE_DIR)
 
 # ----------------------------------------------------------------------
 # Unit testbenches
@@ -380,7 +394,7 @@ signoff: gds
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: bench coverage mutants check-survivors check-survivors-case four-state check-correlator check-correlator-case check-rds check-rds-case place check-place-case early check-floorplan check-floorplan-case check-scan check-scan-case equiv
+ci: bench coverage mutants check-survivors check-survivors-case check-clock-gate check-clock-gate-case four-state check-correlator check-correlator-case check-rds check-rds-case place check-place-case early check-floorplan check-floorplan-case check-scan check-scan-case equiv
 
 early: $(FLOW_DIR)/8_detail_place.def
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/early --early $<
