@@ -74,6 +74,9 @@
       "tb/doris_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "CLOCK_GATE_MODEL"
+    ],
     "data": [
       "tests/cases"
     ],
