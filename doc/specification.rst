@@ -1743,4 +1743,6 @@ testbench.
   127 s and 130 s in the later release runs R15 and R16 on a slower
   machine. The kit clock gate's model and the simulator's handling of the
   gated clocks take about three quarters of the time, the testbench
-  about 1%.
+  about 1%. The bench simulates the clock gate as a latch and an AND,
+  proved equal to the kit cell by ``make check-clock-gate``, which saves
+  about 13% (runs B1 to B4).

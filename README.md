@@ -94,7 +94,12 @@ the records give each run's commit.
   alone at 4 jobs there. About 40% of the simulator's time goes to the kit clock
   gate's model and about 37% to its handling of the gated clocks, and the
   testbench takes about 1%, so only fewer gates or a faster machine would
-  gain much; the gates stay (run record of R11 to R16, section 7).
+  gain much; the gates stay (run record of R11 to R16, section 7). The
+  bench now simulates the clock gate as a latch and an AND, which
+  `make check-clock-gate` proves equal to the kit cell. That saves about
+  13%, 94 and 106 s against 116 and 108 s with the bench check alone at 4
+  jobs (run record of B1 to B4), and was not yet measured inside a whole
+  sign-off run.
 
 ## Use
 
