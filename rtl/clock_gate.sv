@@ -11,9 +11,10 @@ module clock_gate (
 
 `ifdef CLOCK_GATE_MODEL
 
-  // The kit cell's function, which the bench sets for speed. Every other
-  // reader takes the cell itself, and make check-clock-gate proves the
-  // two equal.
+  // The kit cell's function as a latch and an AND. Only the bench sets
+  // CLOCK_GATE_MODEL, because this simulates faster than the cell's model.
+  // Every other reader takes the cell, and make check-clock-gate proves
+  // the two equal.
   logic enable_latch;
 
   always_latch begin
