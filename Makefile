@@ -15,7 +15,7 @@ include flow/flow.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all ci bench coverage mutants early equiv four-state check-scan check-scan-case gating-report picture signoff clean \
-        check-survivors check-survivors-case check-clock-gate check-clock-gate-case \
+        check-survivors check-survivors-case check-clock-gate check-clock-gate-case ring-current \
         check-correlator check-correlator-case check-rds check-rds-case check-rds-chip
 
 all: place
@@ -358,6 +358,17 @@ util-growth: $(FLOW_DIR)/14_final.odb
 .PHONY: port-margins
 
 # both corners, each in a session of its own, on the hand-off views
+# core supply current at the slow corner on the workload, from the routed
+# database, sign-off's slow parasitics and its workload activity
+RING_RUN ?= build/signoff/doris
+
+ring-current: $(FLOW_DIR)/14_final.odb
+	RING_ODB=$< RING_SPEF=$(RING_RUN)/parasitics/slow_1p08V_125C.spef \
+	  RING_ACTIVITY=$(RING_RUN)/activity/activity.tcl BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	  $(call run_router,scripts/ring_current.tcl,$(FLOW_DIR)/ring_current.log) || \
+	  { tail -3 $(FLOW_DIR)/ring_current.log; exit 1; }
+	grep "ring_current:" $(FLOW_DIR)/ring_current.log
+
 port-margins:
 	for corner in slow fast; do \
 	  MARGIN_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
