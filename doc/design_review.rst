@@ -213,3 +213,46 @@ plans. The two changes and the three faults found are listed below.
 |     |          | once its registers sit behind a  |                                  |                            |
 |     |          | gate.                            |                                  |                            |
 +-----+----------+----------------------------------+----------------------------------+----------------------------+
+
+------------------------------------------------------------
+4  Fourth review: die area recovery
+------------------------------------------------------------
+
+Release 1.1 takes the die down with the function, the pads and every target
+unchanged. The plan for it was worked through against the kit's rule decks,
+its cell views and the record of release 1.0. The three faults found are
+listed below with their fixes, which section 8.1 of the doris Specification
+carries.
+
++-----+----------+----------------------------------+----------------------------------+----------------------------+
+| row | severity | failing case                     | fix                              | covered by                 |
++=====+==========+==================================+==================================+============================+
+| A1  | high     | A seal allowance of 58 um puts   | The seal allowance is derived as | run=check_pad_map (each    |
+|     |          | the bond pad 21.6 um from the    | 36.4 + 25 um and set to 62 um.   | bond pad's distance to     |
+|     |          | kit seal ring's EdgeSeal metal   | The pad map check measures every | EdgeSeal, at least 25 um), |
+|     |          | (32.2 to 36.4 um inside the die  | bond pad's distance to EdgeSeal  | run=check_pad_map_case (a  |
+|     |          | edge), under the 25 um that the  | in the sealed GDS.               | pad moved 10 um outward    |
+|     |          | kit recommends for wire bonding  |                                  | fails)                     |
+|     |          | (Pad.dR). Sign-off does not run  |                                  |                            |
+|     |          | the kit's extra rules at this    |                                  |                            |
+|     |          | size, and no check measured it.  |                                  |                            |
++-----+----------+----------------------------------+----------------------------------+----------------------------+
+| A2  | high     | The front-end fill lies only in  | Density is measured on a trial   | trial outline T1 (density  |
+|     |          | the seal band, between the bond  | outline before the margins are   | deck on each fill          |
+|     |          | pads and in the ring and gap     | frozen. The bond pad band takes  | pattern), sign-off check   |
+|     |          | band. Narrowing them takes about | poly squares alone, the pattern  | drc (density) on the       |
+|     |          | 28% of the poly fill away, and   | with the most poly.              | release run                |
+|     |          | global GatPoly density falls to  |                                  |                            |
+|     |          | about 15.1% against the 15%      |                                  |                            |
+|     |          | minimum (GFil.g).                |                                  |                            |
++-----+----------+----------------------------------+----------------------------------+----------------------------+
+| A3  | low      | The die-area goal of the limits  | The limits hold release 1.0's    | sign-off check goals on    |
+|     |          | held the outline of R05          | outline (at most 4,691,300 um2), | the release run            |
+|     |          | (5,041,500 um2), 350,204 um2     | and the release's own goal of at |                            |
+|     |          | above release 1.0, and no check  | most 4,500,000 um2 stands in the |                            |
+|     |          | measured the die area against    | sign-off configuration.          |                            |
+|     |          | 1.0, so a larger die would pass. |                                  |                            |
++-----+----------+----------------------------------+----------------------------------+----------------------------+
+
+On trial outline T1 the fill pattern of release 1.0 gave 14.68% GatPoly, so
+the case of A2 was shown on the layout before its fix.
