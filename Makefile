@@ -352,6 +352,24 @@ util-growth: $(FLOW_DIR)/14_final.odb
 	    $(foreach macro,$(FLOW_SRAMS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef) --out doc/util_growth.rst
 
 # ----------------------------------------------------------------------
+# Synthesized area by unit
+# ----------------------------------------------------------------------
+
+.PHONY: synth-area
+
+# the plan's trial estimate of the standard cells, against which the
+# synthesized totals are given; AREA_RUN names the run or commit
+PLAN_CELLS ?= 33000
+PLAN_AREA  ?= 627000
+AREA_RUN   ?= $(error give AREA_RUN, the name of the run or commit whose netlist this is)
+
+synth-area: $(FLOW_NETLIST)
+	$(PYTHON_EXE) scripts/synth_area.py --netlist $< --run "$(AREA_RUN)" \
+	    --plan-cells $(PLAN_CELLS) --plan-area $(PLAN_AREA) \
+	    --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
+	    $(foreach macro,$(FLOW_SRAMS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef) --out doc/synth_area.rst
+
+# ----------------------------------------------------------------------
 # Port margins for the integration notes
 # ----------------------------------------------------------------------
 

@@ -124,6 +124,7 @@ the equivalence of the placed netlist with the RTL.
 | `make port-margins` | the port margin table of the integration notes (`PORT_MARGINS_RUN` names the run) |
 | `make clock-report` | skew and insertion delay of each clock domain against its target |
 | `make util-growth` | utilization at each stage and its growth by kind of cell, from the stage DEFs (doc/util_growth.rst; `UTIL_RUN` names the run) |
+| `make synth-area` | standard cells and area of the synthesized netlist by unit and kind, against the plan's estimate (doc/synth_area.rst; `AREA_RUN` names the run) |
 | `make timing-capture` | capture-mode timing at both corners on a stage before routing (TIMING_STAGE selects the database); sign-off times capture on the final layout |
 | `make gating-report` | clock gates, gated and free register bits of the synthesized netlist |
 | `make check-correlator`, `make check-rds` | the correlator at 3 and 6 lanes and the RDS demodulator alone, each with its `-case` target |
