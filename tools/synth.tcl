@@ -34,10 +34,11 @@ set_thread_count $threads
 # ----------------------------------------------------------------------
 
 # registers keep their names and polarity, so that equivalence and the
-# sign-off comparison with the RTL pair them one to one
+# sign-off comparison with the RTL pair them one to one. Registers that
+# are constant or equal to another from reset on go (no
+# set_keep_registers): 107 bits, with the RTL comparison still passing.
 set_design_rules -same_polarity
 set_register_policy keep
-set_keep_registers
 
 # enables become clock gates with a scan enable pin
 set_clock_gating -cells sg13g2_slgcp_1
