@@ -13,7 +13,7 @@ set_dont_use $dont_use_cells
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 set hold_cells [repair_hold $hold_margin]
 puts "cts_repair: $hold_cells hold cells in functional mode"
 

@@ -13,7 +13,7 @@ optimize_mirroring
 # setup repair on the legal placement, then legal again
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 detailed_placement -max_displacement $detail_max_move
 check_placement -verbose
 

@@ -58,7 +58,7 @@ global_route -end_incremental
 foreach round {1 2} {
     estimate_parasitics -global_routing
     repair_design
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+    repair_setup -setup_margin $setup_margin -skip_buffer_removal
     puts "global_route: round $round, [repair_hold $hold_margin] hold cells in functional mode"
     detailed_placement -max_displacement $detail_max_move
     check_placement -verbose

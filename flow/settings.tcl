@@ -400,6 +400,26 @@ proc report_stage_timing {report} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
 
+# setup repair with the enable nets of split clock gates held as they
+# are: the equivalence check joins a gate's copies by their shared
+# enable, which a restructured driver would split
+proc repair_setup {args} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::gate_master && [regexp {_part[0-9]+$} [$inst getName]]} {
+            set net [[$inst findITerm GATE] getNet]
+            if {![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                lappend held $net
+            }
+        }
+    }
+    repair_timing -setup {*}$args
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}
+
 # hold repair, with the count of cells that it adds
 proc repair_hold {margin} {
     set block [ord::get_db_block]

@@ -19,7 +19,7 @@ set_input_delay -clock scan_clk -min -$tester_input_margin [get_ports $tester_in
 estimate_parasitics -placement
 set hold_cells [repair_hold $hold_margin]
 puts "shift_repair: $hold_cells hold cells in shift mode"
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 
 detailed_placement -max_displacement $detail_max_move
 check_placement -verbose
