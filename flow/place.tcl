@@ -104,6 +104,51 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 
+# ----------------------------------------------------------------------
+# Shared tie cells at the SRAMs
+# ----------------------------------------------------------------------
+
+# Repair gives every tied SRAM pin (test and delay inputs) a tie cell of
+# its own. Up to the fanout limit of neighbouring pins of one SRAM share
+# one tie cell instead, and the shared nets are held whole, or later
+# repair would split them again.
+set ties_per_sram {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni [list $tie_high_master $tie_low_master]} continue
+    set output [$inst findITerm [expr {$master eq $tie_high_master ? "L_HI" : "L_LO"}]]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+    set macro [[[lindex $loads 0] getInst] getName]
+    dict lappend ties_per_sram "$macro $master" [list $inst [lindex [$inst getLocation] 0] $net]
+}
+
+set removed_ties 0
+dict for {key ties} $ties_per_sram {
+    set ties [lsort -integer -index 1 $ties]
+    for {set first 0} {$first < [llength $ties]} {incr first $tie_share} {
+        set group [lrange $ties $first [expr {$first + $tie_share - 1}]]
+        lassign [lindex $group [expr {[llength $group] / 2}]] kept _ shared
+        foreach entry $group {
+            lassign $entry tie _ net
+            if {$tie eq $kept} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] ne $tie} {
+                    $iterm disconnect
+                    $iterm connect $shared
+                }
+            }
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+            incr removed_ties
+        }
+        $shared setDoNotTouch 1
+    }
+}
+puts "place: [dict size $ties_per_sram] SRAM tie groups, $removed_ties tie cells shared away"
+
 report_design_area
 
 # ----------------------------------------------------------------------

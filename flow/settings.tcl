@@ -185,6 +185,10 @@ set scan_chains       4
 set scan_enable_port  scan_en
 set lockup_master     sg13g2_dllrq_1
 set tie_high_master   sg13g2_tiehi
+set tie_low_master    sg13g2_tielo
+
+# tied SRAM pins that share one tie cell, at the kit's fanout limit
+set tie_share         8
 
 # height of the strips that a chain sweeps through a domain
 set scan_strip_height 40.0
