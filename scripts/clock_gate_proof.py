@@ -2,19 +2,8 @@
 # ----------------------------------------------------------------------
 # clock_gate_proof.py  :  clock gate's simulation model against the kit cell
 # ----------------------------------------------------------------------
-# The wrapper rtl/clock_gate.sv holds the kit cell sg13g2_slgcp_1 and,
-# under CLOCK_GATE_MODEL, a latch and an AND for simulation. This proves
-# the two equal as sequential circuits, with Yosys and ABC's dsec.
-#
-# The cell's function is read from the kit's Liberty at run time (its
-# statetable and the output's state_function) and written as Verilog into
-# the work folder, so that nothing of the kit enters the project. Both
-# designs start from the same latch state, once all zeros and once all
-# ones; every input, the clock included, may change at every step.
-#
-# With --case the simulation model is first changed to a latch that is
-# open while the clock is high, and the proof must not pass. Any crash,
-# time-out or undecided result fails.
+# The cell's function is read from the kit's Liberty at run time and
+# written into the work folder, so that no kit file enters the project.
 
 import argparse
 import itertools
