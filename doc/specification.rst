@@ -1405,51 +1405,93 @@ The free bit is the delayed read enable, which loads every cycle.
 The die is square and sized from the core. The core holds the standard cells
 and the macros at 56% utilization, and each side of the die adds the core
 power ring, a routing gap to the pads, the pad cells, the bond pads outside
-them and the seal ring with its spacing::
+them and the seal allowance::
 
     S_core = sqrt((N_cells x a_cell + A_macros) / 0.56)
 
     S_die = S_core + 2 x (w_ring + w_gap + h_pad + h_bond + w_seal)
 
+The run snaps the core and the margin up to the row and site grid, so the
+margin of each side is a whole number of 3.78 um rows. Each margin of release
+1.1 is derived below from the kit's rules or from a figure of the design.
+
+* Seal allowance, from the die edge to the outer edge of the bond pads. The
+  kit's seal ring cell puts its EdgeSeal metal 32.2 to 36.4 um inside the
+  die edge, and the kit recommends at least 25 um from a bond pad to
+  EdgeSeal for wire bonding (SG13G2 Process Layout Rules, section 6.9, rule
+  Pad.dR). That needs 36.4 + 25 = 61.4 um. The allowance is 62 um, since the
+  row snap leaves the extra 0.6 um free. Release 1.0 used 70 um, the
+  platform's default. The pad map check measures the distance in every
+  build (25.6 um at least in F1), and the kit's own Pad.dR rule found no
+  marker in trial T2.
+* Core ring. The workload draws 8.46 mA from the core supply at the slow
+  corner on the release 1.0 layout (``make ring-current`` on R16), and the
+  largest current in any ring segment of R16's drop analysis was 0.73 mA.
+  The kit allows 15 mA per um of TopMetal1 and 16 mA per um of TopMetal2
+  (the technology LEF's average DC current density), so current alone would
+  allow a ring under 1 um wide and the minimum widths of 1.64 and 2 um
+  bind. Each ring is 3 um wide, 2 um from the other (TopMetal2's minimum
+  space) and 2 um from the core, 10 um in all. The static drop that the
+  thinner ring adds is measured in sign-off (section 10).
+* Routing gap. Every pad lies within the span of the core side that it
+  faces, so each of the up to 10 signal wires of a side runs straight from
+  its pad pin to the core, and the supply pads reach the ring on TopMetal1
+  and TopMetal2 straight across the gap. The gap only has to let the router
+  turn a wire from the pin onto a free track: 10 tracks of 0.48 um take
+  4.8 um. The gap is 10 um. No spacing rule between the I/O cells and core
+  cells asks for more: the latch-up rules (section 7.2, LU.a and LU.b) bound
+  the distance to a well tie inside each cell, the I/O cells carry their own
+  guard rings, and the wells stand more than 20 um apart against the 1.8 um
+  of NW.b1 (section 5.1).
+* Pad cell and bond pad stay as the kit draws them: 180 um and 70 um.
+
+The front-end fill lies only outside the core, in the seal band, between the
+bond pads and in the ring and gap band, so the narrower margins take poly fill
+away. On trial outline T1 the fill pattern of release 1.0 gave a global
+GatPoly density of 14.68%, under the 15% minimum (section 5.9, GFil.g), with
+Activ at 39.31%. The band of the bond pads therefore takes poly squares alone,
+which gave 16.03% GatPoly and 36.22% Activ on the same outline (35% minimum,
+section 5.6, AFil.g). Poly squares in the seal band as well gave 16.63% and
+35.26%, too near the Activ minimum. Each density was read by the kit's
+density deck.
+
 The trial estimate of the plan uses 33,000 cells of about 19 um2 each. The
-RTL was frozen first with the synthesis and floorplan figures of run R05 (4
-lanes, 15 clock gates), and again after the change to 2 lanes and clock
-gating throughout, with those of run R07. Both are listed below beside the
-trial estimate. The run snaps the core and the margins up to the row and
-site grid.
+RTL was frozen with the synthesis and floorplan figures of run R05 (4 lanes,
+15 clock gates), again with those of run R07 after the change to 2 lanes and
+clock gating throughout (release 1.0), and for release 1.1 with the margins
+above and the figures of run F1. They are listed below.
 
-=============================  ================  =============================  ==============================  ==============================
-item                           symbol            trial estimate                 RTL freeze (R05)                RTL freeze (R07)
-=============================  ================  =============================  ==============================  ==============================
-standard-cell area             N_cells x a_cell  33,000 x 19 um2 = 627,000 um2  893,073 um2                     758,929 um2
-macro area                     A_macros          409,853 um2                    409,853 um2                     409,853 um2
-core area at 56%               S_core^2          1,851,500 um2                  2,332,462 um2                   2,096,559 um2
-core side                      S_core            1,361 um                       1,527.36 x 1,527.12 um          1,448.16 x 1,447.74 um
-core power ring                w_ring            17 um                          17 um                           17 um
-routing gap to the pads        w_gap             20 um                          20 um                           20 um
-pad cell height                h_pad             180 um                         180 um                          180 um
-bond pad outside the pad cell  h_bond            70 um                          70 um                           70 um
-seal ring and spacing          w_seal            70 um                          70 um                           70 um
-margin per side                                  357 um                         358.56 to 359.40 um             358.56 to 359.10 um
-die side                       S_die             2,075 um                       2,245.32 um                     2,165.94 um
-die area                                         4,305,625 um2                  5,041,462 um2                   4,691,296 um2
-utilization of the core                          56%                            55.9%                           55.7%
-=============================  ================  =============================  ==============================  ==============================
+=============================  ================  =============================  ==============================  ==============================  ==============================
+item                           symbol            trial estimate                 RTL freeze (R05)                release 1.0 (R07)               release 1.1 (F1)
+=============================  ================  =============================  ==============================  ==============================  ==============================
+standard-cell area             N_cells x a_cell  33,000 x 19 um2 = 627,000 um2  893,073 um2                     758,929 um2                     751,965 um2
+macro area                     A_macros          409,853 um2                    409,853 um2                     409,853 um2                     409,853 um2
+core area at 56%               S_core^2          1,851,500 um2                  2,332,462 um2                   2,096,559 um2                   2,085,540 um2
+core side                      S_core            1,361 um                       1,527.36 x 1,527.12 um          1,448.16 x 1,447.74 um          1,444.32 x 1,443.96 um
+core power ring                w_ring            17 um                          17 um                           17 um                           10 um
+routing gap to the pads        w_gap             20 um                          20 um                           20 um                           10 um
+pad cell height                h_pad             180 um                         180 um                          180 um                          180 um
+bond pad outside the pad cell  h_bond            70 um                          70 um                           70 um                           70 um
+seal allowance                 w_seal            70 um                          70 um                           70 um                           62 um
+margin per side                                  357 um                         358.56 to 359.40 um             358.56 to 359.10 um             332.16 to 332.76 um
+die side                       S_die             2,075 um                       2,245.32 um                     2,165.94 um                     2,109.24 um
+die area                                         4,305,625 um2                  5,041,462 um2                   4,691,296 um2                   4,448,893 um2
+utilization of the core                          56%                            55.9%                           55.7%                           55.7%
+routed utilization                               -                              -                               66.1%                           65.8%
+GatPoly and Activ density                        -                              -                               15.52%, 40.37%                  16.10%, 36.48%
+=============================  ================  =============================  ==============================  ==============================  ==============================
 
-The die-area goal of the sign-off limits, at most 5,041,500 um2, is the
-outline of R05. The frozen RTL of R07 gives 4,691,296 um2, 7% less, because
-the enable multiplexers that clock gating removed and the two lanes fewer
-took 134,144 um2 of standard cells out of the core.
-
-The seal allowance of 70 um is the platform's default. The kit's rules allow
-less, and 58 um would give 2,050 um in the trial estimate. A die fixed at
-1,950 um instead would leave a core of only 1,236 to 1,276 um for the trial
-estimate and push utilization to 64 to 68%.
+The die-area limit of sign-off, at most 4,691,300 um2, is the outline of
+release 1.0. Release 1.1 has a goal of its own in the sign-off configuration,
+at most 4,500,000 um2, 4.1% below release 1.0. The margins alone take the
+die of release 1.0's core to 2,113.02 um (4,464,854 um2, trial outline T1).
+The freeze F1 takes it to 2,109.24 um (4,448,893 um2), 5.2% below release 1.0
+and 51,107 um2 inside the goal, because synthesis no longer keeps constant and
+duplicated registers (6,964 um2 fewer, run record of release 1.1, section 3).
 
 The pad row between the two 180 um corner cells is S_core + 2 x (w_ring +
-w_gap) long, 1,435 um in the trial estimate and about 1,522 um at the RTL
-freeze of R07.
-The 14 pads of 80 um on a side need 1,120 um and are placed at one pitch.
+w_gap) long, about 1,485 um at the release 1.1 freeze. The 14 pads
+of 80 um on a side need 1,120 um and are placed at one pitch.
 
 8.2  Placement
 ============================================================
@@ -1487,24 +1529,25 @@ rank lists. The regions are listed below.
 |             |                                                | sequencer, register file                 |
 +-------------+------------------------------------------------+------------------------------------------+
 
-The macro positions at the RTL freeze of run R07 are listed below, as lower-left corners in die coordinates. R0 has the pins on
-the south edge and MX on the north edge.
+The macro positions at the release 1.1 freeze F1 are listed below, as lower-left corners in die coordinates. R0 has the pins on
+the south edge and MX on the north edge. The query-based floorplan keeps each
+macro's region, orientation and channel on the smaller core.
 
 ============  ===========  ================  =========================================
 instance      orientation  lower left (um)   pin channel
 ============  ===========  ================  =========================================
-u_filt_a_ram  MX           398.40, 359.10    130 um with u_filt_b_ram
-u_filt_b_ram  R0           398.40, 551.88    130 um with u_filt_a_ram
-u_table_ram   R0           398.40, 1688.06   below, toward the station-table interface
-u_rank0_ram   R0           1223.04, 1688.06  80 um with u_rank1_ram
-u_rank1_ram   MX           1223.04, 1489.32  80 um with u_rank0_ram
-u_hist_b_ram  MX           1390.08, 638.82   180 um with u_hist_a_ram
-u_hist_a_ram  R0           1390.08, 1009.26  180 um with u_hist_b_ram
+u_filt_a_ram  MX           372.00, 332.64    130 um with u_filt_b_ram
+u_filt_b_ram  R0           372.00, 525.42    130 um with u_filt_a_ram
+u_table_ram   R0           372.00, 1657.82   below, toward the station-table interface
+u_rank0_ram   R0           1196.64, 1657.82  80 um with u_rank1_ram
+u_rank1_ram   MX           1196.64, 1459.08  80 um with u_rank0_ram
+u_hist_b_ram  MX           1359.84, 612.36   180 um with u_hist_a_ram
+u_hist_a_ram  R0           1359.84, 982.80   180 um with u_hist_b_ram
 ============  ===========  ================  =========================================
 
 The history pair is 2 x 191.34 + 180 = 563 um tall and reaches y = 843 um in
 the core. Its width of 416.64 um bounds the broadcast of x samples to about 420 um. The
-north row needs 784.48 + 236.80 = 1,021 um of the 1,448 um core side. Macros
+north row needs 784.48 + 236.80 = 1,021 um of the 1,444 um core side. Macros
 keep a halo of at least 20 um on their pinless sides and 40 um at the
 core-edge ends of the channels. The channels carry no standard cells other
 than those named above.
@@ -1549,9 +1592,9 @@ pin in the sign-off configuration.
 ------------------------------------------------------------
 
 The core runs from VDD at 1.2 V (1.08 V at the slow corner) and the pad ring
-from IOVDD. The core ring is a VDD and a VSS ring of 5 um on TopMetal1 and
-TopMetal2, 2 um apart and 5 um from the core, which gives the 17 um of section
-8.1. The grid has straps of 2.2 um at a pitch of 75.6 um, vertical on TopMetal1
+from IOVDD. The core ring is a VDD and a VSS ring of 3 um on TopMetal1 and
+TopMetal2, 2 um apart and 2 um from the core, which gives the 10 um of section
+8.1 (release 1.0 had rings of 5 um, 5 um from the core, 17 um in all). The grid has straps of 2.2 um at a pitch of 75.6 um, vertical on TopMetal1
 and horizontal on TopMetal2, and followpins on Metal1. The SRAM supply pins
 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are upright Metal4 shapes that the TopMetal1
 straps cannot reach. Over each SRAM, Metal5 straps of 2.2 um at a pitch of 10 um
@@ -1699,7 +1742,8 @@ static IR drop               3% on each rail
 routing layers               Metal1 to TopMetal2
 DRC and LVS                  clean, no waiver
 utilization                  56% of the core at RTL freeze
-die area                     at most 5,041,500 um2, the outline of run R05
+die area                     at most 4,691,300 um2, the outline of release 1.0; release 1.1's own goal is at
+                             most 4,500,000 um2
 synthesized size             at most 1.5 times the 66,000 cells of the sign-off limits
 bench runs                   all pass, under 120 s together
 estimate cycles at 2 lanes   at most 132,000 (workload run, FIGURE estimate_cycles)

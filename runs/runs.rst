@@ -52,6 +52,12 @@ REL1   sign-off, release       +0.617     0          +0.097     43        0     
 R14    GDS, growth table       +0.596     0          +0.107     -         0      1,386,062     r11_scan_order
 R15    sign-off, release       +0.617     0          +0.097     -         0      1,386,062     r11_scan_order
 R16    sign-off, release       +0.617     0          +0.097     -         0      1,386,062     r11_scan_order
+T1     routed, sealed GDS      +0.786     0          +0.087     -         0      -             r13_release_1_1
+T2     routed, part sign-off   +0.815     0          +0.052     126       0      -             r13_release_1_1
+A1     routed, 4 threads       +0.703     0          -          -         -      -             r13_release_1_1
+A2     routed, 4 threads       +0.753     0          -          -         0      -             r13_release_1_1
+E1     global route            +0.313     0          +0.100     107       -      -             r13_release_1_1
+F1     routed, filled GDS      +0.485     0          +0.094     94        0      1,371,989     r13_release_1_1
 =====  ======================  =========  =========  =========  ========  =====  ============  ====================
 
 Hold is the worst at the fast corner in the functional mode, and DRC the
@@ -66,7 +72,9 @@ to R10V is the router's count after the clock ECO. R11 to REL1 give
 sign-off's figures; their DRC figure counts the failing rules of the filled
 GDS, the area of R12 to REL1 is cell and SRAM area as in R07, and R11's overflow and
 area were not read. R14 gives the flow's own final report and the router's
-DRC count, and R15 and R16 sign-off's figures as R12; no overflow was read.
+DRC count, and R15 and R16 sign-off's figures as R12; no overflow was read. T1 to F1 give the
+flow's own figures (E1 at global route, A1 and A2 from builds at 4 threads
+whose hold was not read), and F1's area is cell and SRAM area as in R12.
 R06a and R06b
 refill R05's layout and run sign-off's drc check alone. The scratch
 runs R05S1 to R05S3 give the flow's own slack after routing, which reads
