@@ -149,6 +149,14 @@ from   = ["u_core.u_tuna_rx.word_toggle", "u_core.u_tunb_rx.word_toggle",
           "u_core.u_clk_rst.u_tuna_reset.sync", "u_core.u_clk_rst.u_tunb_reset.sync"]
 reason = "one toggle per transfer, Gray-coded FIFO pointers and tuner reset levels, each bit into its own two-stage synchronizer"
 
+# The top bit of each FIFO pointer is the same in binary and in Gray code,
+# and synthesis keeps one register for both, so that bit's synchronizer is
+# fed from the binary count's register.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_out_fifo.wr_bin[3]", "u_core.u_out_fifo.rd_bin[3]"]
+reason = "top bit of each Gray-coded FIFO pointer, equal to the binary count's top bit and kept in that register, into its own two-stage synchronizer"
+
 # held words, taken only after the toggle or pointer that follows them
 # has passed its synchronizer
 [[crossing]]
