@@ -58,6 +58,11 @@ A1     routed, 4 threads       +0.703     0          -          -         -     
 A2     routed, 4 threads       +0.753     0          -          -         0      -             r13_release_1_1
 E1     global route            +0.313     0          +0.100     107       -      -             r13_release_1_1
 F1     routed, filled GDS      +0.485     0          +0.094     94        0      1,371,989     r13_release_1_1
+S1     clock ECO, scratch      +0.499     0          +0.094     -         0      -             r13_release_1_1
+S2     clock ECO, scratch      +0.485     0          +0.094     -         0      -             r13_release_1_1
+R17    whole sign-off, record  -          -          -          -         -      -             r13_release_1_1
+R18    whole sign-off, record  +0.203     0          +0.100     94        0      1,371,989     r13_release_1_1
+REL2   sign-off, release       +0.203     0          +0.100     94        0      1,371,989     r13_release_1_1
 =====  ======================  =========  =========  =========  ========  =====  ============  ====================
 
 Hold is the worst at the fast corner in the functional mode, and DRC the
@@ -75,6 +80,10 @@ area were not read. R14 gives the flow's own final report and the router's
 DRC count, and R15 and R16 sign-off's figures as R12; no overflow was read. T1 to F1 give the
 flow's own figures (E1 at global route, A1 and A2 from builds at 4 threads
 whose hold was not read), and F1's area is cell and SRAM area as in R12.
+S1 and S2 give the flow's own final report after a changed clock ECO on
+F1's routed database. R17 stopped after its crossings check failed, and
+R18 and REL2 give sign-off's figures with F1's overflow count, their
+layout being F1's.
 R06a and R06b
 refill R05's layout and run sign-off's drc check alone. The scratch
 runs R05S1 to R05S3 give the flow's own slack after routing, which reads
