@@ -10,7 +10,7 @@ doris Integration Notes
 1  Design
 ------------------------------------------------------------
 
-doris is delivered as a complete chip: a square die of 2,165.94 um with its pad
+doris is delivered as a complete chip: a square die of 2,109.24 um with its pad
 ring, bond pads and seal ring, for a 56-lead QFN with 14 leads a side. It runs
 from a 1.2 V core supply and a 3.3 V I/O supply, takes four board clocks and
 one board reset, and drives every output into a 10 pF board load. The doris
@@ -18,11 +18,9 @@ Specification and the doris Interface Specification remain the reference for
 every register and protocol. These notes give what the board designer and the test
 engineer need beyond them.
 
-Figures come from R12, the whole sign-off run of the frozen RTL laid out by
-the final flow (clock ECO after detailed routing, scan order that keeps each
-synchronizer's stages together), unless another run is named. R12 passed
-every sign-off check but the comparison of the hand-off views, which were
-then renewed from its build; the run record names the later runs.
+Figures come from R18, the record run of release 1.1, unless another run
+is named. R18 gave SIGNOFF PASS, and the release run REL2 repeated it on
+the same layout (doris Release Notes, section 1).
 
 ------------------------------------------------------------
 2  Pins
@@ -162,30 +160,30 @@ it follows the database that those views were built from.
 With ``test_mode`` at 1 the test clock multiplexers give the clock on pin
 ``clk_core`` to every domain, the dividers included, and every reset
 synchronizer is held inactive. ``rst_n`` must be held high. The chains are
-listed below as stitched in run R12.
+listed below as stitched in run R18.
 
 =====  ==========  ===========  ==============
 chain  input       output       flops
 =====  ==========  ===========  ==============
-0      scan_in[0]  scan_out[0]  2,052
-1      scan_in[1]  scan_out[1]  2,054
-2      scan_in[2]  scan_out[2]  2,054
-3      scan_in[3]  scan_out[3]  2,054
+0      scan_in[0]  scan_out[0]  2,026
+1      scan_in[1]  scan_out[1]  2,027
+2      scan_in[2]  scan_out[2]  2,026
+3      scan_in[3]  scan_out[3]  2,028
 =====  ==========  ===========  ==============
 
-Every register of the chip is on a chain (8,214 in R12). A chain takes the
+Every register of the chip is on a chain (8,107 in R18). A chain takes the
 falling-edge registers first, then the other domains, and ends on a
 rising-edge register of the core clock. Within a domain the registers of
 each clock gate follow each other. A lockup latch is placed wherever a
 chain passes from one clock domain to another, except after a falling-edge
-register, which gives 8 latches in R12. A reset synchronizer's second stage
+register, which gives 8 latches in R18. A reset synchronizer's second stage
 follows its first directly, so no chain leaves a synchronizer's first stage
 into a lockup latch. The exact lengths of a build are
 printed by the scan stitching stage.
 
 A pattern is applied in three steps:
 
-1. Shift: ``scan_en`` at 1, 2,054 scan clock cycles at up to 25 MHz load the
+1. Shift: ``scan_en`` at 1, 2,028 scan clock cycles at up to 25 MHz load the
    chains and unload the previous response.
 2. Capture: ``scan_en`` at 0 for one scan clock cycle. Every register takes
    its functional input, and every clock gate follows its enable.
@@ -196,13 +194,13 @@ The tester changes an input no earlier than the scan clock edge at the pin and
 has it settled 10 ns after it, and strobes every output, ``spi_sck`` and
 ``mpx_sck`` included, 10 ns before the next edge. ``scan_en`` and
 ``test_mode`` change only while the scan clock is stopped. The worst slack of
-both scan modes in sign-off on the R12 layout is listed below, in ns.
+both scan modes in sign-off on the R18 layout is listed below, in ns.
 
 =======  ==============  ==============  ==============  ==============
 mode     setup, slow     hold, slow      setup, fast     hold, fast
 =======  ==============  ==============  ==============  ==============
-shift    +1.861          +0.325          +5.821          +0.079
-capture  +1.861          +0.325          +5.821          +0.079
+shift    +1.762          +0.232          +5.768          +0.056
+capture  +1.762          +0.232          +5.768          +0.056
 =======  ==============  ==============  ==============  ==============
 
 ------------------------------------------------------------
@@ -210,10 +208,11 @@ capture  +1.861          +0.325          +5.821          +0.079
 ------------------------------------------------------------
 
 The testbench's workload run streams both tuners, runs the background scan,
-one estimate and one switch, and gives the activity for power. On the R12
-layout it draws 15.5 mW at the typical corner (1.8 mW of it in the pads), with
-a worst static drop of 0.17% (2.0 mV) against the limit of 3% on each
-rail. Clock gating throughout and the two lanes fewer took the power from
+one estimate and one switch, and gives the activity for power. On the R18
+layout it draws 15.7 mW at the typical corner (2.0 mW of it in the pads), with
+a worst static drop of 0.18% (2.2 mV) against the limit of 3% on each
+rail. The core ring of 3 um on TopMetal1 and TopMetal2 carries at most
+0.46 mA in any segment (trial T2). Clock gating throughout and the two lanes fewer took the power from
 the 36.6 mW of the first freeze (R05). The drop is computed from the six VDD and six VSS bond pads as ideal
 sources, without the pads' own current. The chip is signed off as one flat
 level, so the whole limit is the chip's own, and the drop in the bond wires,
@@ -229,7 +228,7 @@ drawing, are generated by ``make pad-map`` from the final layout and its GDS.
 Lead 1 is the north end of the west side, and the leads are numbered
 counterclockwise seen from above. Bond-pad centres are given from the die's
 lower-left corner, which is the GDS origin, and from the die centre. The
-bond pads are 70 um square and stand about 115 um apart on each side.
+bond pads are 70 um square and stand about 106 um apart on each side.
 ``make check-pad-map`` holds the map to the bond pads, their labels and pad
 cells in the final GDS, and checks that the leads run in the pads' order on
 every side, so that no two bond wires cross. ``make check-pad-map-case`` shows
@@ -241,10 +240,10 @@ shapes for wire bonding (SG13G2 Process Layout Rules, pad rules, Pad.dR).
 Sign-off does not run the kit's extra rules at this die size, so
 ``make check-pad-map`` stands for Pad.dR. It measures each of the 56 bond pads'
 metal edges, 2.1 um outside the passivation opening that the rule names, to
-the inner edge of the EdgeSeal ring in the sealed GDS. On trial outline T1
-(make gds of 90d3f98 with the trial margins, die 2,113.02 um) the least
-distance was 25.100 um on the west and south sides and 25.120 um on the east
-and north sides.
+the inner edge of the EdgeSeal ring in the sealed GDS. In run R18 the least
+distance was 25.600 um on the west and south sides and 25.840 um on the
+east and north sides. The kit's own rule was run once, in the trial sign-off
+of T2 (run record of release 1.1, section 2), and gave no marker.
 
 ------------------------------------------------------------
 9  Hand-off views
@@ -285,19 +284,19 @@ are compared with the netlist's ports, the timer links the Liberty model of
 each corner into a board netlist with all 36 ports and times a path through
 every data port, and the timer reads the netlist, the SPEF and the SDC of each
 mode and corner and must give sign-off's worst setup and hold slack within 2%
-of the period. The results on the R12 layout are listed below.
+of the period. The results on the R18 layout are listed below.
 
 ===================  ======================================================================
-view                 result on the R12 layout
+view                 result on the R18 layout
 ===================  ======================================================================
-LEF                  a block of 2,165.94 um square with 40 pins, placed at (500, 501) um
+LEF                  a block of 2,109.24 um square with 40 pins, placed at (500, 501) um
 Liberty, 3 corners   36 pins; a timed path through each of the 28 data ports, and none
                      through ``mpx_sck`` and ``spi_sck``
-netlist, SPEF, SDC   worst setup and hold slack within 0.002 ns of sign-off's in all three
+netlist, SPEF, SDC   worst setup and hold slack within 0.003 ns of sign-off's in all three
                      modes at all three corners (limit 0.17 ns in func, 0.8 ns in the scan
                      modes)
-committed views      taken from R12's build after R12's ``rebuilt`` check failed on the
-                     views of R10; the run record gives the later runs that compare them
+committed views      built from the freeze F1, whose layout R18 rebuilt exactly; R18's
+                     ``rebuilt`` check found them equal (7 of 7 items)
 ===================  ======================================================================
 
 ``make check-views-case`` shows the read-back failing on a LEF without one
@@ -309,11 +308,14 @@ Liberty delay.
 10  Open items
 ------------------------------------------------------------
 
-The chip is signed off: the record run R13 and the release run REL1 gave
-SIGNOFF PASS, and ``signoff/pending`` is empty (doris Release 1.0 notes).
-The items below concern the hand-off.
+The chip is signed off: the record run R18 and the release run REL2 gave
+SIGNOFF PASS (doris Release Notes, section 1). ``signoff/pending`` holds
+one row, the core clock's skew of 0.166 ns at the slow corner against the
+specification's 0.150 ns, measured by the project's clock report (doris
+Specification, section 13). The items below concern the hand-off.
 
 * The Liberty models give ``mpx_sck`` and ``spi_sck`` no arc and leave out the
   exceptions with ``-through`` or ``-to`` (section 9).
-* The kit's extra DRC rules were not run for the release, and the IR drop
-  leaves out the pads' own current (doris Release 1.0 notes, section 4).
+* The kit's extra DRC rules are not run by a release run; the record run
+  R18 ran them with no marker. The IR drop leaves out the pads' own current
+  (doris Release Notes, section 1.3).

@@ -1761,10 +1761,10 @@ the sign-off run.
 13  Open items
 ------------------------------------------------------------
 
-The items below are open. The first concerns the layout, and the others the
-testbench.
+The items below are open. The first and the last concern the layout, and
+the others the testbench.
 
-* The margins of section 11 are estimates. Each port's margin on the R12
+* The margins of section 11 are estimates. Each port's margin on the R18
   layout is given in the doris Integration Notes.
 * The chip is built with 2 lanes, where no lane lies past lag +255. The lanes
   left out of the peak search are covered by a correlator-level run at 3 and
@@ -1772,7 +1772,7 @@ testbench.
 * A PI code at the pins is confirmed by a chip-level run outside the bench
   (``make check-rds-chip``, about 52 ms of chip time), because the
   demodulator needs 25,000 to 45,000 MPX samples.
-* Three mutants of the sign-off run R12 survive, although both rates pass
+* Three mutants of the sign-off runs R12 and R18 survive, although both rates pass
   (R07 left a fourth, the RDS demodulator's match position of offset word B,
   which the later ``sync_record`` run kills). The three change no
   output from any reachable state: the output stage's setup state match
@@ -1783,10 +1783,12 @@ testbench.
   gate's mutant is sequentially equivalent to the wrapper with the kit's
   SRAM model, and the properties that the other two rely on hold from the
   first reset on, by induction (the output stage's with scan_en low).
-* The bench's eleven runs met the 120 s budget in R12 (107 s) but took
-  127 s and 130 s in the later release runs R15 and R16 on a slower
-  machine. The kit clock gate's model and the simulator's handling of the
-  gated clocks take about three quarters of the time, the testbench
-  about 1%. The bench simulates the clock gate as a latch and an AND,
-  proved equal to the kit cell by ``make check-clock-gate``, which saves
-  about 13% (runs B1 to B4).
+* The core clock's skew at the slow corner is 0.166 ns in R18, over the
+  0.150 ns target (0.075 ns at the fast corner, and every other clock is
+  within its target). The latest branch is a copy of the quality unit's
+  role 0 total gate: its 12 registers take a tree level of their own below
+  the gate's buffer, and the gate hangs on a leaf that sits behind another
+  leaf. The clock ECO's moves, trading clock pins with early branches and
+  the strongest cells for the branch's own buffers did not bring it under
+  the target (run record of release 1.1, section 5). Gate copies of at most
+  8 registers, or that gate higher in the tree, are the next step.
