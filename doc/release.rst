@@ -1,13 +1,135 @@
 .. ----------------------------------------------------------------------
-.. release.rst  :  release notes of doris 1.0
+.. release.rst  :  release notes of doris
 .. ----------------------------------------------------------------------
 
 =====================
-doris Release 1.0
+doris Release Notes
 =====================
 
-1  Release
-===========
+1  Release 1.1
+==============
+
+Release 1.1 is the doris chip as built by the flow from commit 128aad3.
+It keeps the RTL and the pads of release 1.0 and takes the die from
+4,691,296 um2 to 4,448,893 um2, 5.2% less. Every target of the
+specification is met but one: the core clock's skew at the slow corner. Each margin of the die is
+derived from the kit's rules and the design's measured needs (doris
+Specification, section 8.1), and synthesis no longer keeps constant and
+duplicated registers. The testbench and its stimulus are those of release
+1.0. Release 1.0 is rebuilt from commit 64dc30c.
+
+The runs below gave the release. Both ran on a clean clone with an empty
+build folder.
+
+==========  =======  ==================================================  =================================
+run         commit   command                                             verdict
+==========  =======  ==================================================  =================================
+R18         59a9f59  ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``    SIGNOFF PASS, 30 checks passed
+REL2        128aad3  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``   SIGNOFF PASS, 31 checks passed
+==========  =======  ==================================================  =================================
+
+Every project check of ``make signoff`` passed in both but the clock
+report: the core clock's skew at the slow corner is 0.166 ns against the
+specification's 0.150 ns, an open item in ``signoff/pending`` with its
+cause (doris Specification, section 13). R17, an earlier record run of the
+same layout, failed the crossings check on the output FIFO's pointers and
+was stopped; the run record of release 1.1 gives its cause and fix.
+
+1.1  Release 1.1 against release 1.0
+-------------------------------------
+
+The figures of both releases are listed below. Each is sign-off's in the
+release run unless a project check is named.
+
+==============================================  =======================  =======================  =======================
+figure                                          specification            release 1.0 (REL1)       release 1.1 (REL2)
+==============================================  =======================  =======================  =======================
+die side                                        -                        2,165.94 um              2,109.24 um
+die area                                        <= 4,691,300 um2 (1.1:   4,691,296 um2            4,448,893 um2
+                                                <= 4,500,000 um2)
+core side                                       56% at the freeze        1,448.16 x 1,447.74 um   1,444.32 x 1,443.96 um
+core ring, routing gap, seal allowance          derived (section 8.1)    17, 20, 70 um            10, 10, 62 um
+bond pad to EdgeSeal (``make check-pad-map``)   >= 25 um (Pad.dR)        33.6 um                  25.6 um
+synthesized cells, standard-cell area           -                        45,293, 758,929 um2      44,937, 751,965 um2
+utilization at the floorplan, routed            56% at the freeze        55.7%, 66.1%             55.7%, 65.8%
+setup, func, slow corner, 8.503 ns              >= 0                     +0.617 ns                +0.203 ns
+hold, func, fast corner                         >= 0                     +0.097 ns                +0.100 ns
+setup and hold, shift and capture, 25 MHz       >= 0                     +1.861 ns, +0.079 ns     +1.762 ns, +0.056 ns
+clk_core skew (``make clock-report``)           0.150 ns                 0.109 ns, 0.048 ns       0.166 ns, 0.075 ns (open)
+static IR drop                                  3% per rail              0.17%                    0.18%
+power on the workload, typical                  recorded                 15.5 mW                  15.7 mW
+GatPoly and Activ density                       >= 15%, >= 35%           15.52%, 40.37%           16.10%, 36.48%
+one delay estimate, 2 lanes                     <= 132,000 cycles        131,103 cycles           131,103 cycles
+bench runs, all together                        120 s                    114 s                    117 s (90 s in R18)
+coverage, lines and branches                    90%                      96.7%, 95.5%             96.7%, 95.5%
+mutants, all and control                        85%, 70%                 96.7%, 90%               96.7%, 90%
+DRC of the sealed, filled GDS, LVS              clean                    clean                    clean
+==============================================  =======================  =======================  =======================
+
+1.2  Views
+----------
+
+``make views`` in REL2 built the views below (``build/doris/views``,
+manifest ``manifest.txt``). The LEF, Liberty and SDC files are committed
+under ``views/``, and sign-off's ``rebuilt`` check compared them with those
+built.
+
+==========================  ===========  ================================================================
+file                        bytes        SHA-256
+==========================  ===========  ================================================================
+doris_chip.gds              163,776,870  4c7dd7edd7d08350c0e2f5f626c6919a742d1a46e370f40c424e8ed365b10101
+doris_chip.v                7,314,743    100173cf3a59e3c1539412cc56badd1dc7d41bac6fcebdc58b9f0a04f47cabd5
+doris_chip_physical.v       12,887,197   f0d2a962a47a7c64961f6a59d19600dfb781722cad16208a65687f6b55a871c9
+doris_chip.lef              11,857       f6109143c567188646f33a3eca7b98d6fb2ed5ab2cb8ae716092d6a779a43603
+doris_chip_slow.spef        56,038,088   49c710efec937e3bea92cd9bccd7c89beaca11c4e05a727ea422a25f345a35b3
+doris_chip_typ.spef         56,038,085   ffb19d625aea77b221da7eb77dd3906ce6454009483c5078dcd75c428395ca1b
+doris_chip_fast.spef        56,038,088   b611b405c2545760d0926fc33f8d1a140f80adae0a53117099dcac3eb5653048
+doris_chip_slow.lib         76,442       a8158ac7893f69ea95cfec712446e3fae469fea533ff4fc19ac80f579dd1e83f
+doris_chip_typ.lib          75,617       4904c6c2636719ff8643c01a8fb9ec0adbc27eb63ae1bb14a29fd042df2458e1
+doris_chip_fast.lib         75,839       42619656606561db3a1f71fdd8873aaed743aa53561d500e2ed64d74baf0f1cd
+doris_chip_func.sdc         12,571       b46a955ceaa4d2287c6f5e9efc8ffe0fa713ddf89131fa8d904b27683c0cde9f
+doris_chip_shift.sdc        10,663       bead6cf8dc1092041b0356bb011bb787033350cc25e759554b17839c5a127aa3
+doris_chip_capture.sdc      10,663       f9f0087071e9118b74770f40c1d4c7a0bd72afdbe9a0b47db8cb89643ca5883b
+==========================  ===========  ================================================================
+
+Sign-off's ``rebuilt`` check found the committed LEF, Liberty and SDC files
+equal to those built (7 of 7 items), and ``make check-views`` read each view
+back within 0.003 ns of sign-off's worst setup and hold slack in every mode
+and corner. The record check of REL2 found its main figures within 2% of
+R18's (16 of 16 items).
+
+1.3  What was run and what was not
+----------------------------------
+
+Run for the release: the whole flow from RTL to the sealed, filled GDS, the
+hand-off views, every project check of ``make signoff`` and every sign-off
+check. The record run R18 also ran the kit's extra DRC rules, Pad.dR among
+them, with no marker. Not run or not met:
+
+* the core clock's skew target at the slow corner (0.166 ns against 0.150
+  ns, ``make clock-report``);
+* the kit's extra DRC rules in the release run itself, which sign-off leaves
+  out for a release of over 10,000 cells;
+* 806 DRC markers where a bond pad meets its I/O cell (Pad.fR rules), which
+  lie inside the kit's cells and which sign-off does not count;
+* glitch power, since the activity comes from a run without cell delays;
+* the pads' own current in the IR drop;
+* the continuous-integration target on the release commit, which runs on
+  the project's machine after the release was recorded.
+
+The same three mutants survive as in release 1.0, each proved by ``make
+check-survivors`` to change no output. The bench simulates the clock gate
+as a latch and an AND, proved equal to the kit cell by ``make
+check-clock-gate``.
+
+2  Release 1.0
+==============
+
+Release 1.0 is rebuilt from commit 64dc30c, which is kept unchanged. Its
+notes follow.
+
+2.1  Release
+------------
 
 Release 1.0 is the doris chip as built by the flow from commit 64dc30c.
 The layout of that commit equals that of 67f2a91 and ffcbb86: the commits
@@ -26,8 +148,8 @@ of ``make signoff`` passed in both. ``signoff/pending`` was empty in REL1,
 and its record check compared the main figures with ``runs/signoff.csv``
 (R12's) in 16 of 16 items.
 
-2  Figures against the specification's targets
-===============================================
+2.2  Figures against the specification's targets
+-------------------------------------------------
 
 Each figure is sign-off's in REL1 unless a project check is named; R12 and
 R13 gave the same.
@@ -50,8 +172,8 @@ DRC of the sealed, filled GDS, LVS              clean                    clean, 
 power on the workload, typical                  recorded                 15.5 mW
 ==============================================  =======================  ==============================
 
-3  Views
-========
+2.3  Views
+----------
 
 ``make views`` in REL1 built the views below (``build/doris/views``,
 manifest ``manifest.txt``). The LEF, Liberty and SDC files are committed
@@ -80,8 +202,8 @@ doris_chip_capture.sdc      10,663       f9f0087071e9118b74770f40c1d4c7a0bd72afd
 SDC gave sign-off's worst setup and hold slack within 0.002 ns in every mode
 and corner.
 
-4  What was run and what was not
-================================
+2.4  What was run and what was not
+-----------------------------------
 
 Run for the release: the whole flow from RTL to the sealed, filled GDS, the
 hand-off views, every project check of ``make signoff`` (gating report,

@@ -9,78 +9,89 @@ audio, aligns and level-matches the new path and crossfades onto it under a
 mute ramp. It is one flat chip in IHP SG13G2 at 117.6 MHz: a 56-pad ring,
 seven single-port SRAMs and the standard cells, signed off as one database.
 
-![doris routed, run R12](doc/images/doris_routed.png)
+![doris routed, run R18](doc/images/doris_routed.png)
 
-The picture is the routed layout of run R12 (`runs/r11_scan_order.rst`),
+The picture is the routed layout of run R18 (`runs/r13_release_1_1.rst`),
 made by `make picture`: cells, SRAMs, Metal4 to TopMetal2 and the pad ring.
 
-**Status: release 1.0, signed off.** The record run R13
+**Status: release 1.1, signed off, with one target open.** Release 1.1 keeps the function and the
+pads of release 1.0 and takes the die from 4,691,296 um2 to 4,448,893 um2
+(5.2% less): each margin of the die is now derived from
+the kit's rules and the design's measured needs, and synthesis no longer
+keeps constant and duplicated registers. The record run R18
 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 67f2a91) gave SIGNOFF PASS with 30 checks passed, and every project
-check of `make signoff` passed. The release run REL1
-(`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean checkout of
-commit 64dc30c, with `signoff/pending` empty) gave SIGNOFF PASS with 31
-checks passed, the record comparison included. `runs/signoff.csv` holds
-R12's figures, which R13 and REL1 repeat. The release notes are in
-`doc/release.rst`. Later release runs of the same design, R15 on commit
-f5a6714 and R16 on commit 55d889f, again gave SIGNOFF PASS with 31 checks,
-but their benches took 127 s and 130 s against the 120 s budget, which is
-pending again (see open items).
+commit 59a9f59) gave SIGNOFF PASS with 30 checks passed, and the release
+run REL2 (`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean
+checkout of commit 128aad3) gave SIGNOFF PASS with 31 checks passed, the
+record comparison included. Of the project's own checks in
+`make signoff`, only the clock report failed: the core clock's skew is
+0.166 ns at the slow corner against 0.150 ns (open items). The release notes are
+in `doc/release.rst`. Release 1.0 is rebuilt from commit 64dc30c.
 
-## RTL freeze
+## Freeze
 
-The RTL is frozen at the state that run R07 built. Later changes need a
-reason from a report, a review or a failing test. The figures at freeze,
-beside those of the first freeze (R05, 4 lanes, 15 clock gates), are
-listed below.
+The RTL of release 1.0 is unchanged in release 1.1; the testbench and its
+stimulus are locked. The freeze of each release is listed below, with the
+first freeze (R05, 4 lanes, 15 clock gates).
 
-| item | R05 | R07 |
-|---|---|---|
-| synthesized cells (sign-off count) | 59,356 | 45,293 |
-| clock gates in the netlist | 15 | 235 |
-| register bits behind a gate | 4,089 of 8,623 | 7,207 of 8,214 |
-| standard-cell area | 893,073 um2 | 758,929 um2 |
-| SRAM area | 409,853 um2 in seven macros | 409,853 um2 |
-| core at 56% | 1,527.36 x 1,527.12 um, 55.9% | 1,448.16 x 1,447.74 um, 55.7% |
-| die with ring, pads, bond pads and seal ring | 2,245.32 um square | 2,165.94 um square |
-| die area (goal at most 5,041,500 um2) | 5,041,462 um2 | 4,691,296 um2 |
+| item | R05 | release 1.0 (R07) | release 1.1 (F1) |
+|---|---|---|---|
+| synthesized cells (sign-off count) | 59,356 | 45,293 | 44,937 |
+| register bits in the netlist | 8,623 | 8,214 | 8,107 |
+| clock gates in the netlist | 15 | 235 | 235 |
+| standard-cell area | 893,073 um2 | 758,929 um2 | 751,965 um2 |
+| SRAM area | 409,853 um2 in seven macros | 409,853 um2 | 409,853 um2 |
+| core at 56% | 1,527.36 x 1,527.12 um, 55.9% | 1,448.16 x 1,447.74 um, 55.7% | 1,444.32 x 1,443.96 um, 55.7% |
+| core ring, routing gap, seal allowance | 17, 20, 70 um | 17, 20, 70 um | 10, 10, 62 um |
+| die with ring, pads, bond pads and seal ring | 2,245.32 um square | 2,165.94 um square | 2,109.24 um square |
+| die area | 5,041,462 um2 | 4,691,296 um2 | 4,448,893 um2 |
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). R12 is the
-whole sign-off run of the frozen RTL with the final flow (commit ffcbb86);
-the records give each run's commit.
+Each figure names the run that made it (records in `runs/`). R18 is the
+record run of release 1.1 on commit 59a9f59; REL2 repeated it as the
+release run, and F1 is the freeze build of the same layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C with 5% OCV, func | 8.503 ns, setup slack >= 0 | +0.617 ns at sign-off | R12 |
-| hold at the fast corner, func | >= 0 | +0.097 ns at sign-off | R12 |
-| shift and capture at 25 MHz | setup and hold >= 0 | setup +1.861 ns slow, hold +0.079 ns fast | R12 |
-| one delay estimate at 2 lanes | <= 132,000 cycles | 131,103 cycles (`FIGURE estimate_cycles`) | R12, bench workload run |
-| size | planned size, the synthesized count at freeze | 45,293 synthesized cells (sign-off count) | R12 |
-| die area | <= 5,041,500 um2 | 4,691,296 um2, 2,165.94 um square | R12 |
-| starting utilization | 56% | 55.7% at the floorplan, 66.1% routed; growth by kind in doc/util_growth.rst | R12; R14 for the growth |
-| pads | 56 in a 56-lead QFN, 14 a side | 56 (36 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS) | R12 |
-| scan | four balanced chains | 2,052 to 2,054 flops, 8 lockup latches, shift test passes on the routed netlist | R12, `make check-scan` |
-| clock gating | throughout | 7,207 of 8,214 register bits behind 235 gates | R07, `make gating-report` |
-| power on the workload | recorded | 15.5 mW (36.6 mW in R05) | R12 |
-| static IR drop | 3% per rail | 0.17% (2.0 mV) on the worse rail | R12 |
-| clock skew, clk_core | 0.150 ns | 0.109 ns slow, 0.048 ns fast | R12, `make clock-report` |
-| clock skew and insertion, other clocks | 0.150 ns, 1.9 to 4.0 ns | met, skew 0.051 to 0.098 ns slow | R12 |
-| clock-domain crossings | every one listed | 10 of 10 items, capture mode included | R12 |
-| bench runs | all pass, under 120 s together | 11 of 11 pass; 107 s together in R12, 130 s in R16 on a later machine (not met) | R12, R16 |
-| coverage | 90% of lines and branches | 96.7% of lines, 95.5% of branches | R12 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 90%, 3 survivors, each proved to change no output | R12; `make check-survivors` |
-| router DRC, antennas, LVS | clean | 0, 0, LVS 25 of 25 items | R12 |
-| extracted parasitics | every net | 3 of 3 items | R12 |
-| DRC of the sealed, filled GDS | clean | 3 of 3 items, every deck | R12 |
-| hand-off views | rebuilt equal to the committed ones | failed in R12 on R10's Liberty views, renewed from R12; read back within 0.002 ns of sign-off | R12 |
+| core clock, slow corner 1.08 V 125 C with 5% OCV, func | 8.503 ns, setup slack >= 0 | +0.203 ns at sign-off | R18 |
+| hold at the fast corner, func | >= 0 | +0.100 ns at sign-off | R18 |
+| shift and capture at 25 MHz | setup and hold >= 0 | setup +1.762 ns slow, hold +0.056 ns fast | R18 |
+| one delay estimate at 2 lanes | <= 132,000 cycles | 131,103 cycles (`FIGURE estimate_cycles`) | R18, bench workload run |
+| size | planned size, the synthesized count at freeze | 44,937 synthesized cells (sign-off count); by unit in doc/synth_area.rst | R18 |
+| die area | <= 4,691,300 um2 (release 1.0's outline); release 1.1's goal <= 4,500,000 um2 | 4,448,893 um2, 2,109.24 um square | R18 |
+| die margins | derived from the kit's rules and measured needs | ring 10 um, gap 10 um, seal allowance 62 um (doc/specification.rst, section 8.1) | F1 |
+| bond pad to EdgeSeal | >= 25 um (Pad.dR) | 25.6 um at least; the kit's extra rules gave no marker | R18, `make check-pad-map` |
+| starting utilization | 56% | 55.7% at the floorplan, 65.8% routed; growth by kind in doc/util_growth.rst | R18 |
+| GatPoly and Activ density | >= 15%, >= 35% | 16.10%, 36.48% | R18 |
+| pads | 56 in a 56-lead QFN, 14 a side | 56 (36 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS) | R18 |
+| scan | four balanced chains | 2,026 to 2,028 flops, 8 lockup latches, shift test passes on the routed netlist | R18, `make check-scan` |
+| clock gating | throughout | 7,120 of 8,107 register bits behind 235 gates | R18, `make gating-report` |
+| power on the workload | recorded | 15.7 mW (15.5 mW in release 1.0) | R18 |
+| static IR drop | 3% per rail | 0.18% (2.2 mV) on the worse rail | R18 |
+| clock skew, clk_core | 0.150 ns | 0.166 ns slow (not met), 0.075 ns fast | R18, `make clock-report` |
+| clock skew and insertion, other clocks | 0.150 ns, 1.9 to 4.0 ns | met, skew 0.044 to 0.122 ns slow | R18 |
+| clock-domain crossings | every one listed | 11 of 11 items, capture mode included | R18 |
+| bench runs | all pass, under 120 s together | 11 of 11 pass, 90 s together in R18, 117 s in REL2 | R18, REL2 |
+| coverage | 90% of lines and branches | 96.7% of lines, 95.5% of branches | R18 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 90%, 3 survivors, each proved to change no output | R18; `make check-survivors` |
+| router DRC, antennas, LVS | clean | 0, 0, LVS 26 of 26 items | R18 |
+| extracted parasitics | every net | 3 of 3 items | R18 |
+| DRC of the sealed, filled GDS | clean | 3 of 3 items, every deck | R18 |
+| hand-off views | rebuilt equal to the committed ones | 7 of 7 items; read back within 0.003 ns of sign-off | R18 |
 
 ## Open items
 
-`signoff/pending` holds one row, `bench-time`.
+`signoff/pending` holds one row, `clock-skew`.
 
-- Three mutants survive R12's draw although both rates pass: the output
+- The core clock's skew at the slow corner is 0.166 ns against 0.150 ns
+  (0.109 ns in release 1.0). The latest branch, copy 4 of the quality
+  unit's role 0 total gate, has 12 registers and so a tree level of its
+  own below the gate's buffer, and hangs on a leaf behind another leaf.
+  The clock ECO's moves and two further ECO changes (runs S1 and S2) did
+  not bring it under the target; gate copies of at most 8 registers are
+  the next step (run record of release 1.1, section 5).
+- Three mutants survive the draw although both rates pass: the output
   stage's setup state match, the correlator's start match held at 1 and
   rank list 1's read gate held open. No bench run can kill them, since each
   changes no output: `make check-survivors` proves the read gate's mutant
@@ -88,24 +99,17 @@ the records give each run's commit.
   induction from the first reset the properties on which the other two
   change nothing (the output stage's in the functional mode, scan_en low).
   The mutants themselves stay in sign-off's draw as survivors.
-- Bench time: the eleven runs took 107 to 114 s together in R12, R13 and
-  REL1, but 127 s in R15 and 130 s in R16 on a later, slower machine,
-  against the 120 s budget; 116 s in a trial of `make ci` and 103 to 108 s
-  alone at 4 jobs there. About 40% of the simulator's time goes to the kit clock
-  gate's model and about 37% to its handling of the gated clocks, and the
-  testbench takes about 1%, so only fewer gates or a faster machine would
-  gain much; the gates stay (run record of R11 to R16, section 7). The
-  bench now simulates the clock gate as a latch and an AND, which
-  `make check-clock-gate` proves equal to the kit cell. That saves about
-  13%, 94 and 106 s against 116 and 108 s with the bench check alone at 4
-  jobs (run record of B1 to B4), and was not yet measured inside a whole
-  sign-off run.
+- The bench simulates the clock gate as a latch and an AND, which
+  `make check-clock-gate` proves equal to the kit cell; every other reader
+  takes the kit cell. The eleven runs took 90 s together in R18 and 117 s
+  in REL2, against 127 s and 130 s in R15 and R16 before; the figure varies
+  with the machine's load, and the margin to the 120 s budget is small.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls: the bench, coverage
-and mutants through sign-off, the proofs on the surviving mutants, the
-four-state reset check, the correlator
+and mutants through sign-off, the proofs on the surviving mutants and on
+the bench's clock gate model, the four-state reset check, the correlator
 at 3 and 6 lanes and the RDS demodulator alone, the flow through
 detailed placement, the early constraint check on the placed layout, the
 floorplan check, the scan shift test, each with its bad-input case, and
@@ -134,6 +138,8 @@ the equivalence of the placed netlist with the RTL.
 | `make check-scan` | shift through every scan chain of the placed netlist |
 | `make four-state` | no unknown control output after reset |
 | `make check-survivors` | proofs that the three surviving mutants change no output (`check-survivors-case` shows each proof failing on a planted fault) |
+| `make check-clock-gate` | proof that the bench's clock gate model equals the kit cell (`check-clock-gate-case` shows it failing on a latch open in the wrong phase) |
+| `make ring-current` | the core's supply current at the slow corner on the workload, from a sign-off run's activity (`RING_RUN` names its folder) |
 | `make picture` | the layout picture above |
 
 The sign-off configuration reads the flow's results from `build/doris`;
