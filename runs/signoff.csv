@@ -1,6 +1,6 @@
 name,figure,value
 doris,bench_estimate_cycles,131103
-doris,cell_area_um2,962136
+doris,cell_area_um2,962067
 doris,core_area_um2,2.08554e+06
 doris,die_area_um2,4.44889e+06
 doris,excepted_endpoints,526
@@ -8,8 +8,8 @@ doris,exceptions,21
 doris,hold_slack_ns,0.056089
 doris,max_delays_ns,8
 doris,period_ns,8.503
-doris,power_mw,15.7385
-doris,setup_slack_ns,0.202588
+doris,power_mw,15.7388
+doris,setup_slack_ns,0.203427
 doris,synth_cells,44937
-doris,timed_endpoints,58113
-doris,wire_length_um,2.81145e+06
+doris,timed_endpoints,58131
+doris,wire_length_um,2.81166e+06
