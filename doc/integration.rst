@@ -18,8 +18,8 @@ Specification and the doris Interface Specification remain the reference for
 every register and protocol. These notes give what the board designer and the test
 engineer need beyond them.
 
-Figures come from R18, the record run of release 1.1, unless another run
-is named. R18 gave SIGNOFF PASS, and the release run REL2 repeated it on
+Figures come from R19, the record run of release 1.1, unless another run
+is named. R19 gave SIGNOFF PASS, and the release run REL3 repeated it on
 the same layout (doris Release Notes, section 1).
 
 ------------------------------------------------------------
@@ -160,7 +160,7 @@ it follows the database that those views were built from.
 With ``test_mode`` at 1 the test clock multiplexers give the clock on pin
 ``clk_core`` to every domain, the dividers included, and every reset
 synchronizer is held inactive. ``rst_n`` must be held high. The chains are
-listed below as stitched in run R18.
+listed below as stitched in run R19.
 
 =====  ==========  ===========  ==============
 chain  input       output       flops
@@ -171,12 +171,12 @@ chain  input       output       flops
 3      scan_in[3]  scan_out[3]  2,028
 =====  ==========  ===========  ==============
 
-Every register of the chip is on a chain (8,107 in R18). A chain takes the
+Every register of the chip is on a chain (8,107 in R19). A chain takes the
 falling-edge registers first, then the other domains, and ends on a
 rising-edge register of the core clock. Within a domain the registers of
 each clock gate follow each other. A lockup latch is placed wherever a
 chain passes from one clock domain to another, except after a falling-edge
-register, which gives 8 latches in R18. A reset synchronizer's second stage
+register, which gives 8 latches in R19. A reset synchronizer's second stage
 follows its first directly, so no chain leaves a synchronizer's first stage
 into a lockup latch. The exact lengths of a build are
 printed by the scan stitching stage.
@@ -194,7 +194,7 @@ The tester changes an input no earlier than the scan clock edge at the pin and
 has it settled 10 ns after it, and strobes every output, ``spi_sck`` and
 ``mpx_sck`` included, 10 ns before the next edge. ``scan_en`` and
 ``test_mode`` change only while the scan clock is stopped. The worst slack of
-both scan modes in sign-off on the R18 layout is listed below, in ns.
+both scan modes in sign-off on the R19 layout is listed below, in ns.
 
 =======  ==============  ==============  ==============  ==============
 mode     setup, slow     hold, slow      setup, fast     hold, fast
@@ -208,7 +208,7 @@ capture  +1.762          +0.232          +5.768          +0.056
 ------------------------------------------------------------
 
 The testbench's workload run streams both tuners, runs the background scan,
-one estimate and one switch, and gives the activity for power. On the R18
+one estimate and one switch, and gives the activity for power. On the R19
 layout it draws 15.7 mW at the typical corner (2.0 mW of it in the pads), with
 a worst static drop of 0.18% (2.2 mV) against the limit of 3% on each
 rail. The core ring of 3 um on TopMetal1 and TopMetal2 carries at most
@@ -237,13 +237,14 @@ leads, and a pad moved 10 um toward the die edge.
 
 The kit recommends at least 25 um from a bond pad to the seal ring's EdgeSeal
 shapes for wire bonding (SG13G2 Process Layout Rules, pad rules, Pad.dR).
-Sign-off does not run the kit's extra rules at this die size, so
-``make check-pad-map`` stands for Pad.dR. It measures each of the 56 bond pads'
+A release run of sign-off does not run the kit's extra rules at this die
+size, so ``make check-pad-map`` stands for Pad.dR. It measures each of the 56 bond pads'
 metal edges, 2.1 um outside the passivation opening that the rule names, to
-the inner edge of the EdgeSeal ring in the sealed GDS. In run R18 the least
+the inner edge of the EdgeSeal ring in the sealed GDS. In run R19 the least
 distance was 25.600 um on the west and south sides and 25.840 um on the
-east and north sides. The kit's own rule was run once, in the trial sign-off
-of T2 (run record of release 1.1, section 2), and gave no marker.
+east and north sides. The kit's own rule ran in the trial sign-off of T2
+(run record of release 1.1, section 2) and in the record runs R18 and R19,
+and gave no marker.
 
 ------------------------------------------------------------
 9  Hand-off views
@@ -284,10 +285,10 @@ are compared with the netlist's ports, the timer links the Liberty model of
 each corner into a board netlist with all 36 ports and times a path through
 every data port, and the timer reads the netlist, the SPEF and the SDC of each
 mode and corner and must give sign-off's worst setup and hold slack within 2%
-of the period. The results on the R18 layout are listed below.
+of the period. The results on the R19 layout are listed below.
 
 ===================  ======================================================================
-view                 result on the R18 layout
+view                 result on the R19 layout
 ===================  ======================================================================
 LEF                  a block of 2,109.24 um square with 40 pins, placed at (500, 501) um
 Liberty, 3 corners   36 pins; a timed path through each of the 28 data ports, and none
@@ -295,7 +296,7 @@ Liberty, 3 corners   36 pins; a timed path through each of the 28 data ports, an
 netlist, SPEF, SDC   worst setup and hold slack within 0.003 ns of sign-off's in all three
                      modes at all three corners (limit 0.17 ns in func, 0.8 ns in the scan
                      modes)
-committed views      built from the freeze F1, whose layout R18 rebuilt exactly; R18's
+committed views      built from the freeze F2, whose layout R19 rebuilt exactly; R19's
                      ``rebuilt`` check found them equal (7 of 7 items)
 ===================  ======================================================================
 
@@ -308,14 +309,13 @@ Liberty delay.
 10  Open items
 ------------------------------------------------------------
 
-The chip is signed off: the record run R18 and the release run REL2 gave
-SIGNOFF PASS (doris Release Notes, section 1). ``signoff/pending`` holds
-one row, the core clock's skew of 0.166 ns at the slow corner against the
-specification's 0.150 ns, measured by the project's clock report (doris
-Specification, section 13). The items below concern the hand-off.
+The chip is signed off: the record run R19 and the release run REL3 gave
+SIGNOFF PASS, and every project check of ``make signoff`` passed (doris
+Release Notes, section 1). ``signoff/pending`` holds no row. The items
+below concern the hand-off.
 
 * The Liberty models give ``mpx_sck`` and ``spi_sck`` no arc and leave out the
   exceptions with ``-through`` or ``-to`` (section 9).
-* The kit's extra DRC rules are not run by a release run; the record run
-  R18 ran them with no marker. The IR drop leaves out the pads' own current
+* The kit's extra DRC rules are not run by a release run; the record runs
+  R18 and R19 ran them with no marker. The IR drop leaves out the pads' own current
   (doris Release Notes, section 1.3).

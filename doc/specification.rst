@@ -1196,7 +1196,12 @@ detailed routing. A clock ECO on the routed layout therefore extracts it,
 and each gate branch outside a window of 0.12 ns around the mean arrival of
 all the core clock's sinks, at either corner, takes a tree net in reach, a
 size of its buffer, or, if late, a stronger tree buffer above it; only the
-changed nets are routed again, in up to three passes (run record R10).
+changed nets are routed again, in up to three passes (run record R10). A
+late gate of more than eight registers, whose buffer drives a tree level
+of its own, takes instead a copy beside each tree buffer of that level, on
+the same enables, and its buffer goes, so that its branch has one buffer
+level as the others have. A change is kept only if no sink of the core
+clock then lies further outside the window (run record of S3 to REL3).
 The scan chains take each gate's registers in sequence (section 6).
 
 Skew is the spread of clock arrival over all sinks of a clock (registers and
@@ -1761,10 +1766,10 @@ the sign-off run.
 13  Open items
 ------------------------------------------------------------
 
-The items below are open. The first and the last concern the layout, and
-the others the testbench.
+The items below are open. The first concerns the layout, and the others
+the testbench.
 
-* The margins of section 11 are estimates. Each port's margin on the R18
+* The margins of section 11 are estimates. Each port's margin on the R19
   layout is given in the doris Integration Notes.
 * The chip is built with 2 lanes, where no lane lies past lag +255. The lanes
   left out of the peak search are covered by a correlator-level run at 3 and
@@ -1783,12 +1788,3 @@ the others the testbench.
   gate's mutant is sequentially equivalent to the wrapper with the kit's
   SRAM model, and the properties that the other two rely on hold from the
   first reset on, by induction (the output stage's with scan_en low).
-* The core clock's skew at the slow corner is 0.166 ns in R18, over the
-  0.150 ns target (0.075 ns at the fast corner, and every other clock is
-  within its target). The latest branch is a copy of the quality unit's
-  role 0 total gate: its 12 registers take a tree level of their own below
-  the gate's buffer, and the gate hangs on a leaf that sits behind another
-  leaf. The clock ECO's moves, trading clock pins with early branches and
-  the strongest cells for the branch's own buffers did not bring it under
-  the target (run record of release 1.1, section 5). Gate copies of at most
-  8 registers, or that gate higher in the tree, are the next step.

@@ -234,6 +234,10 @@ open item with its figure and cause (``signoff/pending``, row
 ``clock-skew``). Gate copies of at most 8 registers, or that gate's clock
 pin higher in the tree, are the next step.
 
+The next step was taken after REL2: the run record of S3 to REL3 gives the
+gate copies that the clock ECO now makes for such branches, and the record
+and release runs that followed.
+
 The bench's eleven runs took 90 s together in R18, against the 120 s
 budget that R15 and R16 had missed at 127 s and 130 s before the bench
 simulated the clock gate as a latch and an AND (runs B1 to B4), so the
@@ -251,8 +255,9 @@ report failing as there. The release notes give the views' checksums.
 6. What failed or was not checked
 =================================
 
-* The core clock's skew at the slow corner stays over its target (section
-  5), and S1 and S2 were scratch runs whose changes were not kept.
+* The core clock's skew at the slow corner stayed over its target in R18
+  and REL2 (section 5), and S1 and S2 were scratch runs whose changes were
+  not kept; the run record of S3 to REL3 follows it up.
 * A1, A2 and E1 were judged on builds at 4 threads or at global route, not
   by sign-off; F1, R18 and REL2 judged the result.
 * The ring current of ``make ring-current`` is computed on release 1.0's
