@@ -63,6 +63,11 @@ S2     clock ECO, scratch      +0.485     0          +0.094     -         0     
 R17    whole sign-off, record  -          -          -          -         -      -             r13_release_1_1
 R18    whole sign-off, record  +0.203     0          +0.100     94        0      1,371,989     r13_release_1_1
 REL2   sign-off, release       +0.203     0          +0.100     94        0      1,371,989     r13_release_1_1
+S3b    clock ECO, scratch      +0.487     0          +0.094     -         0      -             r14_clock_skew
+S3c    clock ECO, scratch      +0.486     0          +0.094     -         0      -             r14_clock_skew
+F2     routed, filled GDS      +0.486     0          +0.094     94        0      1,371,920     r14_clock_skew
+R19    whole sign-off, record  +0.203     0          +0.100     94        0      1,371,920     r14_clock_skew
+REL3   sign-off, release       +0.203     0          +0.100     94        0      1,371,920     r14_clock_skew
 =====  ======================  =========  =========  =========  ========  =====  ============  ====================
 
 Hold is the worst at the fast corner in the functional mode, and DRC the
@@ -83,7 +88,11 @@ whose hold was not read), and F1's area is cell and SRAM area as in R12.
 S1 and S2 give the flow's own final report after a changed clock ECO on
 F1's routed database. R17 stopped after its crossings check failed, and
 R18 and REL2 give sign-off's figures with F1's overflow count, their
-layout being F1's.
+layout being F1's. S3b and S3c give the flow's own final report after the
+clock ECO with gate copies on R18's routed database (S3a was stopped in
+the ECO and gives no row); F2 gives the flow's own figures and R19 and
+REL3 sign-off's, all with R18's overflow count and with cell and SRAM area,
+their layout up to detailed routing being R18's.
 R06a and R06b
 refill R05's layout and run sign-off's drc check alone. The scratch
 runs R05S1 to R05S3 give the flow's own slack after routing, which reads
