@@ -311,8 +311,10 @@ Liberty delay.
 
 The chip is signed off: the record run R19 and the release run REL3 gave
 SIGNOFF PASS, and every project check of ``make signoff`` passed (doris
-Release Notes, section 1). ``signoff/pending`` holds no row. The items
-below concern the hand-off.
+Release Notes, section 1). ``signoff/pending`` holds one row, the bench's
+time in the release run (120.4 s against the specification's budget of
+under 120 s), which concerns the testbench. The items below concern the
+hand-off.
 
 * The Liberty models give ``mpx_sck`` and ``spi_sck`` no arc and leave out the
   exceptions with ``-through`` or ``-to`` (section 9).

@@ -9,31 +9,37 @@ doris Release Notes
 1  Release 1.1
 ==============
 
-Release 1.1 is the doris chip as built by the flow from commit 128aad3.
+Release 1.1 is the doris chip as built by the flow from commit 274d9d6.
 It keeps the RTL and the pads of release 1.0 and takes the die from
 4,691,296 um2 to 4,448,893 um2, 5.2% less. Every target of the
-specification is met but one: the core clock's skew at the slow corner. Each margin of the die is
-derived from the kit's rules and the design's measured needs (doris
-Specification, section 8.1), and synthesis no longer keeps constant and
-duplicated registers. The testbench and its stimulus are those of release
-1.0. Release 1.0 is rebuilt from commit 64dc30c.
+specification was met in the record run R19; in the release run REL3 the
+bench's eleven runs took 120.4 s together, over their budget of 120 s,
+which stays an open item (``signoff/pending``, row ``bench-time``). Each margin of the die is derived from the kit's rules
+and the design's measured needs (doris Specification, section 8.1), and
+synthesis no longer keeps constant and duplicated registers. The
+testbench and its stimulus are those of release 1.0. Release 1.0 is
+rebuilt from commit 64dc30c.
 
-The runs below gave the release. Both ran on a clean clone with an empty
+The runs below gave the release. Each ran on a clean clone with an empty
 build folder.
 
 ==========  =======  ==================================================  =================================
 run         commit   command                                             verdict
 ==========  =======  ==================================================  =================================
-R18         59a9f59  ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``    SIGNOFF PASS, 30 checks passed
-REL2        128aad3  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``   SIGNOFF PASS, 31 checks passed
+R19         be94d9e  ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``    SIGNOFF PASS, 30 checks passed
+REL3        274d9d6  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``   SIGNOFF PASS, 31 checks passed
 ==========  =======  ==================================================  =================================
 
-Every project check of ``make signoff`` passed in both but the clock
-report: the core clock's skew at the slow corner is 0.166 ns against the
-specification's 0.150 ns, an open item in ``signoff/pending`` with its
-cause (doris Specification, section 13). R17, an earlier record run of the
-same layout, failed the crossings check on the output FIFO's pointers and
-was stopped; the run record of release 1.1 gives its cause and fix.
+Every project check of ``make signoff`` passed in both, the clock report
+among them. An earlier record and release run of the same die, R18 on
+59a9f59 and REL2 on 128aad3, also gave SIGNOFF PASS, but the clock report
+found the core clock's skew at the slow corner at 0.166 ns against the
+specification's 0.150 ns. The clock ECO then gave the late gates of more
+than eight registers a copy for each tree buffer below them, which brought
+the skew to 0.136 ns; the layout up to detailed routing is unchanged
+(run record of S3 to REL3). R17, a record run before R18, failed the
+crossings check on the output FIFO's pointers and was stopped; the run
+record of release 1.1 gives its cause and fix.
 
 1.1  Release 1.1 against release 1.0
 -------------------------------------
@@ -42,7 +48,7 @@ The figures of both releases are listed below. Each is sign-off's in the
 release run unless a project check is named.
 
 ==============================================  =======================  =======================  =======================
-figure                                          specification            release 1.0 (REL1)       release 1.1 (REL2)
+figure                                          specification            release 1.0 (REL1)       release 1.1 (REL3)
 ==============================================  =======================  =======================  =======================
 die side                                        -                        2,165.94 um              2,109.24 um
 die area                                        <= 4,691,300 um2 (1.1:   4,691,296 um2            4,448,893 um2
@@ -55,12 +61,12 @@ utilization at the floorplan, routed            56% at the freeze        55.7%, 
 setup, func, slow corner, 8.503 ns              >= 0                     +0.617 ns                +0.203 ns
 hold, func, fast corner                         >= 0                     +0.097 ns                +0.100 ns
 setup and hold, shift and capture, 25 MHz       >= 0                     +1.861 ns, +0.079 ns     +1.762 ns, +0.056 ns
-clk_core skew (``make clock-report``)           0.150 ns                 0.109 ns, 0.048 ns       0.166 ns, 0.075 ns (open)
+clk_core skew (``make clock-report``)           0.150 ns                 0.109 ns, 0.048 ns       0.136 ns, 0.059 ns
 static IR drop                                  3% per rail              0.17%                    0.18%
 power on the workload, typical                  recorded                 15.5 mW                  15.7 mW
 GatPoly and Activ density                       >= 15%, >= 35%           15.52%, 40.37%           16.10%, 36.48%
 one delay estimate, 2 lanes                     <= 132,000 cycles        131,103 cycles           131,103 cycles
-bench runs, all together                        120 s                    114 s                    117 s (90 s in R18)
+bench runs, all together                        120 s                    114 s                    120.4 s (not met; 98 s in R19)
 coverage, lines and branches                    90%                      96.7%, 95.5%             96.7%, 95.5%
 mutants, all and control                        85%, 70%                 96.7%, 90%               96.7%, 90%
 DRC of the sealed, filled GDS, LVS              clean                    clean                    clean
@@ -69,7 +75,7 @@ DRC of the sealed, filled GDS, LVS              clean                    clean  
 1.2  Views
 ----------
 
-``make views`` in REL2 built the views below (``build/doris/views``,
+``make views`` in REL3 built the views below (``build/doris/views``,
 manifest ``manifest.txt``). The LEF, Liberty and SDC files are committed
 under ``views/``, and sign-off's ``rebuilt`` check compared them with those
 built.
@@ -77,37 +83,37 @@ built.
 ==========================  ===========  ================================================================
 file                        bytes        SHA-256
 ==========================  ===========  ================================================================
-doris_chip.gds              163,776,870  4c7dd7edd7d08350c0e2f5f626c6919a742d1a46e370f40c424e8ed365b10101
-doris_chip.v                7,314,743    100173cf3a59e3c1539412cc56badd1dc7d41bac6fcebdc58b9f0a04f47cabd5
-doris_chip_physical.v       12,887,197   f0d2a962a47a7c64961f6a59d19600dfb781722cad16208a65687f6b55a871c9
-doris_chip.lef              11,857       f6109143c567188646f33a3eca7b98d6fb2ed5ab2cb8ae716092d6a779a43603
-doris_chip_slow.spef        56,038,088   49c710efec937e3bea92cd9bccd7c89beaca11c4e05a727ea422a25f345a35b3
-doris_chip_typ.spef         56,038,085   ffb19d625aea77b221da7eb77dd3906ce6454009483c5078dcd75c428395ca1b
-doris_chip_fast.spef        56,038,088   b611b405c2545760d0926fc33f8d1a140f80adae0a53117099dcac3eb5653048
-doris_chip_slow.lib         76,442       a8158ac7893f69ea95cfec712446e3fae469fea533ff4fc19ac80f579dd1e83f
-doris_chip_typ.lib          75,617       4904c6c2636719ff8643c01a8fb9ec0adbc27eb63ae1bb14a29fd042df2458e1
-doris_chip_fast.lib         75,839       42619656606561db3a1f71fdd8873aaed743aa53561d500e2ed64d74baf0f1cd
-doris_chip_func.sdc         12,571       b46a955ceaa4d2287c6f5e9efc8ffe0fa713ddf89131fa8d904b27683c0cde9f
-doris_chip_shift.sdc        10,663       bead6cf8dc1092041b0356bb011bb787033350cc25e759554b17839c5a127aa3
-doris_chip_capture.sdc      10,663       f9f0087071e9118b74770f40c1d4c7a0bd72afdbe9a0b47db8cb89643ca5883b
+doris_chip.gds              163,793,350  c3445b0ddcc258cebe6cb07d8019fed08395c97069a66c8c39d58249835a0553
+doris_chip.v                  7,314,759  032b7d485e6a2c435f86838bb62e5a4bfdd17fc7dc7867123f2b932c131397b5
+doris_chip_physical.v        12,888,026  ff7f7b98e492cc571142a72b65a4f115f6abae5750cb77565f78a07130fb13a2
+doris_chip.lef                   11,857  f6109143c567188646f33a3eca7b98d6fb2ed5ab2cb8ae716092d6a779a43603
+doris_chip_slow.spef         56,048,312  546ac5d2ba89337e91979007d2c44a60abb2790e277918011598b37cf18612b4
+doris_chip_slow.lib              76,440  439379509c624e76554bbbd257ad32bc0d8528b18e0c0221ab5f6b660aed8733
+doris_chip_typ.spef          56,048,309  477d2f51d380897c670b58e6d0864340990feccbe04963bca00cd93141ade972
+doris_chip_typ.lib               75,634  939cec977ebb29e1a7acd397fb13952fe1c7f947ad73b301d15e00d2f4ed8eff
+doris_chip_fast.spef         56,048,312  45b15f18108cd897af371974671ca27fe826611d7d245a5b8faea8bdb9058538
+doris_chip_fast.lib              75,827  3ba00f12fc0607ecfe70c2553bd3e612b725ed9efc4337ebe62b7c3b03f1c927
+doris_chip_func.sdc              12,571  b46a955ceaa4d2287c6f5e9efc8ffe0fa713ddf89131fa8d904b27683c0cde9f
+doris_chip_shift.sdc             10,663  bead6cf8dc1092041b0356bb011bb787033350cc25e759554b17839c5a127aa3
+doris_chip_capture.sdc           10,663  f9f0087071e9118b74770f40c1d4c7a0bd72afdbe9a0b47db8cb89643ca5883b
 ==========================  ===========  ================================================================
 
 Sign-off's ``rebuilt`` check found the committed LEF, Liberty and SDC files
 equal to those built (7 of 7 items), and ``make check-views`` read each view
 back within 0.003 ns of sign-off's worst setup and hold slack in every mode
-and corner. The record check of REL2 found its main figures within 2% of
-R18's (16 of 16 items).
+and corner. The record check of REL3 found its main figures within 2% of
+R19's (16 of 16 items).
 
 1.3  What was run and what was not
 ----------------------------------
 
 Run for the release: the whole flow from RTL to the sealed, filled GDS, the
 hand-off views, every project check of ``make signoff`` and every sign-off
-check. The record run R18 also ran the kit's extra DRC rules, Pad.dR among
-them, with no marker. Not run or not met:
+check. The record run R19 also ran the kit's extra DRC rules, Pad.dR among
+them, with no marker, as R18 had. Not run or not met:
 
-* the core clock's skew target at the slow corner (0.166 ns against 0.150
-  ns, ``make clock-report``);
+* the bench's time in REL3: 120.4 s for the eleven runs against the budget
+  of under 120 s (98 s in R19, 90 s in R18, 117 s in REL2);
 * the kit's extra DRC rules in the release run itself, which sign-off leaves
   out for a release of over 10,000 cells;
 * 806 DRC markers where a bond pad meets its I/O cell (Pad.fR rules), which

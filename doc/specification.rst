@@ -1788,3 +1788,7 @@ the testbench.
   gate's mutant is sequentially equivalent to the wrapper with the kit's
   SRAM model, and the properties that the other two rely on hold from the
   first reset on, by induction (the output stage's with scan_en low).
+* The bench's eleven runs took 120.4 s together in the release run REL3,
+  over the budget of under 120 s of section 12; the same locked bench took
+  98 s in the record run R19 and 90 s in R18, so the figure depends on what
+  runs beside it in a whole sign-off run.

@@ -9,23 +9,27 @@ audio, aligns and level-matches the new path and crossfades onto it under a
 mute ramp. It is one flat chip in IHP SG13G2 at 117.6 MHz: a 56-pad ring,
 seven single-port SRAMs and the standard cells, signed off as one database.
 
-![doris routed, run R18](doc/images/doris_routed.png)
+![doris routed, run R19](doc/images/doris_routed.png)
 
-The picture is the routed layout of run R18 (`runs/r13_release_1_1.rst`),
+The picture is the routed layout of run R19 (`runs/r14_clock_skew.rst`),
 made by `make picture`: cells, SRAMs, Metal4 to TopMetal2 and the pad ring.
 
-**Status: release 1.1, signed off, with one target open.** Release 1.1 keeps the function and the
+**Status: release 1.1, signed off; one target missed in the release run.** Release 1.1 keeps the function and the
 pads of release 1.0 and takes the die from 4,691,296 um2 to 4,448,893 um2
 (5.2% less): each margin of the die is now derived from
 the kit's rules and the design's measured needs, and synthesis no longer
-keeps constant and duplicated registers. The record run R18
+keeps constant and duplicated registers. The record run R19
 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 59a9f59) gave SIGNOFF PASS with 30 checks passed, and the release
-run REL2 (`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean
-checkout of commit 128aad3) gave SIGNOFF PASS with 31 checks passed, the
-record comparison included. Of the project's own checks in
-`make signoff`, only the clock report failed: the core clock's skew is
-0.166 ns at the slow corner against 0.150 ns (open items). The release notes are
+commit be94d9e) gave SIGNOFF PASS with 30 checks passed, and the release
+run REL3 (`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean
+checkout of commit 274d9d6) gave SIGNOFF PASS with 31 checks passed, the
+record comparison included. Every project check of `make signoff` passed
+in both, the clock report among them: the core clock's skew is 0.136 ns
+at the slow corner against 0.150 ns. Every target of the specification was
+met in R19; in REL3 the bench's eleven runs took 120.4 s together against
+the budget of under 120 s (98 s in R19), which stands as an open item. An earlier record and release of the
+same die (R18, REL2) had missed the skew target at 0.166 ns; the clock ECO's
+gate copies closed it (`runs/r14_clock_skew.rst`). The release notes are
 in `doc/release.rst`. Release 1.0 is rebuilt from commit 64dc30c.
 
 ## Freeze
@@ -34,7 +38,7 @@ The RTL of release 1.0 is unchanged in release 1.1; the testbench and its
 stimulus are locked. The freeze of each release is listed below, with the
 first freeze (R05, 4 lanes, 15 clock gates).
 
-| item | R05 | release 1.0 (R07) | release 1.1 (F1) |
+| item | R05 | release 1.0 (R07) | release 1.1 (F1, F2) |
 |---|---|---|---|
 | synthesized cells (sign-off count) | 59,356 | 45,293 | 44,937 |
 | register bits in the netlist | 8,623 | 8,214 | 8,107 |
@@ -48,49 +52,56 @@ first freeze (R05, 4 lanes, 15 clock gates).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). R18 is the
-record run of release 1.1 on commit 59a9f59; REL2 repeated it as the
-release run, and F1 is the freeze build of the same layout.
+Each figure names the run that made it (records in `runs/`). R19 is the
+record run of release 1.1 on commit be94d9e; REL3 repeated it as the
+release run. F1 is the freeze of release 1.1, and F2 is F1's layout with
+the clock ECO of `runs/r14_clock_skew.rst`, which R19 rebuilt exactly.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C with 5% OCV, func | 8.503 ns, setup slack >= 0 | +0.203 ns at sign-off | R18 |
-| hold at the fast corner, func | >= 0 | +0.100 ns at sign-off | R18 |
-| shift and capture at 25 MHz | setup and hold >= 0 | setup +1.762 ns slow, hold +0.056 ns fast | R18 |
-| one delay estimate at 2 lanes | <= 132,000 cycles | 131,103 cycles (`FIGURE estimate_cycles`) | R18, bench workload run |
-| size | planned size, the synthesized count at freeze | 44,937 synthesized cells (sign-off count); by unit in doc/synth_area.rst | R18 |
-| die area | <= 4,691,300 um2 (release 1.0's outline); release 1.1's goal <= 4,500,000 um2 | 4,448,893 um2, 2,109.24 um square | R18 |
+| core clock, slow corner 1.08 V 125 C with 5% OCV, func | 8.503 ns, setup slack >= 0 | +0.203 ns at sign-off | R19 |
+| hold at the fast corner, func | >= 0 | +0.100 ns at sign-off | R19 |
+| shift and capture at 25 MHz | setup and hold >= 0 | setup +1.762 ns slow, hold +0.056 ns fast | R19 |
+| one delay estimate at 2 lanes | <= 132,000 cycles | 131,103 cycles (`FIGURE estimate_cycles`) | R19, bench workload run |
+| size | planned size, the synthesized count at freeze | 44,937 synthesized cells (sign-off count); by unit in doc/synth_area.rst | R19 |
+| die area | <= 4,691,300 um2 (release 1.0's outline); release 1.1's goal <= 4,500,000 um2 | 4,448,893 um2, 2,109.24 um square | R19 |
 | die margins | derived from the kit's rules and measured needs | ring 10 um, gap 10 um, seal allowance 62 um (doc/specification.rst, section 8.1) | F1 |
-| bond pad to EdgeSeal | >= 25 um (Pad.dR) | 25.6 um at least; the kit's extra rules gave no marker | R18, `make check-pad-map` |
-| starting utilization | 56% | 55.7% at the floorplan, 65.8% routed; growth by kind in doc/util_growth.rst | R18 |
-| GatPoly and Activ density | >= 15%, >= 35% | 16.10%, 36.48% | R18 |
-| pads | 56 in a 56-lead QFN, 14 a side | 56 (36 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS) | R18 |
-| scan | four balanced chains | 2,026 to 2,028 flops, 8 lockup latches, shift test passes on the routed netlist | R18, `make check-scan` |
-| clock gating | throughout | 7,120 of 8,107 register bits behind 235 gates | R18, `make gating-report` |
-| power on the workload | recorded | 15.7 mW (15.5 mW in release 1.0) | R18 |
-| static IR drop | 3% per rail | 0.18% (2.2 mV) on the worse rail | R18 |
-| clock skew, clk_core | 0.150 ns | 0.166 ns slow (not met), 0.075 ns fast | R18, `make clock-report` |
-| clock skew and insertion, other clocks | 0.150 ns, 1.9 to 4.0 ns | met, skew 0.044 to 0.122 ns slow | R18 |
-| clock-domain crossings | every one listed | 11 of 11 items, capture mode included | R18 |
-| bench runs | all pass, under 120 s together | 11 of 11 pass, 90 s together in R18, 117 s in REL2 | R18, REL2 |
-| coverage | 90% of lines and branches | 96.7% of lines, 95.5% of branches | R18 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 90%, 3 survivors, each proved to change no output | R18; `make check-survivors` |
-| router DRC, antennas, LVS | clean | 0, 0, LVS 26 of 26 items | R18 |
-| extracted parasitics | every net | 3 of 3 items | R18 |
-| DRC of the sealed, filled GDS | clean | 3 of 3 items, every deck | R18 |
-| hand-off views | rebuilt equal to the committed ones | 7 of 7 items; read back within 0.003 ns of sign-off | R18 |
+| bond pad to EdgeSeal | >= 25 um (Pad.dR) | 25.6 um at least; the kit's extra rules gave no marker | R19, `make check-pad-map` |
+| starting utilization | 56% | 55.7% at the floorplan, 65.8% routed; growth by kind in doc/util_growth.rst | R19 |
+| GatPoly and Activ density | >= 15%, >= 35% | 16.10%, 36.48% | R19 |
+| pads | 56 in a 56-lead QFN, 14 a side | 56 (36 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS) | R19 |
+| scan | four balanced chains | 2,026 to 2,028 flops, 8 lockup latches, shift test passes on the routed netlist | R19, `make check-scan` |
+| clock gating | throughout | 7,120 of 8,107 register bits behind 235 gates | R19, `make gating-report` |
+| power on the workload | recorded | 15.7 mW (15.5 mW in release 1.0) | R19 |
+| static IR drop | 3% per rail | 0.18% (2.2 mV) on the worse rail | R19 |
+| clock skew, clk_core | 0.150 ns | 0.136 ns slow, 0.059 ns fast (0.166 ns slow in R18) | R19, `make clock-report` |
+| clock skew and insertion, other clocks | 0.150 ns, 1.9 to 4.0 ns | met, skew 0.044 to 0.122 ns slow | R19 |
+| clock-domain crossings | every one listed | 11 of 11 items, capture mode included | R19 |
+| bench runs | all pass, under 120 s together | 11 of 11 pass; 98 s together in R19, 120.4 s in REL3 (not met there) | R19, REL3 |
+| coverage | 90% of lines and branches | 96.7% of lines, 95.5% of branches | R19 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 90%, 3 survivors, each proved to change no output | R19; `make check-survivors` |
+| router DRC, antennas, LVS | clean | 0, 0, LVS 26 of 26 items | R19 |
+| extracted parasitics | every net | 3 of 3 items | R19 |
+| DRC of the sealed, filled GDS | clean | 3 of 3 items, every deck | R19 |
+| hand-off views | rebuilt equal to the committed ones | 7 of 7 items; read back within 0.003 ns of sign-off | R19 |
 
 ## Open items
 
-`signoff/pending` holds one row, `clock-skew`.
+`signoff/pending` holds one row, `bench-time`.
 
-- The core clock's skew at the slow corner is 0.166 ns against 0.150 ns
-  (0.109 ns in release 1.0). The latest branch, copy 4 of the quality
-  unit's role 0 total gate, has 12 registers and so a tree level of its
-  own below the gate's buffer, and hangs on a leaf behind another leaf.
-  The clock ECO's moves and two further ECO changes (runs S1 and S2) did
-  not bring it under the target; gate copies of at most 8 registers are
-  the next step (run record of release 1.1, section 5).
+- The bench's eleven runs took 120.4 s together in the release run REL3,
+  against the specification's budget of under 120 s. The same locked bench
+  took 90 s in R18, 117 s in REL2 and 98 s in R19: the figure depends on
+  what runs beside it in a whole sign-off run. The bench is locked for this
+  release; the clock gate's plain model for simulation is the change made
+  outside it (runs B1 to B4).
+
+- The core clock's skew at the slow corner is 0.136 ns against 0.150 ns in
+  R19, 14 ps inside the target (0.109 ns in release 1.0). The clock ECO
+  reached it by giving late gates of more than eight registers a copy for
+  each tree buffer below them; the late end is now a leaf of the ungated
+  tree and one such gate whose clock net had no room for a copy
+  (`runs/r14_clock_skew.rst`).
 - Three mutants survive the draw although both rates pass: the output
   stage's setup state match, the correlator's start match held at 1 and
   rank list 1's read gate held open. No bench run can kill them, since each
@@ -101,9 +112,10 @@ release run, and F1 is the freeze build of the same layout.
   The mutants themselves stay in sign-off's draw as survivors.
 - The bench simulates the clock gate as a latch and an AND, which
   `make check-clock-gate` proves equal to the kit cell; every other reader
-  takes the kit cell. The eleven runs took 90 s together in R18 and 117 s
-  in REL2, against 127 s and 130 s in R15 and R16 before; the figure varies
-  with the machine's load, and the margin to the 120 s budget is small.
+  takes the kit cell. The eleven runs took 90 s together in R18, 117 s in
+  REL2, 98 s in R19 and 120.4 s in REL3, against 127 s and 130 s in
+  R15 and R16 before; the figure varies with the machine's load, and the
+  margin to the 120 s budget is small.
 
 ## Use
 
