@@ -28,7 +28,7 @@ REL3   274d9d6  release run, ``make signoff``, ``--release``      SIGNOFF PASS, 
 =====  =======  ================================================  ==========================================================
 
 S3a to S3c are scratch runs of the clock ECO and final stages on a copy of
-R18's build folder, each followed by ``make clock-report`` at both corners;
+R18's build folder, with the ECO changed in a working copy of 2616a78, each followed by ``make clock-report`` at both corners;
 F2 is ``make gds THREADS=8`` and ``make views`` on the same copy once the
 change was committed. S3c and F2 wrote the same layout (the DEF's checksum
 is equal).
@@ -71,10 +71,11 @@ takes the buffer out, and moves the original beside the nearest tree
 buffer: each branch then has one buffer level. Seven late branches took
 copies; the latest end came down from 1.765 to 1.736 ns, but the skew was
 0.157 ns. The copy of the quality branch joined its original's tree net,
-whose extra load and wire made 56 registers on another branch of that net
-0.04 ns later, and a clock pin that the ECO moved off another net made
-four tree leaves 0.038 ns earlier (1.579 ns, the new early end): the ECO
-judged each change by the branch it was made for only.
+whose extra load and wire made the seven tree leaves of another branch of
+that net, 56 registers, 0.04 ns later, and four leaves of the ungated tree
+came 0.038 ns earlier (1.579 ns, the new early end). The ECO judged each
+change by the branch it was made for only; which change moved those four
+leaves was not traced further.
 
 S3c keeps the copies and changes how they are judged and placed:
 
@@ -97,7 +98,7 @@ The ECO of S3c ran its three passes on R18's routed database. It gave
 six gates copies (the quality unit's role 0 total gate copy 4 and job
 gate copy 2, the sorter's fetch gate, the second history's capture gate
 copy 2, filter A's accumulator gate copy 5 and the first audio path's
-ring gate copy 2), moved six gates' clock pins, upsized four tree buffers
+ring gate copy 2), moved five gates' clock pins, upsized four tree buffers
 and resized four gate buffers; the core clock went from 464 to 470 gates,
 and the equivalence check joined 242 copies to their originals (236 in
 R18). At the slow corner the early end is now the two tree leaves of
