@@ -137,9 +137,10 @@ load_ff = 10000.0
 figure = "bench_estimate_cycles"
 max    = 132000
 
-# the square die that the core at 56% utilization gives at the RTL freeze
-# of two lanes and clock gating throughout, with its power ring, pad ring,
-# bond pads and seal ring (2,165.94 um a side)
+# the square die of release 1.1: the core at 56% utilization of the
+# synthesized cells and macros, with the margins that the kit's rules
+# give for the power ring, routing gap, pads, bond pads and seal ring
+# (2,109.24 um a side)
 [[goal]]
 figure = "die_area_um2"
-max    = 4691300
+max    = 4448900
