@@ -90,7 +90,8 @@ clock in frame  tun?_fs  tun?_sd
 
 At 29.184 MHz the frame rate is 912 kHz. A frame sync seen at any clock other
 than clock 0 restarts the frame at that clock, and the frame in progress is
-lost. Clocks between frames with ``tun?_fs`` at 0 are ignored, so the tuner can
+lost. Release 1.2 counts such losses in ``FRAME_ERR`` (section 8.2) by the rule
+of the doris Specification, section 2.1. Clocks between frames with ``tun?_fs`` at 0 are ignored, so the tuner can
 leave gaps between frames.
 
 3.2  Word delivery
@@ -399,15 +400,19 @@ range          owner             contents
 The global registers of the register file are listed below. Reset values
 apply after ``rst_n``. No soft reset changes them.
 
-=======  ======  ======  ==========  ===================================
-address  name    access  reset       contents
-=======  ======  ======  ==========  ===================================
-0x0000   ID      RO      0x444F0100  chip identification
-0x0001   CTRL    RW      0x00000000  scan run, MPX enable, soft resets
-0x0002   STATUS  RO      0x00000000  states of the units
-0x0003   IRQ     W1C     0x00000000  interrupt events
-0x0004   IRQ_EN  RW      0x00000000  interrupt enables, same bits as IRQ
-=======  ======  ======  ==========  ===================================
+=======  =========  ======  ==========  ===================================
+address  name       access  reset       contents
+=======  =========  ======  ==========  ===================================
+0x0000   ID         RO      0x444F0100  chip identification
+0x0001   CTRL       RW      0x00000000  scan run, MPX enable, soft resets
+0x0002   STATUS     RO      0x00000000  states of the units
+0x0003   IRQ        W1C     0x00000000  interrupt events
+0x0004   IRQ_EN     RW      0x00000000  interrupt enables, same bits as IRQ
+0x0005   FRAME_ERR  RW      0x00000000  frame sync errors of each tuner
+=======  =========  ======  ==========  ===================================
+
+``FRAME_ERR`` is new in release 1.2. In release 1.1 address 0x0005 reads 0
+and ignores writes.
 
 The bits of ``CTRL`` are listed below. The bits not listed read 0.
 
@@ -456,6 +461,41 @@ bit  name            set when
 8    FIFO_SLIP       the output FIFO runs empty or full
 9    PI_FOUND        a PI code is found
 ===  ==============  ========================================
+
+``FRAME_ERR`` counts the frame sync errors of each tuner, which the doris
+Specification, section 2.1, defines. Its bits are listed below.
+
+=====  =====  ===================================  ==========================================
+bits   name   read                                 write
+=====  =====  ===================================  ==========================================
+7:0    ERR_A  errors of tuner A, held at 255       subtracted from ``ERR_A`` when bit 16 is 1
+15:8   ERR_B  errors of tuner B, held at 255       subtracted from ``ERR_B`` when bit 17 is 1
+16     SUB_A  0                                    1 subtracts bits 7:0 from ``ERR_A``
+17     SUB_B  0                                    1 subtracts bits 15:8 from ``ERR_B``
+31:18  \-     0                                    ignored
+=====  =====  ===================================  ==========================================
+
+To clear the counts without losing an error, the host reads ``FRAME_ERR`` and
+writes the value that it read back with bits 16 and 17 set. Errors counted
+between the read and the write stay in the counts. A count can change by an
+error and a subtracting write in the same core cycle, where a subtracting write
+is a write of ``FRAME_ERR`` with that count's bit (16 or 17) at 1. A read, or a
+write with that bit at 0, leaves the count as if there were no access. With n
+the count before the cycle and w the written byte, the outcomes are listed
+below. A read returns the count before the cycle in which it is served.
+
+=========================  =====  ===============================================
+subtracting write          error  count after the cycle
+=========================  =====  ===============================================
+no                         no     n
+no                         yes    n + 1, or 255 when n is 255
+yes                        no     n - w, or 0 when w > n
+yes                        yes    (n - w, or 0 when w > n) + 1, at most 255
+=========================  =====  ===============================================
+
+The counts are reset only by ``rst_n``. A soft reset of a tuner or of the core
+datapath keeps them, and an access in the first cycle after any reset ends is
+served as at any other time.
 
 8.3  Quality unit
 ============================================================

@@ -210,7 +210,8 @@ clock. A frame starts at any bit whose registered frame sync is 1, and the 32
 bits are I[15] to I[0] and Q[15] to Q[0]. On the edge after the 32nd bit the
 word {I, Q} is loaded into a held register and a toggle flips. The word then
 stays unchanged for at least 32 clocks. A frame sync at any other bit restarts
-the frame, and the frame in progress is lost. No count of these errors is kept.
+the frame, and the frame in progress is lost. Release 1.2 counts these losses
+as frame sync errors, as described below. Release 1.1 keeps no count.
 
 The word handoff on the core side passes the toggle through a two-stage
 synchronizer and takes the held word when the synchronized toggle differs from
@@ -225,6 +226,49 @@ the domain out of reset, and for 3 cycles after that and after the core
 datapath reset. Its last-seen value follows the synchronized toggle meanwhile.
 A word whose toggle flips while the handoff is unarmed is dropped, so words
 are lost across a reset but never invented or repeated.
+
+A restart is a registered frame sync that arrives while a frame is in
+progress. The receiver keeps a bit ``restarted``, which a restart sets and the
+end of a frame clears. A restart is counted as a frame sync error only while
+``restarted`` is 0, so a run of restarts with no complete frame between them is
+one error. With frames back to back, as the tuner sends them, this counts one
+error for each loss: a stray sync cuts frame N short, and the true sync of
+frame N + 1 then cuts the stray frame short, which held no tuner word. The
+cases are listed below.
+
+====================================================  ======  ==========
+frame syncs seen by the receiver                      errors  words lost
+====================================================  ======  ==========
+one at clock 0 of each frame, frames back to back     0       0
+one at clock 0 after a gap with no frame in progress  0       0
+an extra one at clock k (1 to 31) of frame N          1       1
+an extra one at clocks k and k + 1 of frame N         1       1
+an extra one in frame N and another in frame N + 1    1       2
+an extra one in frame N and another in frame N + 2    2       2
+====================================================  ======  ==========
+
+Each error flips the error toggle ``err_toggle``. The word handoff passes it
+through a synchronizer of its own, armed as for the word toggle, and sends a
+one-cycle error pulse to the register file 3 to 4 core cycles after the toggle
+flips. The register file adds the pulse to ``FRAME_ERR.ERR_A`` or
+``FRAME_ERR.ERR_B`` (doris Interface Specification, section 8.2). Two errors
+are at least 33 tuner clocks apart, because only a frame end clears
+``restarted``, at least 31 clocks after the restart that set it. Every error is
+therefore counted at any tuner clock up to 117.6 MHz, the highest at which the
+datapath takes every word. An error whose toggle flips while the handoff is
+unarmed is lost, as a word is. What each reset alone does to the errors is
+listed below.
+
+=========  ================================  ============  ===================================================
+reset      ``restarted``, ``err_toggle``     counts        errors in flight
+=========  ================================  ============  ===================================================
+SRST_TUNx  cleared in that tuner's receiver  kept          lost if the pulse has not reached the register file
+                                                           when the request is written, the cleared toggle
+                                                           counts nothing
+SRST_CORE  kept                              kept          lost from the request until 3 core cycles after
+                                                           the release, none is invented
+rst_n      cleared                           cleared to 0  lost
+=========  ================================  ============  ===================================================
 
 A watchdog in the register file counts core cycles since the last word of each
 tuner. After 4,095 cycles (34.8 us, about 32 frames) without a word it clears
@@ -243,12 +287,18 @@ clock             bits  registers                           gate enable, or reas
 ``u_frame_gate``  37    tuner_rx: shift, bit_count, active  registered frame sync, or a frame in progress
 ``u_word_gate``   32    tuner_rx: word                      end of frame
 tuner clock       2     tuner_rx: fs_in, sd_in              port registers, loaded every cycle
-tuner clock       1     tuner_rx: word_toggle               crossing toggle
+tuner clock       2     tuner_rx: word_toggle, err_toggle   crossing toggles
+tuner clock       1     tuner_rx: restarted                 below 8 bits
 ``u_word_gate``   32    word_handoff: word                  synchronized toggle changed, handoff armed
-core clock        2     word_handoff: u_toggle_sync         synchronizer
-core clock        2     word_handoff: toggle_seen, valid    loaded every cycle
+core clock        4     word_handoff: u_toggle_sync,        synchronizers
+                        u_err_sync
+core clock        4     word_handoff: toggle_seen, valid,   loaded every cycle
+                        err_seen, frame_error
 core clock        2     word_handoff: settle                below 8 bits
 ================  ====  ==================================  =============================================
+
+In release 1.1 the receiver has no ``err_toggle`` or ``restarted`` and the
+handoff has no ``u_err_sync``, ``err_seen`` or ``frame_error``.
 
 2.2  Channel filter
 ============================================================
@@ -959,6 +1009,10 @@ u_regs  u_irq_enable_gate    ``IRQ_EN``                        10    write of ``
 u_regs  u_irq_gate           ``IRQ``                           10    interrupt event or write of ``IRQ``
 u_regs  u_tuna_idle_gate     tuner A watchdog                  12    tuner A word, or count below the limit
 u_regs  u_tunb_idle_gate     tuner B watchdog                  12    tuner B word, or count below the limit
+u_regs  u_err_a_gate         ``FRAME_ERR.ERR_A``               8     tuner A error with the count below 255,
+                                                                     or a write that subtracts from it
+u_regs  u_err_b_gate         ``FRAME_ERR.ERR_B``               8     tuner B error with the count below 255,
+                                                                     or a write that subtracts from it
 u_ring  free clock           command frame and toggle          49    crossing sources
 u_ring  free clock           frame state and error toggle      14    banks under 8 bits
 u_ring  free clock           response synchronizer             2     synchronizer
@@ -969,7 +1023,8 @@ u_regs  free clock           state and flags                   6     banks under
 u_regs  free clock           unit requests and status pins     16    loaded every cycle
 ======  ===================  ================================  ====  ========================================
 
-In all, 140 bits sit behind 6 gates and 146 bits run on a free clock.
+In all, 156 bits sit behind 8 gates and 146 bits run on a free clock. Release
+1.1 has no ``FRAME_ERR`` and its two gates, so 140 bits sit behind 6 gates.
 
 2.15  Clocks and resets
 ============================================================
