@@ -4,13 +4,17 @@
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
-THREADS      ?= 4
+# The router's results depend on its thread count, and release 1.1 was
+# signed off at 8, so every level is built at 8 whatever the command line
+# gives; the ECO of release 1.2 must start from exactly that database.
+override THREADS := 8
 SIGNOFF_CFG  := signoff/doris.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco1.mk
 
 .DEFAULT_GOAL := all
 
