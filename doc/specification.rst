@@ -262,9 +262,9 @@ listed below.
 =========  ================================  ============  ===================================================
 reset      ``restarted``, ``err_toggle``     counts        errors in flight
 =========  ================================  ============  ===================================================
-SRST_TUNx  cleared in that tuner's receiver  kept          lost if the pulse has not reached the register file
-                                                           when the request is written, the cleared toggle
-                                                           counts nothing
+SRST_TUNx  cleared in that tuner's receiver  kept          lost if the handoff is unarmed before its pulse,
+                                                           2 core cycles after the request is written, the
+                                                           cleared toggle counts nothing
 SRST_CORE  kept                              kept          lost from the request until 3 core cycles after
                                                            the release, none is invented
 rst_n      cleared                           cleared to 0  lost
