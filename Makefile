@@ -12,13 +12,18 @@ SIGNOFF_CFG  := signoff/doris.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
+# The level checks judge one level's build: doris by default, the ECO's
+# with LEVEL_DIR=build/doris_eco1 FINAL_STAGE=6_final (see flow/eco1.mk).
+LEVEL_DIR    ?= $(FLOW_DIR)
+FINAL_STAGE  ?= 14_final
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco1.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci bench coverage mutants early equiv four-state check-scan check-scan-case gating-report picture signoff clean \
+.PHONY: all ci bench eco1-bench eco1-early coverage mutants early equiv four-state check-scan check-scan-case gating-report picture signoff clean \
         check-survivors check-survivors-case check-clock-gate check-clock-gate-case ring-current \
         check-correlator check-correlator-case check-rds check-rds-case check-rds-chip
 
@@ -37,8 +42,9 @@ coverage:
 mutants:
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/mutants --only mutants
 
+# FOUR_STATE_DESIGN, when given, holds the design's files (a netlist)
 four-state:
-	SIMULATOR_COMMAND="$(SIMULATOR_COMMAND)" python3 scripts/four_state_reset.py
+	SIMULATOR_COMMAND="$(SIMULATOR_COMMAND)" python3 scripts/four_state_reset.py $(if $(FOUR_STATE_DESIGN),--rtl $(FOUR_STATE_DESIGN))
 	SIMULATOR_COMMAND="$(SIMULATOR_COMMAND)" python3 scripts/four_state_reset.py --self-test
 
 # ----------------------------------------------------------------------
@@ -52,8 +58,8 @@ KIT_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(foreach macro,$(FLOW_SRAMS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 SCAN_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
-SCAN_LOG     := $(FLOW_DIR)/7_scan_stitch.log
-SCAN_DIR     := $(FLOW_DIR)/scan_shift
+SCAN_LOG     ?= $(FLOW_DIR)/7_scan_stitch.log
+SCAN_DIR     := $(LEVEL_DIR)/scan_shift
 
 # $(call scan_files,NETLIST,LIST): simulator file list with the chain lengths
 # that the stitching stage reported
@@ -190,20 +196,22 @@ check-rds-chip:
 # Layout picture for the README
 # ----------------------------------------------------------------------
 
-picture: $(FLOW_DIR)/final/$(FLOW_TOP).def
-	THREADS=$(THREADS) BUILD_DIR=$(FLOW_DIR) PICTURE_DEF=$< \
-	PICTURE_PNG=$(FLOW_DIR)/picture.png QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1
-	convert $(FLOW_DIR)/picture.png -resize 480x480 -colors 128 doc/images/doris_routed.png
+PICTURE_FILE ?= doc/images/doris_routed.png
+
+picture: $(LEVEL_DIR)/final/$(FLOW_TOP).def
+	THREADS=$(THREADS) BUILD_DIR=$(LEVEL_DIR) PICTURE_DEF=$< \
+	PICTURE_PNG=$(LEVEL_DIR)/picture.png QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit scripts/layout_picture.tcl > $(LEVEL_DIR)/picture.log 2>&1
+	convert $(LEVEL_DIR)/picture.png -resize 480x480 -colors 128 $(PICTURE_FILE)
 
 # ----------------------------------------------------------------------
 # Pad map against the GDS
 # ----------------------------------------------------------------------
 
 export PYTHON_EXE ?= python3
-PAD_MAP_GDS  := $(FLOW_DIR)/final/$(FLOW_TOP)_filled.gds
+PAD_MAP_GDS  := $(LEVEL_DIR)/final/$(FLOW_TOP)_filled.gds
 PAD_MAP_CSV  := doc/pad_map.csv
-PAD_MAP_CASE := $(FLOW_DIR)/pad_map_case
+PAD_MAP_CASE := $(LEVEL_DIR)/pad_map_case
 
 .PHONY: check-pad-map check-pad-map-case
 
@@ -235,13 +243,14 @@ check-pad-map-case: $(PAD_MAP_GDS)
 # Hand-off views
 # ----------------------------------------------------------------------
 
-VIEWS_DIR    := $(FLOW_DIR)/views
+VIEWS_DIR    := $(LEVEL_DIR)/views
+VIEWS_KEPT   ?= views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift capture
-VIEW_FINAL   := $(FLOW_DIR)/final/$(FLOW_TOP)
+VIEW_FINAL   := $(LEVEL_DIR)/final/$(FLOW_TOP)
 
 # $(call view,SETTINGS,LOG): one view in a session of its own
-view = $(1) VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+view = $(1) VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(LEVEL_DIR) FINAL_STAGE=$(FINAL_STAGE) THREADS=$(THREADS) \
     $(call run_router,scripts/views.tcl,$(VIEWS_DIR)/$(2).log) || { grep -h "views:" $(VIEWS_DIR)/$(2).log; false; }
 
 .PHONY: views views-update check-views
@@ -253,10 +262,10 @@ view = $(1) VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
 # extractor, as sign-off's do. Its rules are nominal: the slow corner's SPEF takes every
 # capacitance 12% higher and the fast corner's 12% lower, through the
 # file's capacitance unit, as the sign-off timing does.
-views: $(FLOW_DIR)/14_final.odb $(VIEW_FINAL)_filled.gds
+views: $(LEVEL_DIR)/$(FINAL_STAGE).odb $(VIEW_FINAL)_filled.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $(VIEW_FINAL)_filled.gds $(VIEWS_DIR)/$(FLOW_TOP).gds
-	VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(LEVEL_DIR) THREADS=$(THREADS) \
 	openroad -no_init -exit scripts/views_spef.tcl > $(VIEWS_DIR)/spef.log 2>&1 || { tail -5 $(VIEWS_DIR)/spef.log; false; }
 	grep -q '^\*C_UNIT 1 PF$$' $(VIEWS_DIR)/$(FLOW_TOP)_extracted.spef
 	for entry in typ:1 slow:1.12 fast:0.88; do \
@@ -292,7 +301,7 @@ signoff_figure = $(PYTHON_EXE) -c 'import json, sys; figures = json.load(open(sy
     $(1) $(2)
 
 # $(call check_view,SETTINGS,LOG)
-check_view = VIEW_DIR=$(VIEWS_DIR) $(1) BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+check_view = VIEW_DIR=$(VIEWS_DIR) $(1) BUILD_DIR=$(LEVEL_DIR) THREADS=$(THREADS) \
     $(call run_router,scripts/check_views.tcl,$(VIEWS_DIR)/$(2).log)
 
 VIEW_DIE = $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit}' $(VIEW_FINAL).def)
@@ -320,7 +329,7 @@ check-views:
 
 # a LEF without one pin, a Liberty model with one pin renamed and a
 # sign-off report 0.5 ns off must each fail
-VIEWS_CASE := $(FLOW_DIR)/views_case
+VIEWS_CASE := $(LEVEL_DIR)/views_case
 
 .PHONY: check-views-case
 
@@ -335,11 +344,12 @@ check-views-case:
 	    REFERENCE_HOLD=$$($(call signoff_figure,$(VIEWS_CASE)/report.json,hold_slack_func_slow_1p08V_125C_ns)),case_timing)
 	@grep "FAIL timing func    slow setup" $(VIEWS_DIR)/case_timing.log
 
-# the small text views are committed under views/
+# the small text views are committed under views/, the ECO's under
+# views/eco1/
 views-update:
-	@mkdir -p views
+	@mkdir -p $(VIEWS_KEPT)
 	cp $(VIEWS_DIR)/$(FLOW_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(FLOW_TOP)_$(corner).lib) \
-	   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(FLOW_TOP)_$(mode).sdc) views/
+	   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(FLOW_TOP)_$(mode).sdc) $(VIEWS_KEPT)/
 
 # ----------------------------------------------------------------------
 # Utilization growth from the floorplan to routing
@@ -393,7 +403,7 @@ ring-current: $(FLOW_DIR)/14_final.odb
 
 port-margins:
 	for corner in slow fast; do \
-	  MARGIN_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	  MARGIN_CORNER=$$corner VIEW_DIR=$(VIEWS_DIR) BUILD_DIR=$(LEVEL_DIR) THREADS=$(THREADS) \
 	  $(call run_router,scripts/port_margins.tcl,$(VIEWS_DIR)/port_margins_$$corner.log) || \
 	  { grep -h "port_margins:" $(VIEWS_DIR)/port_margins_$$corner.log; exit 1; }; \
 	done
@@ -402,9 +412,11 @@ port-margins:
 	    --out doc/port_margins.rst
 
 # ----------------------------------------------------------------------
-# Sign-off: the chip to GDS and its views, the project's own checks, then
-# every check of the sign-off command in every mode, and the views read
-# back against its slack; any failure fails the target
+# Sign-off of both levels: release 1.1's chip to GDS (level doris), its
+# views, the project's own checks and every check of the sign-off command
+# in every mode, the views read back against its slack; then the ECO of
+# release 1.2 on that database (level doris_eco1) with the same; any
+# failure fails the target
 # ----------------------------------------------------------------------
 
 # Capture timing at the final stage is sign-off's now, with its own
@@ -412,7 +424,15 @@ port-margins:
 OWN_CHECKS := gating-report four-state check-rds-chip check-scan check-scan-case check-floorplan clock-report pad-map \
               check-pad-map check-pad-map-case equiv-final
 
-signoff: gds
+# The ECO's own checks. The floorplan check reads the flow's floorplan and
+# placement stages, which the ECO does not change, and the chip-level RDS
+# run reads the frozen RTL, whose demodulator the patch leaves as it is.
+ECO_CHECKS := check-eco-start check-eco-start-case eco1-gating-report four-state check-scan check-scan-case \
+              clock-report pad-map check-pad-map check-pad-map-case eco1-equiv-final
+
+ECO_SIGNOFF_CFG := signoff/doris_eco1.toml
+
+signoff: gds eco1-gds
 	@failed=""; \
 	for target in views $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target SCAN_NETLIST=$(FLOW_DIR)/final/$(FLOW_TOP).v || failed="$$failed $$target"; \
@@ -421,16 +441,32 @@ signoff: gds
 	for target in check-views check-views-case; do \
 	  $(MAKE) --no-print-directory $$target SIGNOFF_REPORT=build/signoff/doris/report.json || failed="$$failed $$target"; \
 	done; \
+	for target in views $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target $(ECO_LEVEL) || failed="$$failed eco1:$$target"; \
+	done; \
+	signoff run $(ECO_SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/doris_eco1 || \
+	  failed="$$failed eco1:signoff"; \
+	for target in check-views check-views-case; do \
+	  $(MAKE) --no-print-directory $$target $(ECO_LEVEL) SIGNOFF_REPORT=build/signoff/doris_eco1/report.json || \
+	    failed="$$failed eco1:$$target"; \
+	done; \
 	test -z "$$failed" || { echo "make signoff: failed:$$failed"; exit 1; }
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: bench coverage mutants check-survivors check-survivors-case check-clock-gate check-clock-gate-case four-state check-correlator check-correlator-case check-rds check-rds-case place check-place-case early check-floorplan check-floorplan-case check-scan check-scan-case equiv
+ci: bench eco1-bench coverage mutants check-survivors check-survivors-case check-clock-gate check-clock-gate-case four-state check-correlator check-correlator-case check-rds check-rds-case place check-place-case early check-floorplan check-floorplan-case check-scan check-scan-case equiv eco1-early
 
 early: $(FLOW_DIR)/8_detail_place.def
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/early --early $<
+
+# the ECO level: its bench on the patched copy, and its synthesized netlist
+eco1-bench: $(ECO_SRC)/patched
+	signoff run $(ECO_SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/eco1_bench --only lock,design,bench
+
+eco1-early: $(ECO_NETLIST)
+	signoff run $(ECO_SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/eco1_early --early $<
 
 clean:
 	rm -rf build/*

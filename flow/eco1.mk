@@ -15,10 +15,17 @@ ECO_NETLIST  := $(ECO_DIR)/synth/$(FLOW_TOP).v
 ECO_START     := $(FLOW_DIR)/13_clock_eco
 ECO_START_SUM := eco/eco1/start.sha256
 
-.PHONY: eco1-src eco1-synth check-eco-start check-eco-start-case
+.PHONY: eco1-src eco1-synth eco1 eco1-gds check-eco-start check-eco-start-case eco1-gating-report eco1-equiv-final
 
 eco1-src:   $(ECO_SRC)/patched
 eco1-synth: $(ECO_NETLIST)
+eco1:       $(ECO_DIR)/6_final.odb
+eco1-gds:   $(ECO_DIR)/final/$(FLOW_TOP)_filled.gds
+
+# the settings that point the level checks of the top Makefile at the ECO
+ECO_LEVEL := LEVEL_DIR=$(ECO_DIR) FINAL_STAGE=6_final VIEWS_KEPT=views/eco1 \
+             SCAN_NETLIST=$(ECO_DIR)/final/$(FLOW_TOP).v SCAN_LOG=$(ECO_DIR)/4_scan.log \
+             FOUR_STATE_DESIGN=$(ECO_DIR)/final/$(FLOW_TOP).v PICTURE_FILE=doc/images/doris_eco1_routed.png
 
 # ----------------------------------------------------------------------
 # Patched sources
@@ -58,3 +65,80 @@ check-eco-start-case: $(ECO_START).odb
 	! python3 scripts/check_start.py --def $(ECO_DIR)/start_case/moved.def --sum $(ECO_START_SUM) \
 	    > $(ECO_DIR)/start_case/check.log 2>&1
 	@grep "check_start: FAIL" $(ECO_DIR)/start_case/check.log
+
+# ----------------------------------------------------------------------
+# ECO stages
+# ----------------------------------------------------------------------
+
+ECO_HASH := $(ECO_DIR)/content
+
+# $(call eco_content,FILES): content stamps, as content in flow.mk
+eco_content = $(foreach file,$(1),$(ECO_HASH)/$(subst /,__,$(file)).sha256)
+
+$(ECO_HASH)/%.sha256: $$(subst __,/,$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+# $(call eco_stage,NAME,SCRIPT,INPUTS): NAME.odb of the ECO from SCRIPT
+define eco_stage
+$(ECO_DIR)/$(1).odb: $$(call eco_content,$(3) flow/$(2).tcl $(FLOW_COMMON))
+	@mkdir -p $(ECO_DIR)
+	BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS) \
+	$$(call run_router,flow/$(2).tcl,$(ECO_DIR)/$(1).log) || { grep -h "$(2):\|stage_checks:" $(ECO_DIR)/$(1).log; false; }
+endef
+
+# the nets that the edits of stages 1 to 4 touched, against the start
+$(ECO_DIR)/5_touched.txt: $(call eco_content,$(ECO_DIR)/4_scan.odb $(ECO_START).def scripts/eco_touched.py)
+	python3 scripts/eco_touched.py --start $(ECO_START).def --now $(ECO_DIR)/4_scan.def --out $@
+
+$(eval $(call eco_stage,5_route,eco1_route,$(ECO_DIR)/4_scan.odb $(ECO_DIR)/5_touched.txt))
+$(eval $(call eco_stage,6_final,eco1_final,$(ECO_DIR)/5_route.odb))
+
+$(ECO_DIR)/4_scan.def: $(ECO_DIR)/4_scan.odb
+	@test -f $@
+
+$(ECO_DIR)/final/$(FLOW_TOP).def: $(ECO_DIR)/6_final.odb
+	@test -f $@
+
+$(eval $(call gds_rules,$(ECO_DIR)))
+
+# ----------------------------------------------------------------------
+# Checks of the ECO's own
+# ----------------------------------------------------------------------
+
+eco1-gating-report: $(ECO_NETLIST)
+	python3 scripts/gating_report.py $< \
+	    --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib | tee $(ECO_DIR)/gating.rpt
+
+# the ECO's routed netlist against the patched RTL
+eco1-equiv-final: $(ECO_DIR)/6_final.odb
+	$(call equiv_proof,equiv_final,$(ECO_DIR)/final/$(FLOW_TOP).v,$(ECO_DIR),$(ECO_RTL))
+
+# ----------------------------------------------------------------------
+# Timing of the ECO on sign-off's parasitics
+# ----------------------------------------------------------------------
+
+.PHONY: eco1-timing eco1-timing-case
+
+# sign-off's slack run extracts the ECO's final DEF; the router then times
+# each mode on those parasitics, for the paths in full
+ECO_TIMING_RUN := build/signoff/eco1_slack
+ECO_SPEFS      := ECO_SPEF_SLOW=$(ECO_TIMING_RUN)/parasitics/slow_1p08V_125C.spef \
+                  ECO_SPEF_FAST=$(ECO_TIMING_RUN)/parasitics/fast_1p32V_m40C.spef
+
+eco1-timing: $(ECO_DIR)/6_final.odb
+	signoff run $(ECO_SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only slack --out $(ECO_TIMING_RUN)
+	status=0; \
+	for mode in func shift capture; do \
+	  ECO_DB=$(ECO_DIR)/6_final.odb ECO_SDC=constraints/doris_$$mode.sdc $(ECO_SPEFS) BUILD_DIR=$(ECO_DIR) \
+	  THREADS=$(THREADS) $(call run_router,scripts/eco_timing.tcl,$(ECO_DIR)/timing_$$mode.log) || status=1; \
+	  grep -h "eco_timing:" $(ECO_DIR)/timing_$$mode.log; \
+	done; \
+	exit $$status
+
+# a missing SPEF must stop the timing
+eco1-timing-case: $(ECO_DIR)/6_final.odb
+	! ECO_DB=$(ECO_DIR)/6_final.odb ECO_SDC=constraints/doris_func.sdc $(ECO_SPEFS) \
+	  ECO_SPEF_FAST=$(ECO_DIR)/no_such.spef BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS) \
+	  $(call run_router,scripts/eco_timing.tcl,$(ECO_DIR)/timing_case.log)
+	@grep "eco_timing: FAIL ECO_SPEF_FAST" $(ECO_DIR)/timing_case.log

@@ -90,30 +90,37 @@ $(eval $(call stage,13_detail_route,detail_route,$(FLOW_DIR)/12_fill.odb))
 $(eval $(call stage,13_clock_eco,clock_eco,$(FLOW_DIR)/13_detail_route.odb flow/gate_branches.tcl))
 $(eval $(call stage,14_final,final,$(FLOW_DIR)/13_clock_eco.odb))
 
-# the final DEF with the cells' layouts, merged by KLayout
-$(FLOW_DIR)/final/$(FLOW_TOP).gds: $(FLOW_DIR)/14_final.odb flow/gds_merge.py
-	klayout -zz -r flow/gds_merge.py -rd layout_def=$(FLOW_DIR)/final/$(FLOW_TOP).def \
-	    -rd views=$(FLOW_DIR)/final/merge_views.txt -rd out=$@ -rd top=$(FLOW_TOP) \
-	    > $(FLOW_DIR)/gds_merge.log 2>&1 || { tail -5 $(FLOW_DIR)/gds_merge.log; false; }
-	@grep gds_merge: $(FLOW_DIR)/gds_merge.log
-
-# the kit's seal ring round the whole die, from the final DEF's die area
+# $(call gds_rules,FOLDER): the final DEF of FOLDER with the cells' layouts,
+# merged by KLayout, the kit's seal ring round the whole die, from the
+# final DEF's die area, and density fill in tiles, the hand-off GDS
 KIT_KLAYOUT  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-$(FLOW_DIR)/final/$(FLOW_TOP)_sealed.gds: $(FLOW_DIR)/final/$(FLOW_TOP).gds
-	size=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit}' \
-	    $(FLOW_DIR)/final/$(FLOW_TOP).def); \
-	test -n "$$size" || { echo "no die area in $(FLOW_DIR)/final/$(FLOW_TOP).def"; exit 1; }; \
-	set -- $$size; \
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	    -rd width=$$1 -rd height=$$2 -rd input=$< -rd output=$@ > $(FLOW_DIR)/seal_ring.log 2>&1
-	test -s $@
+define gds_rules
+$(1)/final/$(FLOW_TOP).gds: $(1)/final/$(FLOW_TOP).def flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd layout_def=$(1)/final/$(FLOW_TOP).def \
+	    -rd views=$(1)/final/merge_views.txt -rd out=$$@ -rd top=$(FLOW_TOP) \
+	    > $(1)/gds_merge.log 2>&1 || { tail -5 $(1)/gds_merge.log; false; }
+	@grep gds_merge: $(1)/gds_merge.log
 
-# density fill in tiles, the hand-off GDS
-$(FLOW_DIR)/final/$(FLOW_TOP)_filled.gds: $(FLOW_DIR)/final/$(FLOW_TOP)_sealed.gds flow/fill_gds.py
-	klayout -zz -r flow/fill_gds.py -rd gds_in=$< -rd gds_out=$@ -rd top=$(FLOW_TOP) \
-	    > $(FLOW_DIR)/fill_gds.log 2>&1 || { tail -5 $(FLOW_DIR)/fill_gds.log; false; }
-	@grep fill_gds: $(FLOW_DIR)/fill_gds.log
+$(1)/final/$(FLOW_TOP)_sealed.gds: $(1)/final/$(FLOW_TOP).gds
+	size=$$$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$$$4} /^DIEAREA/ {print $$$$7 / unit, $$$$8 / unit}' \
+	    $(1)/final/$(FLOW_TOP).def); \
+	test -n "$$$$size" || { echo "no die area in $(1)/final/$(FLOW_TOP).def"; exit 1; }; \
+	set -- $$$$size; \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$$$$1 -rd height=$$$$2 -rd input=$$< -rd output=$$@ > $(1)/seal_ring.log 2>&1
+	test -s $$@
+
+$(1)/final/$(FLOW_TOP)_filled.gds: $(1)/final/$(FLOW_TOP)_sealed.gds flow/fill_gds.py
+	klayout -zz -r flow/fill_gds.py -rd gds_in=$$< -rd gds_out=$$@ -rd top=$(FLOW_TOP) \
+	    > $(1)/fill_gds.log 2>&1 || { tail -5 $(1)/fill_gds.log; false; }
+	@grep fill_gds: $(1)/fill_gds.log
+endef
+
+$(FLOW_DIR)/final/$(FLOW_TOP).def: $(FLOW_DIR)/14_final.odb
+	@test -f $@
+
+$(eval $(call gds_rules,$(FLOW_DIR)))
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
@@ -173,12 +180,13 @@ $(foreach stage,$(FLOW_STAGES),$(FLOW_DIR)/$(stage).def): %.def: %.odb
 
 .PHONY: equiv equiv-final
 
-# $(call equiv_proof,NAME,NETLIST): the netlist against the RTL in
-# functional mode; a difference or an undecided proof fails
+# $(call equiv_proof,NAME,NETLIST[,FOLDER,RTL]): the netlist against the
+# RTL in functional mode, in the flow's build folder and against its RTL
+# unless others are given; a difference or an undecided proof fails
 define equiv_proof
-	$(call run_equiv_job,$(abspath $(FLOW_DIR))/$(1),$(abspath $(2)),$(abspath $(FLOW_DIR))/synth/stages,$(FLOW_RTL),$(FLOW_DIR)/$(1).log) || \
-	{ grep -h "Verdict" $(FLOW_DIR)/$(1).log; false; }
-	@grep -h "Verdict: EQUIVALENT" $(FLOW_DIR)/$(1).log
+	$(call run_equiv_job,$(abspath $(or $(3),$(FLOW_DIR)))/$(1),$(abspath $(2)),$(abspath $(or $(3),$(FLOW_DIR)))/synth/stages,$(or $(4),$(FLOW_RTL)),$(or $(3),$(FLOW_DIR))/$(1).log) || \
+	{ grep -h "Verdict" $(or $(3),$(FLOW_DIR))/$(1).log; false; }
+	@grep -h "Verdict: EQUIVALENT" $(or $(3),$(FLOW_DIR))/$(1).log
 endef
 
 # the last netlist of the placement flow, which CI builds
@@ -211,15 +219,23 @@ capture-timing: timing-capture
 # Pad map
 # ----------------------------------------------------------------------
 
-.PHONY: pad-map
+.PHONY: pad-map pad-map-doc
 
-# the pad map of the final layout, as a table for the package drawing and
-# as a generated page of the documents
-pad-map: $(FLOW_DIR)/14_final.odb scripts/pad_map.tcl
-	PAD_MAP_RST=doc/pad_map.rst BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
-	$(call run_router,scripts/pad_map.tcl,$(FLOW_DIR)/pad_map.log) || \
-	{ grep pad_map: $(FLOW_DIR)/pad_map.log; false; }
-	@grep pad_map: $(FLOW_DIR)/pad_map.log
+# The pad map of a level's final layout, as a table for the package drawing
+# and as a page of the documents, written under the build; pad-map-doc
+# writes the committed page and table, with PAD_MAP_RUN naming the run.
+PAD_MAP_RST ?= $(LEVEL_DIR)/pad_map/pad_map.rst
+
+pad-map: $(LEVEL_DIR)/$(FINAL_STAGE).odb scripts/pad_map.tcl
+	@mkdir -p $(dir $(PAD_MAP_RST))
+	PAD_MAP_RST=$(PAD_MAP_RST) FINAL_STAGE=$(FINAL_STAGE) BUILD_DIR=$(LEVEL_DIR) THREADS=$(THREADS) \
+	$(call run_router,scripts/pad_map.tcl,$(LEVEL_DIR)/pad_map.log) || \
+	{ grep pad_map: $(LEVEL_DIR)/pad_map.log; false; }
+	@grep pad_map: $(LEVEL_DIR)/pad_map.log
+
+pad-map-doc:
+	test -n "$(PAD_MAP_RUN)" || { echo "pad-map-doc: give PAD_MAP_RUN, the run whose build this is"; exit 1; }
+	$(MAKE) --no-print-directory pad-map PAD_MAP_RST=doc/pad_map.rst
 
 # ----------------------------------------------------------------------
 # Clock trees against their targets
@@ -228,22 +244,22 @@ pad-map: $(FLOW_DIR)/14_final.odb scripts/pad_map.tcl
 .PHONY: clock-report clock-report-case
 
 # skew at both corners and insertion at the slow one, on the final stage
-CLOCK_STAGE ?= 14_final
+CLOCK_STAGE ?= $(FINAL_STAGE)
 
 # $(call clock_report,CORNER,SCALE,LOG)
-clock_report = CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$(1) CLOCK_TARGET_SCALE=$(2) BUILD_DIR=$(FLOW_DIR) \
+clock_report = CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$(1) CLOCK_TARGET_SCALE=$(2) BUILD_DIR=$(LEVEL_DIR) \
     THREADS=$(THREADS) $(call run_router,scripts/clock_report.tcl,$(3))
 
-clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+clock-report: $(LEVEL_DIR)/$(CLOCK_STAGE).odb
 	status=0; \
 	for corner in slow fast; do \
-	  $(call clock_report,$$corner,1,$(FLOW_DIR)/clock_report_$$corner.log) || status=1; \
-	  grep clock_report: $(FLOW_DIR)/clock_report_$$corner.log; \
+	  $(call clock_report,$$corner,1,$(LEVEL_DIR)/clock_report_$$corner.log) || status=1; \
+	  grep clock_report: $(LEVEL_DIR)/clock_report_$$corner.log; \
 	done; \
 	exit $$status
 
 # targets cut to a hundredth must fail
-clock-report-case: $(FLOW_DIR)/$(CLOCK_STAGE).odb
-	! $(call clock_report,slow,0.01,$(FLOW_DIR)/clock_report_case.log)
-	@grep clock_report: $(FLOW_DIR)/clock_report_case.log
-	@grep -q "clock_report: FAIL clk_core  skew" $(FLOW_DIR)/clock_report_case.log
+clock-report-case: $(LEVEL_DIR)/$(CLOCK_STAGE).odb
+	! $(call clock_report,slow,0.01,$(LEVEL_DIR)/clock_report_case.log)
+	@grep clock_report: $(LEVEL_DIR)/clock_report_case.log
+	@grep -q "clock_report: FAIL clk_core  skew" $(LEVEL_DIR)/clock_report_case.log

@@ -8,7 +8,9 @@
 
 source flow/settings.tcl
 
-read_db $build_dir/14_final.odb
+# the final checkpoint: 14_final of the flow, or FINAL_STAGE of an ECO
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "14_final"}]
+read_db $build_dir/$final_stage.odb
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]

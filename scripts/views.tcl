@@ -13,6 +13,9 @@ set view     $::env(VIEW)
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
+# the final checkpoint: 14_final of the flow, or FINAL_STAGE of an ECO
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "14_final"}]
+
 # A view opens with this line in place of the tool's own stamp, which
 # names the tool and its build.
 proc stamp {path comment} {
@@ -50,7 +53,7 @@ proc read_mode_sdc {mode} {
 # ----------------------------------------------------------------------
 
 proc write_lef {} {
-    read_db $::build_dir/14_final.odb
+    read_db $::build_dir/$::final_stage.odb
     write_abstract_lef -bloat_occupied_layers $::view_dir/$::design.lef
     stamp $::view_dir/$::design.lef "# %s"
     puts "views: $::view_dir/$::design.lef"
@@ -61,7 +64,7 @@ proc write_lef {} {
 # ----------------------------------------------------------------------
 
 proc write_netlists {} {
-    read_db $::build_dir/14_final.odb
+    read_db $::build_dir/$::final_stage.odb
     write_verilog -remove_cells {bondpad_70x70 sg13g2_Filler* sg13g2_Corner sg13g2_fill_* sg13g2_antennanp} \
         $::view_dir/$::design.v
     write_verilog -include_pwr_gnd $::view_dir/${::design}_physical.v
@@ -78,7 +81,7 @@ proc write_mode_sdc {mode} {
     foreach lib [view_libs slow] {
         read_liberty $lib
     }
-    read_db $::build_dir/14_final.odb
+    read_db $::build_dir/$::final_stage.odb
     set ::clock_tree_built 1
     read_constraints constraints/doris_$mode.sdc
     set path $::view_dir/${::design}_$mode.sdc
@@ -95,7 +98,7 @@ proc write_liberty {corner} {
     foreach lib [view_libs $corner] {
         read_liberty $lib
     }
-    read_db $::build_dir/14_final.odb
+    read_db $::build_dir/$::final_stage.odb
     set ::clock_tree_built 1
     read_mode_sdc func
     set_propagated_clock [all_clocks]
