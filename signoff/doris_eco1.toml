@@ -211,6 +211,14 @@ name      = "scan_out*"
 modes     = ["func"]
 output_ns = [0.0, 0.0]
 
+# The functional constraints give the scan inputs a delay of 0, since they
+# stand still in that mode. In the synthesized netlist, which the early run
+# of this level judges, nothing reads them before the chains are stitched.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.0]
+
 # the tester changes an input no earlier than the scan clock's edge at the
 # pin and has it settled 10 ns after it
 [[timing.port]]
@@ -265,3 +273,45 @@ built     = "$eco_dir/views/*.lib"
 [[rebuilt]]
 committed = "views/eco1/*.sdc"
 built     = "$eco_dir/views/*.sdc"
+
+# ----------------------------------------------------------------------
+# The ECO against release 1.1's routed database
+# ----------------------------------------------------------------------
+
+# The start is release 1.1's layout after its clock ECO, whose DEF the
+# project check check-eco-start holds to its recorded checksum. Pads,
+# pins, their order, the outline and every start cell's place are kept.
+[frozen]
+start = "$flow_dir/13_clock_eco.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# ----------------------------------------------------------------------
+# ECO goals
+# ----------------------------------------------------------------------
+
+# Set from the patch as synthesized and compared with the start before the
+# first ECO run (stage 1_import): the changed registers' cones take in 345
+# cells (28 scan flops, 2 clock gates and 315 logic cells) and replace 117
+# cells of the response frame's read multiplexer. Each gate adds its
+# buffer, and up to 50 more cells may come from hold repair of the new
+# paths and antenna diodes on the new nets.
+[[goal]]
+figure = "cells_added"
+max    = 400
+
+# the 117 replaced cells of the read multiplexer, and nothing else
+[[goal]]
+figure = "cells_removed"
+max    = 117
+
+# every start cell is held while the new cells are legalized
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The import changes 614 nets (345 new, 269 start nets with new pins). The
+# clock and scan hookup of 28 flops and 2 gates adds about 90 more, with
+# room for nets of hold and antenna cells.
+[[goal]]
+figure = "nets_rerouted"
+max    = 760
