@@ -59,13 +59,14 @@ KIT_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(foreach macro,$(FLOW_SRAMS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 SCAN_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
 SCAN_LOG     ?= $(FLOW_DIR)/7_scan_stitch.log
+SCAN_STAGE   ?= scan_stitch
 SCAN_DIR     := $(LEVEL_DIR)/scan_shift
 
 # $(call scan_files,NETLIST,LIST): simulator file list with the chain lengths
 # that the stitching stage reported
 define scan_files
 	@mkdir -p $(SCAN_DIR)
-	@lengths=$$(sed -n 's/^scan_stitch: .* chains of \([0-9, ]*\),.*/\1/p' $(SCAN_LOG) | tr -d ' '); \
+	@lengths=$$(sed -n 's/^$(SCAN_STAGE): .* chains of \([0-9, ]*\),.*/\1/p' $(SCAN_LOG) | tr -d ' '); \
 	test -n "$$lengths" || { echo "check-scan: no chain lengths in $(SCAN_LOG)"; exit 1; }; \
 	{ echo $(SIM_NETLIST_FLAGS) | tr ' ' '\n'; \
 	  for file in $(KIT_MODELS) $(1) scripts/scan_shift_tb.sv; do echo $$file; done; \

@@ -15,23 +15,42 @@ ECO_NETLIST  := $(ECO_DIR)/synth/$(FLOW_TOP).v
 ECO_START     := $(FLOW_DIR)/13_clock_eco
 ECO_START_SUM := eco/eco1/start.sha256
 
-.PHONY: eco1-src eco1-synth eco1 eco1-gds check-eco-start check-eco-start-case eco1-gating-report eco1-equiv-final
+.PHONY: eco1-src eco1-synth eco1-import eco1-place eco1-clock eco1-scan eco1-repair eco1 eco1-gds check-eco-start check-eco-start-case \
+        eco1-gating-report eco1-equiv-final
 
-eco1-src:   $(ECO_SRC)/patched
-eco1-synth: $(ECO_NETLIST)
-eco1:       $(ECO_DIR)/6_final.odb
-eco1-gds:   $(ECO_DIR)/final/$(FLOW_TOP)_filled.gds
+eco1-src:    $(ECO_SRC)/patched
+eco1-synth:  $(ECO_NETLIST)
+eco1-import: $(ECO_DIR)/1_import.odb
+eco1-place:  $(ECO_DIR)/2_place.odb
+eco1-clock:  $(ECO_DIR)/3_clock.odb
+eco1-scan:   $(ECO_DIR)/4_scan.odb
+eco1-repair: $(ECO_DIR)/5_repair.odb
+eco1:        $(ECO_DIR)/7_final.odb
+eco1-gds:    $(ECO_DIR)/final/$(FLOW_TOP)_filled.gds
 
 # the settings that point the level checks of the top Makefile at the ECO
-ECO_LEVEL := LEVEL_DIR=$(ECO_DIR) FINAL_STAGE=6_final VIEWS_KEPT=views/eco1 \
-             SCAN_NETLIST=$(ECO_DIR)/final/$(FLOW_TOP).v SCAN_LOG=$(ECO_DIR)/4_scan.log \
+ECO_LEVEL := LEVEL_DIR=$(ECO_DIR) FINAL_STAGE=7_final VIEWS_KEPT=views/eco1 \
+             SCAN_NETLIST=$(ECO_DIR)/final/$(FLOW_TOP).v SCAN_LOG=$(ECO_DIR)/4_scan.log SCAN_STAGE=eco1_scan \
              FOUR_STATE_DESIGN=$(ECO_DIR)/final/$(FLOW_TOP).v PICTURE_FILE=doc/images/doris_eco1_routed.png
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# The ECO level keeps its stamps in a folder of its own, so that nothing
+# it does writes into release 1.1's build.
+ECO_HASH    := $(ECO_DIR)/content
+eco_content  = $(foreach file,$(1),$(ECO_HASH)/$(subst /,__,$(file)).sha256)
+
+$(ECO_HASH)/%.sha256: $$(subst __,/,$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
 # ----------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------
 
-$(ECO_SRC)/patched: $(call content,$(FLOW_RTL) $(sort $(wildcard tb/*.sv)) $(ECO_PATCHES))
+$(ECO_SRC)/patched: $(call eco_content,$(FLOW_RTL) $(sort $(wildcard tb/*.sv)) $(ECO_PATCHES))
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
@@ -44,7 +63,7 @@ $(ECO_SRC)/patched: $(call content,$(FLOW_RTL) $(sort $(wildcard tb/*.sv)) $(ECO
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------
 
-$(ECO_NETLIST): $(ECO_SRC)/patched $(call content,$(FLOW_SDC) tools/synth.tcl)
+$(ECO_NETLIST): $(ECO_SRC)/patched $(call eco_content,$(FLOW_SDC) tools/synth.tcl)
 	@mkdir -p $(@D)
 	SYNTH_TOP=$(FLOW_TOP) SYNTH_OUT=$(@D) SYNTH_SDC=$(FLOW_SDC) \
 	RTL_FILES="$(ECO_RTL)" SRAM_MACROS="$(FLOW_SRAMS)" THREADS=$(THREADS) \
@@ -70,34 +89,52 @@ check-eco-start-case: $(ECO_START).odb
 # ECO stages
 # ----------------------------------------------------------------------
 
-ECO_HASH := $(ECO_DIR)/content
+# release 1.1's extraction of its routed layout, on which the clock stage
+# times the routed nets, and the list of new clock cells of stage 1
+ECO_START_SPEF := $(FLOW_DIR)/final/$(FLOW_TOP).spef
+ECO_CLOCK_LIST := $(ECO_DIR)/1_import_clock.txt
+ECO_COMMON     := flow/settings.tcl flow/checks.tcl flow/eco1_common.tcl $(FLOW_SDC) $(ECO_START).def
 
-# $(call eco_content,FILES): content stamps, as content in flow.mk
-eco_content = $(foreach file,$(1),$(ECO_HASH)/$(subst /,__,$(file)).sha256)
-
-$(ECO_HASH)/%.sha256: $$(subst __,/,$$*) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
-
-# $(call eco_stage,NAME,SCRIPT,INPUTS): NAME.odb of the ECO from SCRIPT
+# $(call eco_stage,NAME,SCRIPT,INPUTS): NAME.odb of the ECO level; the
+# stage's own lines are shown, and the end of the log when it fails
 define eco_stage
-$(ECO_DIR)/$(1).odb: $$(call eco_content,$(3) flow/$(2).tcl $(FLOW_COMMON))
+$(ECO_DIR)/$(1).odb: $$(call eco_content,$(3) flow/$(2).tcl $(ECO_COMMON))
 	@mkdir -p $(ECO_DIR)
-	BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS) \
-	$$(call run_router,flow/$(2).tcl,$(ECO_DIR)/$(1).log) || { grep -h "$(2):\|stage_checks:" $(ECO_DIR)/$(1).log; false; }
+	BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS) ECO_START=$(ECO_START).odb ECO_START_DEF=$(ECO_START).def \
+	ECO_START_SPEF=$(ECO_START_SPEF) ECO_CLOCK_LIST=$(ECO_CLOCK_LIST) \
+	$$(call run_router,flow/$(2).tcl,$(ECO_DIR)/$(1).log) || \
+	{ grep -h "^$(2):\|^eco_cones:\|^stage_checks:" $(ECO_DIR)/$(1).log; tail -3 $(ECO_DIR)/$(1).log; false; }
+	@grep -h "^$(2):\|^eco_cones:" $(ECO_DIR)/$(1).log || true
 endef
 
-# the nets that the edits of stages 1 to 4 touched, against the start
-$(ECO_DIR)/5_touched.txt: $(call eco_content,$(ECO_DIR)/4_scan.odb $(ECO_START).def scripts/eco_touched.py)
-	python3 scripts/eco_touched.py --start $(ECO_START).def --now $(ECO_DIR)/4_scan.def --out $@
+# stage 1 starts only from the recorded start database
+$(ECO_DIR)/1_import.odb: | check-eco-start
 
-$(eval $(call eco_stage,5_route,eco1_route,$(ECO_DIR)/4_scan.odb $(ECO_DIR)/5_touched.txt))
-$(eval $(call eco_stage,6_final,eco1_final,$(ECO_DIR)/5_route.odb))
+$(eval $(call eco_stage,1_import,eco1_import,$(ECO_START).odb $(ECO_NETLIST) scripts/eco_cones.py))
+$(eval $(call eco_stage,2_place,eco1_place,$(ECO_DIR)/1_import.odb))
+$(eval $(call eco_stage,3_clock,eco1_clock,$(ECO_DIR)/2_place.odb $(ECO_START_SPEF) flow/gate_branches.tcl))
+$(eval $(call eco_stage,4_scan,eco1_scan,$(ECO_DIR)/3_clock.odb))
 
-$(ECO_DIR)/4_scan.def: $(ECO_DIR)/4_scan.odb
+$(ECO_START_SPEF): $(FLOW_DIR)/14_final.odb
+	@test -s $@
+
+$(eval $(call eco_stage,5_repair,eco1_repair,$(ECO_DIR)/4_scan.odb))
+
+# the nets that the edits of stages 1 to 5 touched, against the start
+$(ECO_DIR)/6_touched.txt: $(call eco_content,$(ECO_DIR)/5_repair.odb $(ECO_START).def scripts/eco_touched.py)
+	python3 scripts/eco_touched.py --start $(ECO_START).def --now $(ECO_DIR)/5_repair.def --out $@
+
+$(eval $(call eco_stage,6_route,eco1_route,$(ECO_DIR)/5_repair.odb $(ECO_DIR)/6_touched.txt))
+$(eval $(call eco_stage,7_final,eco1_final,$(ECO_DIR)/6_route.odb))
+
+$(ECO_DIR)/1_import.def $(ECO_DIR)/2_place.def $(ECO_DIR)/4_scan.def $(ECO_DIR)/5_repair.def: %.def: %.odb
 	@test -f $@
 
-$(ECO_DIR)/final/$(FLOW_TOP).def: $(ECO_DIR)/6_final.odb
+# the stitched netlist for the scan shift test
+$(ECO_DIR)/4_scan.v: $(ECO_DIR)/4_scan.odb
+	@test -s $@
+
+$(ECO_DIR)/final/$(FLOW_TOP).def: $(ECO_DIR)/7_final.odb
 	@test -f $@
 
 $(eval $(call gds_rules,$(ECO_DIR)))
@@ -111,8 +148,29 @@ eco1-gating-report: $(ECO_NETLIST)
 	    --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib | tee $(ECO_DIR)/gating.rpt
 
 # the ECO's routed netlist against the patched RTL
-eco1-equiv-final: $(ECO_DIR)/6_final.odb
+eco1-equiv-final: $(ECO_DIR)/7_final.odb
 	$(call equiv_proof,equiv_final,$(ECO_DIR)/final/$(FLOW_TOP).v,$(ECO_DIR),$(ECO_RTL))
+
+# The imported netlist against the patched RTL in functional mode; the
+# stage itself only simulates it. The check refuses paths through a
+# symbolic link, so its folders are given as real paths.
+.PHONY: eco1-import-equiv check-eco1-import-case
+
+eco1-import-equiv: $(ECO_DIR)/1_import.odb
+	$(call run_equiv_job,$(realpath $(ECO_DIR))/equiv_import,$(realpath $(ECO_DIR)/1_import.v),$(realpath $(ECO_DIR))/synth/stages,$(ECO_RTL),$(ECO_DIR)/equiv_import.log) || \
+	{ tail -3 $(ECO_DIR)/equiv_import.log; echo "eco1-import-equiv: FAIL, see $(ECO_DIR)/equiv_import.log"; false; }
+	@echo "eco1-import-equiv: PASS, $(ECO_DIR)/1_import.v equals the patched RTL in functional mode"
+
+# a cut net of the import moved to a wrong start net must be caught by the
+# stage's own simulation, and the stage must then write no checkpoint
+check-eco1-import-case: $(ECO_DIR)/1_import.odb
+	@rm -rf $(ECO_DIR)/import_case && mkdir -p $(ECO_DIR)/import_case/synth
+	cp $(ECO_NETLIST) $(ECO_DIR)/import_case/synth/
+	! ECO_CASE=tests/cases/import_wrong_cut.tcl BUILD_DIR=$(ECO_DIR)/import_case ECO_START=$(ECO_START).odb \
+	    THREADS=$(THREADS) $(call run_router,flow/eco1_import.tcl,$(ECO_DIR)/import_case/1_import.log)
+	@grep -h "^import_wrong_cut:" $(ECO_DIR)/import_case/1_import.log
+	@grep -h "eco_cones: FAIL check" $(ECO_DIR)/import_case/1_import.log
+	@test ! -e $(ECO_DIR)/import_case/1_import.odb || { echo "the stage wrote its checkpoint"; exit 1; }
 
 # ----------------------------------------------------------------------
 # Timing of the ECO on sign-off's parasitics
@@ -126,19 +184,19 @@ ECO_TIMING_RUN := build/signoff/eco1_slack
 ECO_SPEFS      := ECO_SPEF_SLOW=$(ECO_TIMING_RUN)/parasitics/slow_1p08V_125C.spef \
                   ECO_SPEF_FAST=$(ECO_TIMING_RUN)/parasitics/fast_1p32V_m40C.spef
 
-eco1-timing: $(ECO_DIR)/6_final.odb
+eco1-timing: $(ECO_DIR)/7_final.odb
 	signoff run $(ECO_SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only slack --out $(ECO_TIMING_RUN)
 	status=0; \
 	for mode in func shift capture; do \
-	  ECO_DB=$(ECO_DIR)/6_final.odb ECO_SDC=constraints/doris_$$mode.sdc $(ECO_SPEFS) BUILD_DIR=$(ECO_DIR) \
+	  ECO_DB=$(ECO_DIR)/7_final.odb ECO_SDC=constraints/doris_$$mode.sdc $(ECO_SPEFS) BUILD_DIR=$(ECO_DIR) \
 	  THREADS=$(THREADS) $(call run_router,scripts/eco_timing.tcl,$(ECO_DIR)/timing_$$mode.log) || status=1; \
 	  grep -h "eco_timing:" $(ECO_DIR)/timing_$$mode.log; \
 	done; \
 	exit $$status
 
 # a missing SPEF must stop the timing
-eco1-timing-case: $(ECO_DIR)/6_final.odb
-	! ECO_DB=$(ECO_DIR)/6_final.odb ECO_SDC=constraints/doris_func.sdc $(ECO_SPEFS) \
+eco1-timing-case: $(ECO_DIR)/7_final.odb
+	! ECO_DB=$(ECO_DIR)/7_final.odb ECO_SDC=constraints/doris_func.sdc $(ECO_SPEFS) \
 	  ECO_SPEF_FAST=$(ECO_DIR)/no_such.spef BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS) \
 	  $(call run_router,scripts/eco_timing.tcl,$(ECO_DIR)/timing_case.log)
 	@grep "eco_timing: FAIL ECO_SPEF_FAST" $(ECO_DIR)/timing_case.log

@@ -6,7 +6,7 @@
 # (scripts/eco_timing.tcl), so this stage writes the views only.
 
 source flow/settings.tcl
-load_stage 5_route 1
+load_stage 6_route 1
 
 file mkdir $build_dir/final
 write_db  $build_dir/final/$design.odb
@@ -26,10 +26,12 @@ foreach layout $cell_layouts {
 }
 close $views
 
-set report $build_dir/6_final.rpt
+set report $build_dir/7_final.rpt
 report_design_area > $report
 report_clock_skew -digits 3 >> $report
 
-stage_checks 6_final
+puts "eco1_final: [llength [[ord::get_db_block] getInsts]] cells, views in $build_dir/final"
 
-save_stage 6_final
+stage_checks 7_final
+
+save_stage 7_final

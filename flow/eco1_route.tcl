@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
-load_stage 4_scan 1
+load_stage 5_repair 1
 
 set_dont_use $dont_use_cells
 foreach {layer share} $route_adjustments {
@@ -18,11 +18,11 @@ set block [ord::get_db_block]
 
 # new nets, nets whose pins changed and the nets of every new or moved
 # cell, against release 1.1's routed DEF (eco_touched.py)
-set touched_file [open $build_dir/5_touched.txt]
+set touched_file [open $build_dir/6_touched.txt]
 set touched [split [string trim [read $touched_file]] \n]
 close $touched_file
 if {![llength $touched]} {
-    error "eco1_route: no nets to route in $build_dir/5_touched.txt"
+    error "eco1_route: no nets to route in $build_dir/6_touched.txt"
 }
 
 # The edits were made in earlier sessions, which the incremental router
@@ -46,10 +46,14 @@ foreach name $touched {
     if {$driver eq ""} {
         error "eco1_route: net $name has no driving cell pin"
     }
+    set cell [$driver getInst]
+    set held [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
     $driver disconnect
     $driver connect $net
+    $cell setDoNotTouch $held
 }
-global_route -end_incremental -guide_file $build_dir/5_route.guide
+global_route -end_incremental -guide_file $build_dir/6_route.guide
 puts "eco1_route: [llength $touched] nets routed again"
 
 # ----------------------------------------------------------------------
@@ -60,7 +64,7 @@ filler_placement $fill_cells
 connect_supplies
 check_placement -verbose
 
-detailed_route -output_drc $build_dir/5_route_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/6_route_drc.rpt -verbose 1
 
 # Long rerouted nets can break the antenna rule again: diodes where they
 # do, the diodes' cells placed with every other cell held, and those nets
@@ -70,7 +74,7 @@ proc antenna_count {report} {
 }
 
 set round 0
-while {[set antennas [antenna_count $build_dir/5_antennas.rpt]] && $round < 3} {
+while {[set antennas [antenna_count $build_dir/6_antennas.rpt]] && $round < 3} {
     incr round
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -90,10 +94,10 @@ while {[set antennas [antenna_count $build_dir/5_antennas.rpt]] && $round < 3} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    global_route -end_incremental -guide_file $build_dir/5_route.guide
+    global_route -end_incremental -guide_file $build_dir/6_route.guide
     filler_placement $fill_cells
     connect_supplies
-    detailed_route -output_drc $build_dir/5_route_drc.rpt -verbose 1
+    detailed_route -output_drc $build_dir/6_route_drc.rpt -verbose 1
     puts "eco1_route: antenna round $round, $antennas violations before it"
 }
 
@@ -101,25 +105,25 @@ while {[set antennas [antenna_count $build_dir/5_antennas.rpt]] && $round < 3} {
 # Reports
 # ----------------------------------------------------------------------
 
-detailed_route -check_only -output_drc $build_dir/5_drc.rpt -verbose 0
+detailed_route -check_only -output_drc $build_dir/6_drc.rpt -verbose 0
 set violations 0
-set drc [open $build_dir/5_drc.rpt]
+set drc [open $build_dir/6_drc.rpt]
 while {[gets $drc line] >= 0} {
     if {[string match "violation type:*" $line]} {
         incr violations
     }
 }
 close $drc
-set antennas [antenna_count $build_dir/5_antennas.rpt]
+set antennas [antenna_count $build_dir/6_antennas.rpt]
 puts "eco1_route: $violations rule violations, $antennas antenna violations"
 if {$violations || $antennas} {
     stage_fault routing "$violations rule and $antennas antenna violations"
 }
 
-set report $build_dir/5_route.rpt
+set report $build_dir/6_route.rpt
 report_design_area > $report
 report_stage_timing $report
 
-stage_checks 5_route
+stage_checks 6_route
 
-save_stage 5_route
+save_stage 6_route
