@@ -200,3 +200,16 @@ eco1-timing-case: $(ECO_DIR)/7_final.odb
 	  ECO_SPEF_FAST=$(ECO_DIR)/no_such.spef BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS) \
 	  $(call run_router,scripts/eco_timing.tcl,$(ECO_DIR)/timing_case.log)
 	@grep "eco_timing: FAIL ECO_SPEF_FAST" $(ECO_DIR)/timing_case.log
+
+# ----------------------------------------------------------------------
+# Hand-off views of release 1.2
+# ----------------------------------------------------------------------
+
+.PHONY: eco1-views eco1-views-update
+
+eco1-views: $(ECO_DIR)/final/$(FLOW_TOP)_filled.gds
+	$(MAKE) --no-print-directory views $(ECO_LEVEL)
+
+# the small text views, committed under views/eco1/
+eco1-views-update:
+	$(MAKE) --no-print-directory views-update $(ECO_LEVEL)

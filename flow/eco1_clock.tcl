@@ -39,6 +39,12 @@ set eco_buffers   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # core register must arrive this far inside the window.
 set eco_inside    0.01
 
+# A new gate's branch read up to 0.03 ns later on these estimates than
+# once routed and extracted (run P4: gate B's registers 0.029 ns before
+# the window), so a gate's registers must lie this far inside the
+# window's early edge.
+set eco_guard     0.03
+
 set eco_clocks {clk_core tuna_clk tunb_clk}
 
 # tree nets tried in full for a gate or a new leaf, best first
@@ -802,13 +808,20 @@ set placed_rows {}
 set clock  clk_core
 set window [dict get $windows $clock]
 
+# the core clock's window with its early edges eco_guard later, for the
+# registers of a new gate
+proc gate_window {} {
+    lassign [dict get $::windows clk_core] slow_low slow_high fast_low fast_high
+    list [expr {$slow_low + $::eco_guard}] $slow_high [expr {$fast_low + $::eco_guard}] $fast_high
+}
+
 # Trials of GATE on the best predicted nets with its buffer as SIZES;
 # returns {error net length size} of the best one kept, or {}.
 proc gate_trials {gate buffer registers ranked sizes} {
     set name [$gate getName]
     set input [$gate findITerm CLK]
     set clock clk_core
-    set window [dict get $::windows $clock]
+    set window [gate_window]
     set best {}
     $buffer setDoNotTouch 0
     foreach size $sizes {
@@ -824,9 +837,16 @@ proc gate_trials {gate buffer registers ranked sizes} {
             puts [format "eco1_clock: %-44s trial %s on %-32s %5.1f um, %.3f to %.3f ns slow, %.3f to %.3f ns fast, %.3f ns out (%.3f predicted), others %.3f ns further, %.0f ps slew" \
                 $name $size [$net getName] $length {*}$range $error $predicted $grown [expr {$slew * 1e3}]]
             if {$grown > $::eco_tolerance || $slew > $::eco_slew} continue
+
+            # Among nets that bring the registers as near, the one that
+            # keeps them furthest inside the window wins: the estimates
+            # of a new branch read up to 0.03 ns late against extraction
+            # (run P4, where gate B's registers on the shortest such net
+            # lay 0.029 ns before the window once routed).
+            set margin [inside $registers $window]
             if {![llength $best] || $error < [lindex $best 0] - 0.001 ||
-                ($error < [lindex $best 0] + 0.001 && $length < [lindex $best 2])} {
-                set best [list $error $net $length $size]
+                ($error < [lindex $best 0] + 0.001 && $margin > [lindex $best 4])} {
+                set best [list $error $net $length $size $margin]
             }
         }
     }
@@ -842,7 +862,7 @@ proc gate_trials {gate buffer registers ranked sizes} {
 proc gate_choice {gate buffer registers} {
     set name [$gate getName]
     set input [$gate findITerm CLK]
-    set window [dict get $::windows clk_core]
+    set window [gate_window]
     set candidates [tree_candidates clk_core $gate 0]
     if {![llength $candidates]} {
         return {}

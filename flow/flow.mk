@@ -247,7 +247,7 @@ pad-map-doc:
 CLOCK_STAGE ?= $(FINAL_STAGE)
 
 # $(call clock_report,CORNER,SCALE,LOG)
-clock_report = CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$(1) CLOCK_TARGET_SCALE=$(2) BUILD_DIR=$(LEVEL_DIR) \
+clock_report = CLOCK_STAGE=$(CLOCK_STAGE) FINAL_STAGE=$(FINAL_STAGE) CLOCK_CORNER=$(1) CLOCK_TARGET_SCALE=$(2) BUILD_DIR=$(LEVEL_DIR) \
     THREADS=$(THREADS) $(call run_router,scripts/clock_report.tcl,$(3))
 
 clock-report: $(LEVEL_DIR)/$(CLOCK_STAGE).odb

@@ -32,8 +32,11 @@ read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 set_layer_parasitics
 
+# the final checkpoint of the flow (14_final) or of an ECO (FINAL_STAGE)
+# is read with its extraction
 set step [scan $stage %d]
-if {$step >= 14} {
+set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "14_final"}]
+if {$step >= 14 || $stage eq $final_stage} {
     read_spef $build_dir/final/$design.spef
     set parasitics extracted
 } elseif {$step >= 11} {
