@@ -93,7 +93,8 @@
       "+test=memories",
       "+test=stopped",
       "+test=sync_record",
-      "+test=memories +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=memories +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=frame_errors"
     ],
     "timescale": "1ns/1ps"
   },
