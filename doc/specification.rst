@@ -1802,8 +1802,8 @@ static IR drop               3% on each rail
 routing layers               Metal1 to TopMetal2
 DRC and LVS                  clean, no waiver
 utilization                  56% of the core at RTL freeze
-die area                     at most 4,691,300 um2, the outline of release 1.0; release 1.1's own goal is at
-                             most 4,500,000 um2
+die area                     at most 4,448,900 um2, the outline of release 1.1, at both levels; release
+                             1.1's own goal was at most 4,500,000 um2
 synthesized size             at most 1.5 times the 66,000 cells of the sign-off limits
 bench runs                   all pass, under 120 s together
 estimate cycles at 2 lanes   at most 132,000 (workload run, FIGURE estimate_cycles)
@@ -1818,7 +1818,79 @@ by the project's own timing scripts. Capture timing (section 6) is part of
 the sign-off run.
 
 ------------------------------------------------------------
-13  Open items
+13  ECO 1 of release 1.2
+------------------------------------------------------------
+
+Release 1.2 adds the frame sync error counts of section 2.1 and register
+``FRAME_ERR`` to release 1.1 as a functional ECO on release 1.1's routed
+database. Release 1.1's RTL, testbench, constraints, flow scripts and
+sign-off configuration are unchanged, so that make rebuilds its layout
+exactly, and the flow runs at a fixed 8 threads for that reason. The change
+is kept as two patches, one to the RTL and one to the testbench, which make
+applies to a copy of the sources under the build. The patched copy is
+synthesized, and that netlist is the reference of the ECO's equivalence
+check. The ECO is signed off as level ``doris_eco1`` with the same limits as
+level ``doris``.
+
+13.1  Stages
+============================================================
+
+The ECO starts from release 1.1's database after its clock ECO. Its DEF must
+equal the checksum recorded for release 1.1 (``make check-eco-start``). Each
+stage below saves a database, and no start cell moves in any of them.
+
+========  ======================================================================
+stage     work
+========  ======================================================================
+import    The two netlists are compared register by register on net signatures
+          from random patterns in functional mode. The changed and new
+          registers' fan-in cones are taken in down to nets equal to a start
+          net, new flops as their scan twins, and the dead gates are removed.
+          The result is simulated again against the patched netlist.
+place     The new cells are placed on free sites beside their fan-in, with
+          every start cell locked.
+clock     Each new gate drives one ``sg13g2_buf_8`` and hangs on the core tree
+          net that brings its registers into the window of section 4.1. Free
+          core registers take a new leaf buffer on the tree net that keeps them
+          inside it, and tuner-domain registers go on their receiver's own leaf.
+          A change is kept only if no clock pin of that clock moves further
+          outside, measured on all sinks at both corners.
+scan      Each new flop joins a chain beside a neighbour of its own clock
+          domain, so that no lockup latch is added. The chains stay within the
+          spread of release 1.1 plus a quarter of the new flops.
+repair    Setup and fanout of the new logic are repaired on estimated wires.
+          Start cells keep their size and place.
+route     The nets whose pins changed are routed again incrementally, with
+          antenna rounds, and the rows are filled.
+final     The views are written, and the GDS gets its seal ring and fill as
+          for release 1.1.
+========  ======================================================================
+
+13.2  Frozen items and goals
+============================================================
+
+Sign-off compares the ECO's layout with the start. The ports, the pin shapes,
+the pin order, the outline and every start cell's place are kept. The dead
+gates of the replaced read multiplexer are the only start cells removed, and
+the frozen table names them by the synthesis numbers of that multiplexer.
+The ECO's own goals are listed below. They were set from the patch as the
+import stage first took it in (345 cells in, 117 out), before the first
+whole ECO run, and two were raised once runs showed the cause.
+
+==============  =====  ===============================================================
+figure          max    reason
+==============  =====  ===============================================================
+cells_added     420    345 cells of the patch's cones, 3 clock buffers, and the
+                       repair's buffers on 21 start nets that the new logic loads
+                       beyond the fanout limit of 8 (400 before run P3)
+cells_removed   117    the replaced read multiplexer of ``resp_frame[15:0]``
+cells_moved     0      every start cell is held
+nets_rerouted   1,000  about 690 nets changed by the ECO and about 300 neighbours
+                       whose tracks detailed routing takes (760 before runs P1 and P4)
+==============  =====  ===============================================================
+
+------------------------------------------------------------
+14  Open items
 ------------------------------------------------------------
 
 The items below are open. The first concerns the layout, and the others
