@@ -428,26 +428,33 @@ OWN_CHECKS := gating-report four-state check-rds-chip check-scan check-scan-case
 # The ECO's own checks. The floorplan check reads the flow's floorplan and
 # placement stages, which the ECO does not change, and the chip-level RDS
 # run reads the frozen RTL, whose demodulator the patch leaves as it is.
-ECO_CHECKS := check-eco-start check-eco-start-case eco1-gating-report four-state check-scan check-scan-case \
-              clock-report pad-map check-pad-map check-pad-map-case eco1-equiv-final
+ECO_CHECKS := check-eco-start check-eco-start-case check-eco1-import-case eco1-gating-report four-state check-scan \
+              check-scan-case clock-report pad-map check-pad-map check-pad-map-case eco1-equiv-final
 
 ECO_SIGNOFF_CFG := signoff/doris_eco1.toml
+
+# The two levels' sign-off runs go side by side, 7 jobs each, since each
+# takes most of an hour; their outputs are kept in build/signoff/NAME.log.
+SIGNOFF_LEVEL_JOBS ?= 7
 
 signoff: gds eco1-gds
 	@failed=""; \
 	for target in views $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target SCAN_NETLIST=$(FLOW_DIR)/final/$(FLOW_TOP).v || failed="$$failed $$target"; \
 	done; \
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/doris || failed="$$failed signoff"; \
-	for target in check-views check-views-case; do \
-	  $(MAKE) --no-print-directory $$target SIGNOFF_REPORT=build/signoff/doris/report.json || failed="$$failed $$target"; \
-	done; \
 	for target in views $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target $(ECO_LEVEL) || failed="$$failed eco1:$$target"; \
 	done; \
-	signoff run $(ECO_SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/doris_eco1 || \
-	  failed="$$failed eco1:signoff"; \
+	mkdir -p build/signoff; \
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/doris \
+	  > build/signoff/doris.log 2>&1 & doris_run=$$!; \
+	signoff run $(ECO_SIGNOFF_CFG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/doris_eco1 \
+	  > build/signoff/doris_eco1.log 2>&1 & eco_run=$$!; \
+	wait $$doris_run || failed="$$failed signoff"; \
+	wait $$eco_run || failed="$$failed eco1:signoff"; \
+	cat build/signoff/doris.log build/signoff/doris_eco1.log; \
 	for target in check-views check-views-case; do \
+	  $(MAKE) --no-print-directory $$target SIGNOFF_REPORT=build/signoff/doris/report.json || failed="$$failed $$target"; \
 	  $(MAKE) --no-print-directory $$target $(ECO_LEVEL) SIGNOFF_REPORT=build/signoff/doris_eco1/report.json || \
 	    failed="$$failed eco1:$$target"; \
 	done; \
