@@ -213,3 +213,19 @@ eco1-views: $(ECO_DIR)/final/$(FLOW_TOP)_filled.gds
 # the small text views, committed under views/eco1/
 eco1-views-update:
 	$(MAKE) --no-print-directory views-update $(ECO_LEVEL)
+
+# ----------------------------------------------------------------------
+# Pictures of release 1.2
+# ----------------------------------------------------------------------
+
+.PHONY: eco1-picture
+
+# the whole layout, and the register file's region with the new cells
+# highlighted
+eco1-picture: $(ECO_DIR)/final/$(FLOW_TOP).def
+	$(MAKE) --no-print-directory picture $(ECO_LEVEL)
+	BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS) PICTURE_DEF=$< PICTURE_START=$(ECO_START).def \
+	PICTURE_PNG=$(ECO_DIR)/region.png QT_QPA_PLATFORM=offscreen \
+	openroad -gui -no_init -exit scripts/eco_picture.tcl > $(ECO_DIR)/region.log 2>&1
+	@grep eco_picture: $(ECO_DIR)/region.log
+	convert $(ECO_DIR)/region.png -resize 480x480 -colors 128 doc/images/doris_eco1_region.png
