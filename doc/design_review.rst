@@ -256,3 +256,53 @@ carries.
 
 On trial outline T1 the fill pattern of release 1.0 gave 14.68% GatPoly, so
 the case of A2 was shown on the layout before its fix.
+
+------------------------------------------------------------
+5  Fifth review: ECO 1, frame sync error counts
+------------------------------------------------------------
+
+Release 1.2 adds a count of frame sync errors for each tuner, register
+``FRAME_ERR``, as a functional ECO on release 1.1's routed database. The
+plan was worked through with the receiver, handoff and register file RTL,
+the clock tree records of release 1.1 and the sign-off command's ECO rules.
+The four faults found are listed below with their fixes, which sections 2.1
+and 13 of the doris Specification and section 8.2 of the doris Interface
+Specification carry.
+
++-----+----------+----------------------------------+----------------------------------+----------------------------+
+| row | severity | failing case                     | fix                              | covered by                 |
++=====+==========+==================================+==================================+============================+
+| E1  | high     | A stray frame sync 10 clocks     | A ``restarted`` bit, set by a    | test=frame_errors (a       |
+|     |          | into frame N restarts the frame, | restart and cleared by the end   | one-clock and a two-clock  |
+|     |          | and the true sync of frame N + 1 | of a frame: only the first       | stray sync on each tuner,  |
+|     |          | then finds the stray frame in    | restart after a complete frame   | each counted once against  |
+|     |          | progress and counts a second     | or a reset is counted.           | the frames lost)           |
+|     |          | error for one word lost. A       |                                  |                            |
+|     |          | two-clock pulse counts 3.        |                                  |                            |
++-----+----------+----------------------------------+----------------------------------+----------------------------+
+| E2  | high     | The core clock meets its skew by | Each new gate drives its own     | run=clock_report on the    |
+|     |          | 14 ps, and a gate with its       | buffer and hangs on the tree net | ECO's layout at both       |
+|     |          | buffer takes about 0.33 ns, so a | that brings its registers into   | corners, sign-off check    |
+|     |          | new gate on a leaf net puts its  | the window, free registers go    | clocks of ``doris_eco1``   |
+|     |          | registers 0.3 to 0.5 ns late;    | only where they arrive inside    |                            |
+|     |          | one extra load on a leaf delayed | it, tuner registers on their own |                            |
+|     |          | 56 registers by 0.04 ns.         | tree, and every change is kept   |                            |
+|     |          |                                  | only if no clock pin moves       |                            |
+|     |          |                                  | further out, on all sinks.       |                            |
++-----+----------+----------------------------------+----------------------------------+----------------------------+
+| E3  | medium   | The host reads ``FRAME_ERR`` and | A write subtracts the written    | test=frame_errors (errors  |
+|     |          | clears it at least 3.9 us later; | value from each selected count,  | between a read and its     |
+|     |          | a tuner that misframes every     | stopping at 0, and an error in   | write-back, a write-back   |
+|     |          | frame loses about three counted  | the same cycle is added after    | meeting an error, a write  |
+|     |          | errors in that gap.              | it; the host writes back what it | of more than the count)    |
+|     |          |                                  | read.                            |                            |
++-----+----------+----------------------------------+----------------------------------+----------------------------+
+| E4  | medium   | The ECO's except list and goals  | The flow's thread count is fixed | run=check_eco_start and    |
+|     |          | depend on names and counts that  | at 8 for both levels, a project  | run=check_eco_start_case   |
+|     |          | repair makes, and the default    | check compares the start DEF     | (a start DEF with one cell |
+|     |          | thread count of make (4) differs | with release 1.1's recorded      | moved fails), the record   |
+|     |          | from the signed-off build's (8), | checksum, the except entries are | and release runs from      |
+|     |          | so a rebuild at another count    | patterns over the replaced cone, | clean checkouts            |
+|     |          | starts the ECO from another      | and the ECO's views have a       |                            |
+|     |          | database.                        | folder of their own.             |                            |
++-----+----------+----------------------------------+----------------------------------+----------------------------+
