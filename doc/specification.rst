@@ -1849,8 +1849,12 @@ import    The two netlists are compared register by register on net signatures
           The result is simulated again against the patched netlist.
 place     The new cells are placed on free sites beside their fan-in, with
           every start cell locked.
-clock     Each new gate drives one ``sg13g2_buf_8`` and hangs on the core tree
-          net that brings its registers into the window of section 4.1. Free
+clock     Each new gate drives one buffer and hangs on the core tree net that
+          brings its registers into the window of section 4.1, and 0.03 ns
+          inside its early edge, since routing made a new branch up to
+          0.029 ns earlier than its estimate (run P4). The buffer is an
+          ``sg13g2_buf_8`` or, as the clock ECO of section 4.1 may choose, a
+          smaller size (both new gates take an ``sg13g2_buf_4``). Free
           core registers take a new leaf buffer on the tree net that keeps them
           inside it, and tuner-domain registers go on their receiver's own leaf.
           A change is kept only if no clock pin of that clock moves further
