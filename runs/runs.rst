@@ -68,6 +68,12 @@ S3c    clock ECO, scratch      +0.486     0          +0.094     -         0     
 F2     routed, filled GDS      +0.486     0          +0.094     94        0      1,371,920     r14_clock_skew
 R19    whole sign-off, record  +0.203     0          +0.100     94        0      1,371,920     r14_clock_skew
 REL3   sign-off, release       +0.203     0          +0.100     94        0      1,371,920     r14_clock_skew
+S4     sign-off slack only     +0.203     0          +0.100     -         -      -             r15_eco1
+P1     ECO, no clock or scan   -          -          -          -         0      -             r15_eco1
+P2     ECO, no repair          -0.404     -1.313     +0.100     -         0      -             r15_eco1
+P3     ECO, repaired           +0.202     0          +0.100     -         0      -             r15_eco1
+P4     ECO, start cells held   +0.202     0          +0.100     -         0      -             r15_eco1
+P5     ECO, gate guard         +0.202     0          +0.100     -         0      -             r15_eco1
 =====  ======================  =========  =========  =========  ========  =====  ============  ====================
 
 Hold is the worst at the fast corner in the functional mode, and DRC the
@@ -93,6 +99,10 @@ clock ECO with gate copies on R18's routed database (S3a was stopped in
 the ECO and gives no row); F2 gives the flow's own figures and R19 and
 REL3 sign-off's, all with R18's overflow count and with cell and SRAM area,
 their layout up to detailed routing being R18's.
+S4 and P2 to P5 give sign-off's slack of a ``--only slack`` run, P2 to P5
+on level ``doris_eco1`` (the ECO of release 1.2), and their DRC is the
+router's count after the ECO's routing stage; P1 was judged on its frozen
+figures alone.
 R06a and R06b
 refill R05's layout and run sign-off's drc check alone. The scratch
 runs R05S1 to R05S3 give the flow's own slack after routing, which reads
