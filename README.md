@@ -9,28 +9,27 @@ audio, aligns and level-matches the new path and crossfades onto it under a
 mute ramp. It is one flat chip in IHP SG13G2 at 117.6 MHz: a 56-pad ring,
 seven single-port SRAMs and the standard cells, signed off as one database.
 
-![doris routed, run R19](doc/images/doris_routed.png)
+![doris routed, release 1.2, run R20](doc/images/doris_eco1_routed.png)
 
-The picture is the routed layout of run R19 (`runs/r14_clock_skew.rst`),
-made by `make picture`: cells, SRAMs, Metal4 to TopMetal2 and the pad ring.
+The picture is the routed layout of release 1.2 in run R20
+(`runs/r15_eco1.rst`), made by `make eco1-picture`: cells, SRAMs, Metal4 to
+TopMetal2 and the pad ring.
 
-**Status: release 1.1, signed off; one target missed in the release run.** Release 1.1 keeps the function and the
-pads of release 1.0 and takes the die from 4,691,296 um2 to 4,448,893 um2
-(5.2% less): each margin of the die is now derived from
-the kit's rules and the design's measured needs, and synthesis no longer
-keeps constant and duplicated registers. The record run R19
-(`make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout of
-commit be94d9e) gave SIGNOFF PASS with 30 checks passed, and the release
-run REL3 (`make signoff THREADS=8 SIGNOFF_FLAGS=--release` on a clean
-checkout of commit 274d9d6) gave SIGNOFF PASS with 31 checks passed, the
-record comparison included. Every project check of `make signoff` passed
-in both, the clock report among them: the core clock's skew is 0.136 ns
-at the slow corner against 0.150 ns. Every target of the specification was
-met in R19; in REL3 the bench's eleven runs took 120.4 s together against
-the budget of under 120 s (98 s in R19), which stands as an open item. An earlier record and release of the
-same die (R18, REL2) had missed the skew target at 0.166 ns; the clock ECO's
-gate copies closed it (`runs/r14_clock_skew.rst`). The release notes are
-in `doc/release.rst`. Release 1.0 is rebuilt from commit 64dc30c.
+**Status: release 1.1 signed off again in R20; release 1.2 not signed
+off (SIGNOFF OPEN in its record run R20), and its release run is still to
+come.** The project holds two sign-off levels.
+
+| level | what | configuration | last whole run | verdict |
+|---|---|---|---|---|
+| `doris` | release 1.1, rebuilt exactly from its frozen sources (commit 274d9d6 rebuilds it alone) | `signoff/doris.toml` | R20 on 29f114b | SIGNOFF PASS, 30 checks; every project check of the level passed |
+| `doris_eco1` | release 1.2: release 1.1 with a count of the frame sync errors of each tuner (register `FRAME_ERR`), made as an ECO on release 1.1's routed database | `signoff/doris_eco1.toml` | R20 on 29f114b | SIGNOFF OPEN, not signed off: 30 checks passed, the equivalence check leaves one register undecided (a `tool:` row, eqcheck proves the netlist in its place); the four-state check on its netlist fails on the scan outputs |
+
+Release 1.2's change is kept as patches in `eco/eco1/` that make applies to
+a copy of the frozen RTL and testbench, and as seven scripted stages on
+release 1.1's routed database (`flow/eco1_*.tcl`, doris Specification,
+section 13). `make signoff` rebuilds release 1.1, signs it off, runs the
+ECO and signs it off. The release notes are in `doc/release.rst`; release
+1.1 is rebuilt alone from commit 274d9d6 and release 1.0 from 64dc30c.
 
 ## Freeze
 
@@ -52,70 +51,65 @@ first freeze (R05, 4 lanes, 15 clock gates).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). R19 is the
-record run of release 1.1 on commit be94d9e; REL3 repeated it as the
-release run. F1 is the freeze of release 1.1, and F2 is F1's layout with
-the clock ECO of `runs/r14_clock_skew.rst`, which R19 rebuilt exactly.
+Each figure names the run that made it (records in `runs/`). R20 is the
+record run of both levels on commit 29f114b: release 1.1 rebuilt from its
+frozen sources as level `doris`, and the ECO of release 1.2 on it as level
+`doris_eco1`. R19 and REL3 were release 1.1's record and release runs.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, slow corner 1.08 V 125 C with 5% OCV, func | 8.503 ns, setup slack >= 0 | +0.203 ns at sign-off | R19 |
-| hold at the fast corner, func | >= 0 | +0.100 ns at sign-off | R19 |
-| shift and capture at 25 MHz | setup and hold >= 0 | setup +1.762 ns slow, hold +0.056 ns fast | R19 |
-| one delay estimate at 2 lanes | <= 132,000 cycles | 131,103 cycles (`FIGURE estimate_cycles`) | R19, bench workload run |
-| size | planned size, the synthesized count at freeze | 44,937 synthesized cells (sign-off count); by unit in doc/synth_area.rst | R19 |
-| die area | <= 4,691,300 um2 (release 1.0's outline); release 1.1's goal <= 4,500,000 um2 | 4,448,893 um2, 2,109.24 um square | R19 |
-| die margins | derived from the kit's rules and measured needs | ring 10 um, gap 10 um, seal allowance 62 um (doc/specification.rst, section 8.1) | F1 |
-| bond pad to EdgeSeal | >= 25 um (Pad.dR) | 25.6 um at least; the kit's extra rules gave no marker | R19, `make check-pad-map` |
-| starting utilization | 56% | 55.7% at the floorplan, 65.8% routed; growth by kind in doc/util_growth.rst | R19 |
-| GatPoly and Activ density | >= 15%, >= 35% | 16.10%, 36.48% | R19 |
-| pads | 56 in a 56-lead QFN, 14 a side | 56 (36 signal, 6 VDD, 6 VSS, 4 IOVDD, 4 IOVSS) | R19 |
-| scan | four balanced chains | 2,026 to 2,028 flops, 8 lockup latches, shift test passes on the routed netlist | R19, `make check-scan` |
-| clock gating | throughout | 7,120 of 8,107 register bits behind 235 gates | R19, `make gating-report` |
-| power on the workload | recorded | 15.7 mW (15.5 mW in release 1.0) | R19 |
-| static IR drop | 3% per rail | 0.18% (2.2 mV) on the worse rail | R19 |
-| clock skew, clk_core | 0.150 ns | 0.136 ns slow, 0.059 ns fast (0.166 ns slow in R18) | R19, `make clock-report` |
-| clock skew and insertion, other clocks | 0.150 ns, 1.9 to 4.0 ns | met, skew 0.044 to 0.122 ns slow | R19 |
-| clock-domain crossings | every one listed | 11 of 11 items, capture mode included | R19 |
-| bench runs | all pass, under 120 s together | 11 of 11 pass; 98 s together in R19, 120.4 s in REL3 (not met there) | R19, REL3 |
-| coverage | 90% of lines and branches | 96.7% of lines, 95.5% of branches | R19 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 90%, 3 survivors, each proved to change no output | R19; `make check-survivors` |
-| router DRC, antennas, LVS | clean | 0, 0, LVS 26 of 26 items | R19 |
-| extracted parasitics | every net | 3 of 3 items | R19 |
-| DRC of the sealed, filled GDS | clean | 3 of 3 items, every deck | R19 |
-| hand-off views | rebuilt equal to the committed ones | 7 of 7 items; read back within 0.003 ns of sign-off | R19 |
+| target | specification | release 1.1, `doris` | release 1.2, `doris_eco1` | run |
+|---|---|---|---|---|
+| core clock, slow corner 1.08 V 125 C with 5% OCV, func | 8.503 ns, setup slack >= 0 | +0.203 ns | +0.202 ns | R20 |
+| hold at the fast corner, func | >= 0 | +0.100 ns | +0.100 ns | R20 |
+| shift and capture at 25 MHz | setup and hold >= 0 | +1.762 ns, +0.056 ns | +1.763 ns, +0.011 ns | R20 |
+| one delay estimate at 2 lanes | <= 132,000 cycles | 131,103 | 131,103 | R20, bench workload run |
+| synthesized cells (sign-off count) | planned size | 44,937 | 44,916 (the patched copy) | R20 |
+| standard-cell area, placed | recorded | 962,067 um2 | 966,400 um2 | R20 |
+| die area | <= 4,448,900 um2 (release 1.1's outline) | 4,448,893 um2, 2,109.24 um square | the same outline, unchanged | R20 |
+| ECO against release 1.1 (`[frozen]` goals) | cells added <= 420, removed <= 117, moved 0, nets rerouted <= 1,000 | - | 404, 112, 0, 965; ports, pins, pin order, outline and placement kept | R20 |
+| bond pad to EdgeSeal | >= 25 um (Pad.dR) | 25.6 um at least | 25.6 um at least; pad map unchanged | R20, `make check-pad-map` |
+| pads | 56 in a 56-lead QFN, 14 a side | 56 | 56 | R20 |
+| scan | four balanced chains | 2,026 to 2,028 flops, 8 lockup latches | 2,030 to 2,039 flops, 8 lockup latches; shift test passes | R20, `make check-scan` |
+| power on the workload | recorded | 15.74 mW | 15.83 mW | R20 |
+| static IR drop | 3% per rail | 0.18% | 0.19% | R20 |
+| clock skew, clk_core | 0.150 ns | 0.136 ns slow, 0.059 ns fast | 0.137 ns slow, 0.060 ns fast | R20, `make clock-report` |
+| clock skew, tuner clocks | 0.150 ns | 0.098 and 0.122 ns slow | 0.098 and 0.116 ns slow | R20, `make clock-report` |
+| clock-domain crossings | every one listed | 11 of 11 items | 12 of 12 items, the two error toggles included | R20 |
+| equivalence with the synthesized netlist | proved | 6 of 6 items | 8,142 of 8,143 registers; one multiplier bit undecided (open, `tool:`); eqcheck proves the netlist equal to the patched RTL | R20 |
+| bench runs | all pass, under 120 s together | 11 of 11 pass, 119.5 s | 12 of 12 pass, 129.4 s (not met) | R20 |
+| coverage | 90% of lines and branches | 96.7%, 95.5% | 96.8%, 95.5% | R20 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | 96.7%, 95% | R20 |
+| four-state reset check | no unknown control output | passes on the RTL | fails on the ECO's netlist: scan outputs unknown in the functional mode (open) | R20 |
+| router DRC, antennas, LVS | clean | 0, 0, 26 of 26 items | 0, 0, 26 of 26 items | R20 |
+| DRC of the sealed, filled GDS | clean | 3 of 3 items, every deck | 3 of 3 items, every deck | R20 |
+| hand-off views | rebuilt equal to the committed ones | 7 of 7 items (`views/`) | 7 of 7 items (`views/eco1/`) | R20 |
+
+The ECO's layout differs from release 1.1's only around the register file,
+the tuner receivers and the handoffs. The picture below shows the register
+file's region with the 406 new cells of R20 highlighted.
+
+![release 1.2's new cells, run R20](doc/images/doris_eco1_region.png)
 
 ## Open items
 
-`signoff/pending` holds one row, `bench-time`.
+`signoff/pending` holds three rows.
 
-- The bench's eleven runs took 120.4 s together in the release run REL3,
-  against the specification's budget of under 120 s. The same locked bench
-  took 90 s in R18, 117 s in REL2 and 98 s in R19: the figure depends on
-  what runs beside it in a whole sign-off run. The bench is locked for this
-  release; the clock gate's plain model for simulation is the change made
-  outside it (runs B1 to B4).
-
-- The core clock's skew at the slow corner is 0.136 ns against 0.150 ns in
-  R19, 14 ps inside the target (0.109 ns in release 1.0). The clock ECO
-  reached it by giving late gates of more than eight registers a copy for
-  each tree buffer below them; the late end is now a leaf of the ungated
-  tree and one such gate whose clock net had no room for a copy
-  (`runs/r14_clock_skew.rst`).
-- Three mutants survive the draw although both rates pass: the output
-  stage's setup state match, the correlator's start match held at 1 and
-  rank list 1's read gate held open. No bench run can kill them, since each
-  changes no output: `make check-survivors` proves the read gate's mutant
-  equivalent to the design with the kit's SRAM model, and proves by
-  induction from the first reset the properties on which the other two
-  change nothing (the output stage's in the functional mode, scan_en low).
-  The mutants themselves stay in sign-off's draw as survivors.
-- The bench simulates the clock gate as a latch and an AND, which
-  `make check-clock-gate` proves equal to the kit cell; every other reader
-  takes the kit cell. The eleven runs took 90 s together in R18, 117 s in
-  REL2, 98 s in R19 and 120.4 s in REL3, against 127 s and 130 s in
-  R15 and R16 before; the figure varies with the machine's load, and the
-  margin to the 120 s budget is small.
+- `bench-time`: the bench took 119.5 s at level `doris` and 129.4 s at
+  level `doris_eco1` in R20, against the budget of under 120 s, with both
+  levels' sign-off runs side by side; 86 s for level `doris_eco1` alone.
+- `doris_eco1:equiv:registers`: sign-off's equivalence leaves one bit of a
+  multiplier of the unchanged output stage undecided, since the ECO keeps
+  release 1.1's synthesis of it and the patched copy's synthesis builds it
+  anew. eqcheck proves the ECO's final netlist equal to the patched RTL
+  (`make eco1-equiv-final`) in its place.
+- `four-state-netlist`: on the ECO's final netlist, as on release 1.1's, the
+  scan outputs are unknown after reset in the functional mode, because each
+  chain ends on a datapath register without reset; on the RTL they are tied
+  low. Release 1.2 does not change the test logic.
+- The core clock's skew margin is 13 ps at the slow corner. The new gates
+  are held 0.03 ns inside the window because routing made a new branch up
+  to 0.029 ns earlier than its estimate (`runs/r15_eco1.rst`).
+- Three mutants survive the draw although both rates pass; `make
+  check-survivors` proves that each changes no output.
 
 ## Use
 
@@ -124,16 +118,22 @@ and mutants through sign-off, the proofs on the surviving mutants and on
 the bench's clock gate model, the four-state reset check, the correlator
 at 3 and 6 lanes and the RDS demodulator alone, the flow through
 detailed placement, the early constraint check on the placed layout, the
-floorplan check, the scan shift test, each with its bad-input case, and
-the equivalence of the placed netlist with the RTL.
+floorplan check, the scan shift test, each with its bad-input case, the
+equivalence of the placed netlist with the RTL, and for release 1.2 the
+bench on the patched copy and the early check on its synthesized netlist.
 
 | command | what it does |
 |---|---|
 | `make ci` | the continuous-integration checks above |
 | `make place` | synthesis and layout through detailed placement (build/doris/) |
 | `make gds` | the routed chip with seal ring and metal fill |
-| `make signoff` | the chip to GDS, the project's own checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
-| `make pad-map` | the pad map for the package drawing (doc/pad_map.rst and doc/pad_map.csv; `PAD_MAP_RUN` names the run) |
+| `make signoff` | release 1.1 to GDS, the ECO of release 1.2 on it, both levels' own checks and sign-off runs (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make eco1` | the ECO's seven stages on release 1.1's routed database (build/doris_eco1/), after `check-eco-start` |
+| `make eco1-gds`, `make eco1-views` | the ECO's sealed, filled GDS and its hand-off views (`eco1-views-update` copies them to views/eco1/) |
+| `make eco1-bench`, `make eco1-early` | the ECO level's bench on the patched copy, and its early check on the patched copy's synthesized netlist |
+| `make eco1-timing` | sign-off's slack of the ECO, and its paths timed on sign-off's parasitics |
+| `make eco1-picture` | the ECO's layout picture and its region's |
+| `make pad-map` | the pad map of a level's final layout, under build/ (`make pad-map-doc PAD_MAP_RUN=...` writes doc/pad_map.rst and doc/pad_map.csv) |
 | `make check-pad-map` | the pad map against the bond pads of the final GDS (`check-pad-map-case` shows it failing) |
 | `make views` | the hand-off views in build/doris/views (`views-update` copies the LEF, Liberty and SDC to views/) |
 | `make check-views` | each view read back, the netlist and SPEF against sign-off's slack |
@@ -175,10 +175,11 @@ committed.
 | `tests/cases/` | generated stimulus and expected values, with their generators |
 | `tests/formal/` | properties bound into the RTL for the survivor proofs, and the clock gate's function for the proof tools |
 | `constraints/` | SDC for the functional, shift and capture modes |
-| `flow/` | one layout script per stage, driven by `flow/flow.mk` |
+| `flow/` | one layout script per stage, driven by `flow/flow.mk`; the ECO's stages `eco1_*.tcl`, driven by `flow/eco1.mk` |
 | `tools/` | the tool layer: command lines, synthesis script, versions |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration and its locked limits |
-| `views/` | the committed hand-off views: LEF, Liberty at three corners, SDC of each mode |
+| `views/` | the committed hand-off views of release 1.1: LEF, Liberty at three corners, SDC of each mode; release 1.2's in `views/eco1/` |
+| `eco/eco1/` | release 1.2's RTL and testbench patches, its design file and the start DEF's recorded checksum |
 | `doc/` | specification, interface specification, review table, integration notes, pad map |
 | `runs/` | the run table and a record of each run that decided something |
