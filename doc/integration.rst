@@ -18,9 +18,15 @@ Specification and the doris Interface Specification remain the reference for
 every register and protocol. These notes give what the board designer and the test
 engineer need beyond them.
 
-Figures come from R19, the record run of release 1.1, unless another run
-is named. R19 gave SIGNOFF PASS, and the release run REL3 repeated it on
-the same layout (doris Release Notes, section 1).
+These notes describe release 1.2, which adds the frame sync error counts of
+register ``FRAME_ERR`` (doris Interface Specification, section 8.2) to
+release 1.1 as an ECO on its layout. Pins, pads, die, pad map and board
+timing budgets are release 1.1's. Figures come from R20, the record run of
+both releases, at level ``doris_eco1`` unless another level or run is
+named. Release 1.2 is not signed off: R20 gave SIGNOFF OPEN at that level
+on one undecided equivalence item (doris Release Notes, section 1), and
+SIGNOFF PASS at level ``doris``, release 1.1, whose own release run REL3
+gave SIGNOFF PASS (doris Release Notes, section 2).
 
 ------------------------------------------------------------
 2  Pins
@@ -106,7 +112,11 @@ which takes about 513 core cycles, and sets ``sts_ready``. A typical start is:
    the background scan.
 4. Enable the interrupts of interest in ``IRQ_EN``. ``sts_irq`` follows any
    enabled bit of ``IRQ``.
-5. Request a switch when ``STATUS.HIST_FULL`` is set. A refused request sets
+5. Read ``FRAME_ERR`` (0x0005) from time to time for each tuner's frame sync
+   errors, and write the value read back with bits 16 and 17 set, which
+   takes it off the counts without losing an error counted meanwhile
+   (release 1.2; release 1.1 reads 0 there).
+6. Request a switch when ``STATUS.HIST_FULL`` is set. A refused request sets
    ``IRQ.SWITCH_REFUSED``.
 
 The host keeps ``ring_cs_n`` high for at least 2 us between frames, so that
@@ -160,30 +170,33 @@ it follows the database that those views were built from.
 With ``test_mode`` at 1 the test clock multiplexers give the clock on pin
 ``clk_core`` to every domain, the dividers included, and every reset
 synchronizer is held inactive. ``rst_n`` must be held high. The chains are
-listed below as stitched in run R19.
+listed below as stitched in run R20 (release 1.2, with release 1.1's
+lengths beside them).
 
-=====  ==========  ===========  ==============
-chain  input       output       flops
-=====  ==========  ===========  ==============
-0      scan_in[0]  scan_out[0]  2,026
-1      scan_in[1]  scan_out[1]  2,027
-2      scan_in[2]  scan_out[2]  2,026
-3      scan_in[3]  scan_out[3]  2,028
-=====  ==========  ===========  ==============
+=====  ==========  ===========  ============  ============
+chain  input       output       release 1.2   release 1.1
+=====  ==========  ===========  ============  ============
+0      scan_in[0]  scan_out[0]  2,036         2,026
+1      scan_in[1]  scan_out[1]  2,039         2,027
+2      scan_in[2]  scan_out[2]  2,030         2,026
+3      scan_in[3]  scan_out[3]  2,030         2,028
+=====  ==========  ===========  ============  ============
 
-Every register of the chip is on a chain (8,107 in R19). A chain takes the
+Every register of the chip is on a chain (8,135 in release 1.2, 8,107 in
+release 1.1). Release 1.2's 28 new registers stand beside neighbours of
+their own clock domain and gate. A chain takes the
 falling-edge registers first, then the other domains, and ends on a
 rising-edge register of the core clock. Within a domain the registers of
 each clock gate follow each other. A lockup latch is placed wherever a
 chain passes from one clock domain to another, except after a falling-edge
-register, which gives 8 latches in R19. A reset synchronizer's second stage
+register, which gives 8 latches in both releases. A reset synchronizer's second stage
 follows its first directly, so no chain leaves a synchronizer's first stage
 into a lockup latch. The exact lengths of a build are
 printed by the scan stitching stage.
 
 A pattern is applied in three steps:
 
-1. Shift: ``scan_en`` at 1, 2,028 scan clock cycles at up to 25 MHz load the
+1. Shift: ``scan_en`` at 1, 2,039 scan clock cycles (2,028 in release 1.1) at up to 25 MHz load the
    chains and unload the previous response.
 2. Capture: ``scan_en`` at 0 for one scan clock cycle. Every register takes
    its functional input, and every clock gate follows its enable.
@@ -194,13 +207,15 @@ The tester changes an input no earlier than the scan clock edge at the pin and
 has it settled 10 ns after it, and strobes every output, ``spi_sck`` and
 ``mpx_sck`` included, 10 ns before the next edge. ``scan_en`` and
 ``test_mode`` change only while the scan clock is stopped. The worst slack of
-both scan modes in sign-off on the R19 layout is listed below, in ns.
+both scan modes in sign-off on the R20 layout of release 1.2 is listed
+below, in ns. Release 1.1's hold at the fast corner is +0.056 ns; a new
+scan link of release 1.2 between two gates' registers sets the +0.011 ns.
 
 =======  ==============  ==============  ==============  ==============
 mode     setup, slow     hold, slow      setup, fast     hold, fast
 =======  ==============  ==============  ==============  ==============
-shift    +1.762          +0.232          +5.768          +0.056
-capture  +1.762          +0.232          +5.768          +0.056
+shift    +1.763          +0.129          +5.768          +0.011
+capture  +1.763          +0.129          +5.768          +0.011
 =======  ==============  ==============  ==============  ==============
 
 ------------------------------------------------------------
@@ -208,9 +223,10 @@ capture  +1.762          +0.232          +5.768          +0.056
 ------------------------------------------------------------
 
 The testbench's workload run streams both tuners, runs the background scan,
-one estimate and one switch, and gives the activity for power. On the R19
-layout it draws 15.7 mW at the typical corner (2.0 mW of it in the pads), with
-a worst static drop of 0.18% (2.2 mV) against the limit of 3% on each
+one estimate and one switch, and gives the activity for power. On the R20
+layout of release 1.2 it draws 15.8 mW at the typical corner (2.0 mW of it
+in the pads; 15.7 mW in release 1.1), with a worst static drop of 0.19%
+(2.2 mV) against the limit of 3% on each
 rail. The core ring of 3 um on TopMetal1 and TopMetal2 carries at most
 0.46 mA in any segment (trial T2). Clock gating throughout and the two lanes fewer took the power from
 the 36.6 mW of the first freeze (R05). The drop is computed from the six VDD and six VSS bond pads as ideal
@@ -240,7 +256,8 @@ shapes for wire bonding (SG13G2 Process Layout Rules, pad rules, Pad.dR).
 A release run of sign-off does not run the kit's extra rules at this die
 size, so ``make check-pad-map`` stands for Pad.dR. It measures each of the 56 bond pads'
 metal edges, 2.1 um outside the passivation opening that the rule names, to
-the inner edge of the EdgeSeal ring in the sealed GDS. In run R19 the least
+the inner edge of the EdgeSeal ring in the sealed GDS. The ECO of release
+1.2 moves no pad, and the map is unchanged on its GDS. In run R20 the least
 distance was 25.600 um on the west and south sides and 25.840 um on the
 east and north sides. The kit's own rule ran in the trial sign-off of T2
 (run record of release 1.1, section 2) and in the record runs R18 and R19,
@@ -250,11 +267,15 @@ and gave no marker.
 9  Hand-off views
 ------------------------------------------------------------
 
-``make views`` builds the views below from the final database into
-``build/doris/views``. The LEF abstract, the Liberty models and the SDC files
-are committed under ``views/`` (``make views-update`` copies them there), and
-sign-off's ``rebuilt`` check compares them with those just built. The size
-and SHA-256 of every view are written to ``build/doris/views/manifest.txt``.
+``make eco1-views`` builds release 1.2's views below from the ECO's final
+database into ``build/doris_eco1/views``. The LEF abstract, the Liberty
+models and the SDC files are committed under ``views/eco1/``
+(``make eco1-views-update`` copies them there), and sign-off's ``rebuilt``
+check at level ``doris_eco1`` compares them with those just built. Release
+1.1's are built by ``make views`` into ``build/doris/views`` and committed
+under ``views/``. The LEF and the SDC files of the two releases are equal.
+The size and SHA-256 of every view are written to ``manifest.txt`` in the
+views folder, and the doris Release Notes list them.
 
 ==================  =======================================  =====================================================
 view                file                                     content
@@ -309,15 +330,22 @@ Liberty delay.
 10  Open items
 ------------------------------------------------------------
 
-The chip is signed off: the record run R19 and the release run REL3 gave
-SIGNOFF PASS, and every project check of ``make signoff`` passed (doris
-Release Notes, section 1). ``signoff/pending`` holds one row, the bench's
-time in the release run (120.4 s against the specification's budget of
-under 120 s), which concerns the testbench. The items below concern the
+Release 1.1 is signed off: R19 and REL3 gave SIGNOFF PASS, and R20 again
+at level ``doris`` (doris Release Notes, section 2). Release 1.2 is not:
+R20 gave SIGNOFF OPEN at level ``doris_eco1``, and its release run has not
+been made. ``signoff/pending`` holds three rows: the bench's time (119.5 s
+at level ``doris`` and 129.4 s at level ``doris_eco1`` in R20, against the
+budget of under 120 s), one register that sign-off's equivalence check
+leaves undecided in release 1.2 (eqcheck proves the netlist in its place),
+and the scan outputs, which are unknown after reset in the functional mode
+on the routed netlist of either release. The items below concern the
 hand-off.
 
+* A board that reads ``scan_out`` in the functional mode sees the last
+  register of each chain, which has no reset, so the pins carry no defined
+  value until the datapath loads it.
 * The Liberty models give ``mpx_sck`` and ``spi_sck`` no arc and leave out the
   exceptions with ``-through`` or ``-to`` (section 9).
 * The kit's extra DRC rules are not run by a release run; the record runs
   R18 and R19 ran them with no marker. The IR drop leaves out the pads' own current
-  (doris Release Notes, section 1.3).
+  (doris Release Notes, section 2.3).

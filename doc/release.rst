@@ -6,7 +6,109 @@
 doris Release Notes
 =====================
 
-1  Release 1.1
+1  Release 1.2
+==============
+
+Release 1.2 is release 1.1 with one functional change, a count of the
+frame sync errors of each tuner in register ``FRAME_ERR`` (doris Interface
+Specification, section 8.2), made as an ECO on release 1.1's routed
+database (doris Specification, section 13). It is built by the flow from
+commit 29f114b as level ``doris_eco1``. Release 1.1's RTL, testbench,
+constraints and flow scripts are unchanged, and ``make`` rebuilds its
+layout exactly: R20 rebuilt it from a clean clone and found its start DEF
+equal to the recorded checksum. Release 1.1 alone is still rebuilt from
+commit 274d9d6.
+
+Release 1.2 is not signed off. Its record run R20 gave SIGNOFF OPEN with
+30 checks passed: the equivalence check leaves one register undecided, an
+item of the pending list whose reason is the command's, and the four-state
+check on the ECO's netlist fails on the scan outputs, as it does on release
+1.1's netlist. Its release run has not been made.
+
+==========  =======  ====================================================  =================================================
+run         commit   command                                               verdict
+==========  =======  ====================================================  =================================================
+R20         29f114b  ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``     ``doris``: SIGNOFF PASS, 30 checks passed;
+                                                                           ``doris_eco1``: SIGNOFF OPEN, 30 checks passed,
+                                                                           equivalence open
+==========  =======  ====================================================  =================================================
+
+Every project check of ``make signoff`` passed at both levels in R20 but
+the four-state check on the ECO's netlist.
+
+1.1  Release 1.2 against release 1.1
+-------------------------------------
+
+The figures of both levels in R20 are listed below. Each is sign-off's
+unless a project check is named.
+
+==============================================  =======================  =======================  =======================
+figure                                          specification            release 1.1 (doris)      release 1.2 (doris_eco1)
+==============================================  =======================  =======================  =======================
+synthesized cells (sign-off count)              -                        44,937                   44,916
+standard-cell area, placed                      -                        962,067 um2              966,400 um2
+cells added, removed, moved by the ECO          goals 420, 117, 0        -                        404, 112, 0
+nets routed again by the ECO                    goal 1,000               -                        965
+ports, pins, pin order, outline, placement      kept                     -                        kept
+die area                                        <= 4,448,900 um2         4,448,893 um2            4,448,893 um2
+setup, func, slow corner, 8.503 ns              >= 0                     +0.203 ns                +0.202 ns
+hold, func, fast corner                         >= 0                     +0.100 ns                +0.100 ns
+setup and hold, shift and capture, 25 MHz       >= 0                     +1.762 ns, +0.056 ns     +1.763 ns, +0.011 ns
+clk_core skew (``make clock-report``)           0.150 ns                 0.136 ns, 0.059 ns       0.137 ns, 0.060 ns
+power on the workload, typical                  recorded                 15.74 mW                 15.83 mW
+static IR drop                                  3% per rail              0.18%                    0.19%
+scan chains                                     four, balanced           2,026 to 2,028           2,030 to 2,039
+bench runs, all together                        under 120 s              119.5 s                  129.4 s (not met)
+coverage, lines and branches                    90%                      96.7%, 95.5%             96.8%, 95.5%
+mutants, all and control                        85%, 70%                 96.7%, 90%               96.7%, 95%
+equivalence with the synthesized netlist        proved                   proved                   one register undecided
+DRC of the sealed, filled GDS, LVS              clean                    clean                    clean
+==============================================  =======================  =======================  =======================
+
+1.2  Views
+----------
+
+``make eco1-views`` in R20 built release 1.2's views below
+(``build/doris_eco1/views``). The LEF, Liberty and SDC files are committed
+under ``views/eco1/``, and sign-off's ``rebuilt`` check at level
+``doris_eco1`` compared them with those built (7 of 7 items). The LEF and
+the SDC files equal release 1.1's. Release 1.1's views under ``views/``
+are unchanged.
+
+==========================  ===========  ================================================================
+file                        bytes        SHA-256
+==========================  ===========  ================================================================
+doris_chip.gds              164,181,170  3e15180cd50e9e61b1561722db434b9052bfe1698428fb737b2f10f6051b957a
+doris_chip.v                  7,354,492  448eca4a9cc70215a3996451ecd8b813a747be3d756b4b24f79639e5081efae5
+doris_chip_physical.v        12,919,113  15846ea00a39ccbb0fd373c224d5b95cc981f2e869db0934ce588e778ebb9915
+doris_chip.lef                   11,857  f6109143c567188646f33a3eca7b98d6fb2ed5ab2cb8ae716092d6a779a43603
+doris_chip_slow.spef         56,580,518  a427d3853631517bb44dfe9341e23ca171e0ad6bf2616c973a0e18500633849a
+doris_chip_slow.lib              76,457  ae65c4ca424f50cdf8fa085eb9f9cf7261d2ec81734293aeba1b872314d271c8
+doris_chip_typ.spef          56,580,515  268c6a15789a76601a66c4dc8c7b3a04ee5c9262606f17300c965066fb7fce7c
+doris_chip_typ.lib               75,591  4734ceaa5602075ef9bd81a4f62c2f5e130161ffa9b2f31a7a38bf0ece7af039
+doris_chip_fast.spef         56,580,518  8d708f1b2e0534e2ae68afe65d98db9c5d9110332a39fae732d253fdd7ee69ff
+doris_chip_fast.lib              75,864  ed2023e72135730e3b2d13a7a146f1f0dde8e5c2946464002cdcfb8f1f9cefca
+doris_chip_func.sdc              12,571  b46a955ceaa4d2287c6f5e9efc8ffe0fa713ddf89131fa8d904b27683c0cde9f
+doris_chip_shift.sdc             10,663  bead6cf8dc1092041b0356bb011bb787033350cc25e759554b17839c5a127aa3
+doris_chip_capture.sdc           10,663  f9f0087071e9118b74770f40c1d4c7a0bd72afdbe9a0b47db8cb89643ca5883b
+==========================  ===========  ================================================================
+
+1.3  What was run and what was not
+----------------------------------
+
+R20 ran every check of the sign-off command at both levels, side by side,
+and every project check of ``make signoff``. The ECO's own checks were the
+start DEF's checksum and its bad-input case, the import's bad-input case,
+the gating report, the four-state check and the scan shift test on the
+ECO's netlist (the latter with its bad-input case), the clock report, the
+pad map check on the ECO's GDS with its bad-input case, and eqcheck's
+proof of the ECO's final netlist against the patched RTL. The floorplan
+check and the chip-level RDS run read release 1.1's floorplan and RTL,
+which the ECO does not change, and ran at level ``doris`` only. The kit's
+extra DRC rules were not run on release 1.2. The release run, with
+``--release``, is still to be made.
+
+2  Release 1.1
 ==============
 
 Release 1.1 is the doris chip as built by the flow from commit 274d9d6.
@@ -41,7 +143,7 @@ the skew to 0.136 ns; the layout up to detailed routing is unchanged
 crossings check on the output FIFO's pointers and was stopped; the run
 record of release 1.1 gives its cause and fix.
 
-1.1  Release 1.1 against release 1.0
+2.1  Release 1.1 against release 1.0
 -------------------------------------
 
 The figures of both releases are listed below. Each is sign-off's in the
@@ -72,7 +174,7 @@ mutants, all and control                        85%, 70%                 96.7%, 
 DRC of the sealed, filled GDS, LVS              clean                    clean                    clean
 ==============================================  =======================  =======================  =======================
 
-1.2  Views
+2.2  Views
 ----------
 
 ``make views`` in REL3 built the views below (``build/doris/views``,
@@ -104,7 +206,7 @@ back within 0.003 ns of sign-off's worst setup and hold slack in every mode
 and corner. The record check of REL3 found its main figures within 2% of
 R19's (16 of 16 items).
 
-1.3  What was run and what was not
+2.3  What was run and what was not
 ----------------------------------
 
 Run for the release: the whole flow from RTL to the sealed, filled GDS, the
@@ -128,13 +230,13 @@ check-survivors`` to change no output. The bench simulates the clock gate
 as a latch and an AND, proved equal to the kit cell by ``make
 check-clock-gate``.
 
-2  Release 1.0
+3  Release 1.0
 ==============
 
 Release 1.0 is rebuilt from commit 64dc30c, which is kept unchanged. Its
 notes follow.
 
-2.1  Release
+3.1  Release
 ------------
 
 Release 1.0 is the doris chip as built by the flow from commit 64dc30c.
@@ -154,7 +256,7 @@ of ``make signoff`` passed in both. ``signoff/pending`` was empty in REL1,
 and its record check compared the main figures with ``runs/signoff.csv``
 (R12's) in 16 of 16 items.
 
-2.2  Figures against the specification's targets
+3.2  Figures against the specification's targets
 -------------------------------------------------
 
 Each figure is sign-off's in REL1 unless a project check is named; R12 and
@@ -178,7 +280,7 @@ DRC of the sealed, filled GDS, LVS              clean                    clean, 
 power on the workload, typical                  recorded                 15.5 mW
 ==============================================  =======================  ==============================
 
-2.3  Views
+3.3  Views
 ----------
 
 ``make views`` in REL1 built the views below (``build/doris/views``,
@@ -208,7 +310,7 @@ doris_chip_capture.sdc      10,663       f9f0087071e9118b74770f40c1d4c7a0bd72afd
 SDC gave sign-off's worst setup and hold slack within 0.002 ns in every mode
 and corner.
 
-2.4  What was run and what was not
+3.4  What was run and what was not
 -----------------------------------
 
 Run for the release: the whole flow from RTL to the sealed, filled GDS, the
