@@ -218,6 +218,48 @@ the ECO's final netlist equal to the patched RTL (``make eco1-equiv-final``,
 R20 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean clone
 of ``29f114b``, which rebuilt release 1.1 from its sources, signed it off
 as level ``doris``, ran the ECO and signed it off as level ``doris_eco1``.
+The two levels' sign-off runs went side by side, 7 jobs each. Release
+1.1's start DEF came out equal to the recorded checksum, and the ECO's
+final DEF equal to P5's. The lines of the two verdicts::
+
+    SIGNOFF PASS doris: 30 passed; not applicable: frozen, levels, faults, record
+    OPEN  equiv        5 of 6 items passed, 433 s
+            error registers: 1 of 8143 registers' next states are undecided: u_core.u_output.pp_high[19]
+    SIGNOFF OPEN doris_eco1 (not signed off): 30 passed; open: equiv; not applicable: levels, faults, record
+
+``make signoff`` then ended with ``make signoff: failed: eco1:four-state``:
+the four-state check on the ECO's netlist found ``scan_out[3:0]`` unknown
+in all 4,000 samples after reset, and every other control output known.
+The same check on release 1.1's final netlist gives the same (it was run
+by hand, outside ``make signoff``, which runs it on release 1.1's RTL).
+Each chain ends on a correlator register without reset, which drives its
+scan output in the functional mode. Both items stand in
+``signoff/pending``. Every other project check passed at both levels.
+The figures of both levels are below.
+
+=========================================  ====================  ====================
+figure                                     ``doris``             ``doris_eco1``
+=========================================  ====================  ====================
+setup, func slow; hold, func fast          +0.203, +0.100 ns     +0.202, +0.100 ns
+hold, shift and capture, fast              +0.056 ns             +0.011 ns
+clk_core skew, slow and fast               0.136, 0.059 ns       0.137, 0.060 ns
+cell area, placed                          962,067 um2           966,400 um2
+power on the workload                      15.74 mW              15.83 mW
+IR drop                                    0.18%                 0.19%
+cells added, removed, moved; nets          -                     404, 112, 0; 965
+bench, together                            119.5 s               129.4 s
+coverage, lines and branches               96.7%, 95.5%          96.8%, 95.5%
+mutants, all and control                   96.7%, 90%            96.7%, 95%
+=========================================  ====================  ====================
+
+The new scan link that sets the ECO's shift hold (+0.011 ns, against
++0.056 ns in release 1.1) joins two gates' registers; it meets the target
+with the 50 ps of hold uncertainty already counted. The mutant draw is the
+same at both levels, the three known survivors among it (one of which
+sign-off proved equivalent at level ``doris_eco1``), so no mutant of this
+draw lies in the patch's logic, and the new logic's tests were not judged
+by mutants. The bench was over its budget at level ``doris_eco1`` with
+both sign-off runs side by side.
 
 7. Not checked
 ==============
@@ -229,5 +271,6 @@ as level ``doris``, ran the ECO and signed it off as level ``doris_eco1``.
   1.1's tree nets have one was not checked.
 * The scan outputs are unknown after reset in the functional mode on the
   ECO's netlist, as on release 1.1's (``signoff/pending``).
+* The release run of release 1.2, with ``--release``, has not been made.
 * The ECO is an all-layer change. A metal-only change is not possible
   without spare cells, which release 1.1 does not have.

@@ -74,6 +74,8 @@ P2     ECO, no repair          -0.404     -1.313     +0.100     -         0     
 P3     ECO, repaired           +0.202     0          +0.100     -         0      -             r15_eco1
 P4     ECO, start cells held   +0.202     0          +0.100     -         0      -             r15_eco1
 P5     ECO, gate guard         +0.202     0          +0.100     -         0      -             r15_eco1
+R20    whole sign-off, record  +0.203     0          +0.100     94        0      1,371,920     r15_eco1
+R20e   ECO sign-off, record    +0.202     0          +0.100     -         0      1,376,253     r15_eco1
 =====  ======================  =========  =========  =========  ========  =====  ============  ====================
 
 Hold is the worst at the fast corner in the functional mode, and DRC the
@@ -99,7 +101,9 @@ clock ECO with gate copies on R18's routed database (S3a was stopped in
 the ECO and gives no row); F2 gives the flow's own figures and R19 and
 REL3 sign-off's, all with R18's overflow count and with cell and SRAM area,
 their layout up to detailed routing being R18's.
-S4 and P2 to P5 give sign-off's slack of a ``--only slack`` run, P2 to P5
+R20 is one run of both levels: R20 is level ``doris``, with R18's
+overflow count, and R20e level ``doris_eco1``, both areas with cells and
+SRAMs. S4 and P2 to P5 give sign-off's slack of a ``--only slack`` run, P2 to P5
 on level ``doris_eco1`` (the ECO of release 1.2), and their DRC is the
 router's count after the ECO's routing stage; P1 was judged on its frozen
 figures alone.
