@@ -271,6 +271,17 @@ both sign-off runs side by side.
   1.1's tree nets have one was not checked.
 * The scan outputs are unknown after reset in the functional mode on the
   ECO's netlist, as on release 1.1's (``signoff/pending``).
+* The bench observes the chip at its pins alone, as sign-off's gate-level
+  runs need. A read meeting an error in the same core cycle is therefore
+  checked only against a subtracting write at the same offset (both switch
+  at offset -2 on this RTL), which assumes the register file serves a read
+  and a write of ``FRAME_ERR`` at the same delay after the frame closes.
+  Errors at the exact edges of the reset windows, other tuner clock phases
+  and the nominal 29.184 MHz tuner clock (the run uses 117.6 MHz) were not
+  run. On release 1.1's RTL the run fails with 69 errors.
+* The case table of the doris Specification, section 2.1, assumes frames
+  back to back. A stray sync followed by a gap ends as a frame of 32 bits
+  and delivers a misaligned word; the bench does not run that case.
 * The release run of release 1.2, with ``--release``, has not been made.
 * The ECO is an all-layer change. A metal-only change is not possible
   without spare cells, which release 1.1 does not have.
