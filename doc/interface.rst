@@ -1138,7 +1138,11 @@ every domain. ``scan_en`` at 1 shifts the four chains, one bit per rising edge,
 from ``scan_in[3:0]`` to ``scan_out[3:0]``. ``scan_en`` at 0 with
 ``test_mode`` at 1 gives one capture cycle. ``test_mode`` is 0 in operation and
 changes only while the clocks are stopped. In the RTL ``scan_out[3:0]`` is tied
-to 0, and the chains are stitched after synthesis.
+to 0, and the chains are stitched after synthesis. In release 1.2 each scan
+output is the AND of its chain's last register and ``test_mode``, so it is 0
+in operation. In release 1.1 it carries that register in every mode, which
+has no reset, so its value is unknown after reset until the datapath loads
+the register.
 
 While ``test_mode`` is 1 every reset synchronizer is held inactive, so a pulse
 on ``rst_n`` resets no domain, and none resets when ``test_mode`` returns to 0.

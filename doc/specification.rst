@@ -1861,7 +1861,12 @@ clock     Each new gate drives one buffer and hangs on the core tree net that
           outside, measured on all sinks at both corners.
 scan      Each new flop joins a chain beside a neighbour of its own clock
           domain, so that no lockup latch is added. The chains stay within the
-          spread of release 1.1 plus a quarter of the new flops.
+          spread of release 1.1 plus a quarter of the new flops. Each scan
+          output pad then takes an ``sg13g2_and2_1`` with ``test_mode``, on
+          the nearest free site, so that ``scan_out[3:0]`` is 0 whenever
+          ``test_mode`` is 0. Each chain ends on a datapath register without
+          reset, and release 1.1 drives its value, unknown after reset, on
+          the pad in operation.
 repair    Setup and fanout of the new logic are repaired on estimated wires.
           Start cells keep their size and place.
 route     The nets whose pins changed are routed again incrementally, with
@@ -1886,7 +1891,8 @@ figure          max    reason
 ==============  =====  ===============================================================
 cells_added     420    345 cells of the patch's cones, 3 clock buffers, and the
                        repair's buffers on 21 start nets that the new logic loads
-                       beyond the fanout limit of 8 (400 before run P3)
+                       beyond the fanout limit of 8 (400 before run P3); the 4
+                       scan output gates came later within it (run P6)
 cells_removed   117    the replaced read multiplexer of ``resp_frame[15:0]``
 cells_moved     0      every start cell is held
 nets_rerouted   1,000  about 690 nets changed by the ECO and about 300 neighbours

@@ -613,6 +613,69 @@ puts "eco1_scan: $total flops in chains of [join $lengths {, }], $lockups lockup
 puts "eco1_scan: spread $spread flops, $spread_before in release 1.1, at most $spread_limit"
 puts "eco1_scan: $branch_links of $links scan links pass from one clock gate's registers to another's or to ungated ones"
 
+# ----------------------------------------------------------------------
+# Scan outputs held low in functional mode
+# ----------------------------------------------------------------------
+
+# Each chain ends on a datapath register without reset, so release 1.1
+# drives an unknown value on its scan outputs after reset. An AND gate
+# with test_mode in front of each output pad holds the pad low outside
+# test mode. It goes on the nearest free site inside the core, and only
+# the new gates move in the legalization.
+set test_mode_port  test_mode
+set output_gate     sg13g2_and2_1
+set test_mode_net [[[$block findInst u_pad_$test_mode_port] findITerm p2c] getNet]
+if {$test_mode_net eq "NULL"} {
+    error "eco1_scan: u_pad_$test_mode_port drives no net"
+}
+set core [$block getCoreArea]
+set gate_master [$db findMaster $output_gate]
+set output_gates {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set pad [$block findInst u_pad_scan_out_$chain]
+    set pad_input [$pad findITerm c2p]
+    set chain_net [$pad_input getNet]
+    if {$chain_net eq "NULL"} {
+        error "eco1_scan: u_pad_scan_out_$chain has no chain net"
+    }
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+    set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+    $pad_input disconnect
+    $pad_input connect $gated_net
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm X] connect $gated_net
+
+    set pin_box [$pad_input getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$gate_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$gate_master getHeight])}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lappend output_gates $gate
+    puts "eco1_scan: scan_out\[$chain\] gated by [$gate getName] with [$test_mode_net getName]"
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {$inst in $output_gates} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement $detail_max_move
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+connect_supplies
+foreach gate $output_gates {
+    set origin [$gate getOrigin]
+    puts [format "eco1_scan: %s at (%.2f, %.2f) um" [$gate getName] \
+        [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]]
+}
+
 # the netlist that the scan shift test runs
 write_verilog -remove_cells {bondpad_70x70 sg13g2_Filler* sg13g2_Corner sg13g2_fill_* sg13g2_antennanp} \
     $build_dir/4_scan.v
