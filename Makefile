@@ -433,9 +433,11 @@ ECO_CHECKS := check-eco-start check-eco-start-case check-eco1-import-case eco1-g
 
 ECO_SIGNOFF_CFG := signoff/doris_eco1.toml
 
-# The two levels' sign-off runs go side by side, 7 jobs each, since each
-# takes most of an hour; their outputs are kept in build/signoff/NAME.log.
-SIGNOFF_LEVEL_JOBS ?= 7
+# The two levels' sign-off runs go one after the other, 12 jobs each. Side
+# by side they loaded the machine so far that the bench's runs took 119.5
+# and 129.4 s against the budget of under 120 s (record run R20). Their
+# outputs are kept in build/signoff/NAME.log.
+SIGNOFF_LEVEL_JOBS ?= 12
 
 signoff: gds eco1-gds
 	@failed=""; \
@@ -447,11 +449,9 @@ signoff: gds eco1-gds
 	done; \
 	mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/doris \
-	  > build/signoff/doris.log 2>&1 & doris_run=$$!; \
+	  > build/signoff/doris.log 2>&1 || failed="$$failed signoff"; \
 	signoff run $(ECO_SIGNOFF_CFG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/doris_eco1 \
-	  > build/signoff/doris_eco1.log 2>&1 & eco_run=$$!; \
-	wait $$doris_run || failed="$$failed signoff"; \
-	wait $$eco_run || failed="$$failed eco1:signoff"; \
+	  > build/signoff/doris_eco1.log 2>&1 || failed="$$failed eco1:signoff"; \
 	cat build/signoff/doris.log build/signoff/doris_eco1.log; \
 	for target in check-views check-views-case; do \
 	  $(MAKE) --no-print-directory $$target SIGNOFF_REPORT=build/signoff/doris/report.json || failed="$$failed $$target"; \
