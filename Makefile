@@ -247,6 +247,9 @@ check-pad-map-case: $(PAD_MAP_GDS)
 VIEWS_DIR    := $(LEVEL_DIR)/views
 VIEWS_KEPT   ?= views
 VIEW_CORNERS := slow typ fast
+
+# outputs that the functional mode holds constant, with no arc in the model
+VIEW_CONSTANT_OUTPUTS ?=
 VIEW_MODES   := func shift capture
 VIEW_FINAL   := $(LEVEL_DIR)/final/$(FLOW_TOP)
 
@@ -302,7 +305,7 @@ signoff_figure = $(PYTHON_EXE) -c 'import json, sys; figures = json.load(open(sy
     $(1) $(2)
 
 # $(call check_view,SETTINGS,LOG)
-check_view = VIEW_DIR=$(VIEWS_DIR) $(1) BUILD_DIR=$(LEVEL_DIR) THREADS=$(THREADS) \
+check_view = VIEW_DIR=$(VIEWS_DIR) VIEW_CONSTANT_OUTPUTS="$(VIEW_CONSTANT_OUTPUTS)" $(1) BUILD_DIR=$(LEVEL_DIR) THREADS=$(THREADS) \
     $(call run_router,scripts/check_views.tcl,$(VIEWS_DIR)/$(2).log)
 
 VIEW_DIE = $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit}' $(VIEW_FINAL).def)
@@ -340,6 +343,8 @@ check-views-case:
 	@grep "FAIL LEF pin spi_miso missing" $(VIEWS_DIR)/case_lef.log
 	! $(call check_view,VIEW_DIR=$(VIEWS_CASE) CHECK_VIEW=liberty VIEW_CORNER=slow,case_liberty)
 	@grep "FAIL .*no pin tuna_sd" $(VIEWS_DIR)/case_liberty.log
+	! $(call check_view,CHECK_VIEW=liberty VIEW_CORNER=slow VIEW_CONSTANT_OUTPUTS=spi_mosi,case_constant)
+	@grep "FAIL .*spi_mosi should be a constant output" $(VIEWS_DIR)/case_constant.log
 	! $(call check_view,VIEW_DIR=$(VIEWS_CASE) CHECK_VIEW=timing VIEW_MODE=func VIEW_CORNER=slow \
 	    REFERENCE_SETUP=$$($(call signoff_figure,$(VIEWS_CASE)/report.json,setup_slack_func_slow_1p08V_125C_ns)) \
 	    REFERENCE_HOLD=$$($(call signoff_figure,$(VIEWS_CASE)/report.json,hold_slack_func_slow_1p08V_125C_ns)),case_timing)

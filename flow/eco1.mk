@@ -31,7 +31,8 @@ eco1-gds:    $(ECO_DIR)/final/$(FLOW_TOP)_filled.gds
 # the settings that point the level checks of the top Makefile at the ECO
 ECO_LEVEL := LEVEL_DIR=$(ECO_DIR) FINAL_STAGE=7_final VIEWS_KEPT=views/eco1 \
              SCAN_NETLIST=$(ECO_DIR)/final/$(FLOW_TOP).v SCAN_LOG=$(ECO_DIR)/4_scan.log SCAN_STAGE=eco1_scan \
-             FOUR_STATE_DESIGN=$(ECO_DIR)/final/$(FLOW_TOP).v PICTURE_FILE=doc/images/doris_eco1_routed.png
+             FOUR_STATE_DESIGN=$(ECO_DIR)/final/$(FLOW_TOP).v PICTURE_FILE=doc/images/doris_eco1_routed.png \
+             VIEW_CONSTANT_OUTPUTS='scan_out*'
 
 # ----------------------------------------------------------------------
 # Content stamps

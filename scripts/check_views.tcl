@@ -12,6 +12,22 @@ source scripts/view_libs.tcl
 # the model cannot time a forwarded clock against its source.
 set forwarded_clocks {mpx_sck spi_sck}
 
+# Outputs that the functional mode holds constant (release 1.2's scan
+# outputs, gated by test_mode) get no arc either, and must have none.
+set constant_outputs {}
+if {[info exists ::env(VIEW_CONSTANT_OUTPUTS)]} {
+    set constant_outputs $::env(VIEW_CONSTANT_OUTPUTS)
+}
+
+proc constant_output {name} {
+    foreach pattern $::constant_outputs {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set check    $::env(CHECK_VIEW)
 set view_dir $::env(VIEW_DIR)
 set failures 0
@@ -199,6 +215,12 @@ proc check_liberty {corner} {
                 puts "check_views: WAIVED $name is a forwarded clock, which the model marks as a clock output without an arc"
             } else {
                 fault "$lib_path: forwarded clock $name is not a clock output without an arc, as expected"
+            }
+        } elseif {[constant_output $name]} {
+            if {$direction eq "output" && [llength $paths] == 0} {
+                puts "check_views: WAIVED $name is constant in the functional mode, and the model has no arc to it"
+            } else {
+                fault "$lib_path: $name should be a constant output without an arc, and has a timed path"
             }
         } elseif {[llength $paths] == 0} {
             fault "$lib_path: no timed path $side $name"
