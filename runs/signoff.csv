@@ -14,16 +14,16 @@ doris,synth_cells,44937
 doris,timed_endpoints,58131
 doris,wire_length_um,2.81166e+06
 doris_eco1,bench_estimate_cycles,131103
-doris_eco1,cell_area_um2,966400
+doris_eco1,cell_area_um2,966469
 doris_eco1,core_area_um2,2.08554e+06
 doris_eco1,die_area_um2,4.44889e+06
 doris_eco1,excepted_endpoints,530
 doris_eco1,exceptions,21
-doris_eco1,hold_slack_ns,0.011106
+doris_eco1,hold_slack_ns,0.01165
 doris_eco1,max_delays_ns,8
 doris_eco1,period_ns,8.503
-doris_eco1,power_mw,15.8291
-doris_eco1,setup_slack_ns,0.202247
+doris_eco1,power_mw,15.3815
+doris_eco1,setup_slack_ns,0.201664
 doris_eco1,synth_cells,44916
-doris_eco1,timed_endpoints,58333
-doris_eco1,wire_length_um,2.83819e+06
+doris_eco1,timed_endpoints,58329
+doris_eco1,wire_length_um,2.83944e+06
