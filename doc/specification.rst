@@ -1717,7 +1717,8 @@ this specification.
 | scan_in[3:0]           | func      | clk_core | input 0 ns                     | unused in operation        |
 +------------------------+-----------+----------+--------------------------------+----------------------------+
 | scan_out[3:0]          | func      | clk_core | output 0 ns max and min        | each chain ends on a core  |
-|                        |           |          |                                | register                   |
+|                        |           |          |                                | register; 0 in release 1.2 |
+|                        |           |          |                                | (section 13.1)             |
 +------------------------+-----------+----------+--------------------------------+----------------------------+
 | scan_in[3:0] and every | shift,    | scan_clk | input 10 ns max, 0 ns min      | tester timing              |
 | functional input       | capture   |          |                                |                            |
