@@ -76,6 +76,12 @@ P4     ECO, start cells held   +0.202     0          +0.100     -         0     
 P5     ECO, gate guard         +0.202     0          +0.100     -         0      -             r15_eco1
 R20    whole sign-off, record  +0.203     0          +0.100     94        0      1,371,920     r15_eco1
 R20e   ECO sign-off, record    +0.202     0          +0.100     -         0      1,376,253     r15_eco1
+P6     ECO, scan output gates  +0.202     0          +0.100     -         0      -             r16_release_1_2
+B5     sign-off, doris alone   +0.203     0          +0.100     94        0      1,371,920     r16_release_1_2
+R21    whole sign-off, record  +0.203     0          +0.100     94        0      1,371,920     r16_release_1_2
+R21e   ECO sign-off, record    +0.202     0          +0.100     -         0      1,376,322     r16_release_1_2
+REL4   sign-off, release       +0.203     0          +0.100     94        0      1,371,920     r16_release_1_2
+REL4e  ECO sign-off, release   +0.202     0          +0.100     -         0      1,376,322     r16_release_1_2
 =====  ======================  =========  =========  =========  ========  =====  ============  ====================
 
 Hold is the worst at the fast corner in the functional mode, and DRC the
@@ -107,6 +113,9 @@ SRAMs. S4 and P2 to P5 give sign-off's slack of a ``--only slack`` run, P2 to P5
 on level ``doris_eco1`` (the ECO of release 1.2), and their DRC is the
 router's count after the ECO's routing stage; P1 was judged on its frozen
 figures alone.
+P6 is read as P2 to P5. B5 signs off level ``doris`` alone on the build
+of R20's sources, and R21 and R21e are the two levels of one run, read as
+R20 and R20e, as are REL4 and REL4e.
 R06a and R06b
 refill R05's layout and run sign-off's drc check alone. The scratch
 runs R05S1 to R05S3 give the flow's own slack after routing, which reads
