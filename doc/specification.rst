@@ -1926,7 +1926,9 @@ the testbench.
   gate's mutant is sequentially equivalent to the wrapper with the kit's
   SRAM model, and the properties that the other two rely on hold from the
   first reset on, by induction (the output stage's with scan_en low).
-* The bench's eleven runs took 120.4 s together in the release run REL3,
-  over the budget of under 120 s of section 12; the same locked bench took
-  98 s in the record run R19 and 90 s in R18, so the figure depends on what
-  runs beside it in a whole sign-off run.
+* The bench's time depends on what runs beside it in a whole sign-off run.
+  Its eleven runs took 120.4 s together in the release run REL3, over the
+  budget of under 120 s of section 12, and 119.5 s in R20 with both levels
+  side by side. With the levels signed off one after the other they took
+  95.4 and 107.0 s in R21 and REL4, and the runs of level ``doris_eco1``
+  107.2 and 102.5 s.
