@@ -20,13 +20,14 @@ engineer need beyond them.
 
 These notes describe release 1.2, which adds the frame sync error counts of
 register ``FRAME_ERR`` (doris Interface Specification, section 8.2) to
-release 1.1 as an ECO on its layout. Pins, pads, die, pad map and board
-timing budgets are release 1.1's. Figures come from R20, the record run of
-both releases, at level ``doris_eco1`` unless another level or run is
-named. Release 1.2 is not signed off: R20 gave SIGNOFF OPEN at that level
-on one undecided equivalence item (doris Release Notes, section 1), and
-SIGNOFF PASS at level ``doris``, release 1.1, whose own release run REL3
-gave SIGNOFF PASS (doris Release Notes, section 2).
+release 1.1 as an ECO on its layout, and holds the scan outputs at 0 in
+operation. Pins, pads, die, pad map and board timing budgets are release
+1.1's. Figures come from R21, the record run of both releases, at level
+``doris_eco1`` unless another level or run is named. Release 1.2 is not
+signed off: R21 gave SIGNOFF OPEN at that level on one undecided
+equivalence item (doris Release Notes, section 1), and SIGNOFF PASS at
+level ``doris``, release 1.1, whose own release run REL3 gave SIGNOFF
+PASS (doris Release Notes, section 2).
 
 ------------------------------------------------------------
 2  Pins
@@ -170,7 +171,7 @@ it follows the database that those views were built from.
 With ``test_mode`` at 1 the test clock multiplexers give the clock on pin
 ``clk_core`` to every domain, the dividers included, and every reset
 synchronizer is held inactive. ``rst_n`` must be held high. The chains are
-listed below as stitched in run R20 (release 1.2, with release 1.1's
+listed below as stitched in run R21 (release 1.2, with release 1.1's
 lengths beside them).
 
 =====  ==========  ===========  ============  ============
@@ -207,15 +208,17 @@ The tester changes an input no earlier than the scan clock edge at the pin and
 has it settled 10 ns after it, and strobes every output, ``spi_sck`` and
 ``mpx_sck`` included, 10 ns before the next edge. ``scan_en`` and
 ``test_mode`` change only while the scan clock is stopped. The worst slack of
-both scan modes in sign-off on the R20 layout of release 1.2 is listed
+both scan modes in sign-off on the R21 layout of release 1.2 is listed
 below, in ns. Release 1.1's hold at the fast corner is +0.056 ns; a new
-scan link of release 1.2 between two gates' registers sets the +0.011 ns.
+scan link of release 1.2 between two gates' registers sets the +0.012 ns.
+In release 1.2 each scan output passes an AND gate with ``test_mode``, so
+it is 0 whenever ``test_mode`` is 0.
 
 =======  ==============  ==============  ==============  ==============
 mode     setup, slow     hold, slow      setup, fast     hold, fast
 =======  ==============  ==============  ==============  ==============
-shift    +1.763          +0.129          +5.768          +0.011
-capture  +1.763          +0.129          +5.768          +0.011
+shift    +1.763          +0.128          +5.768          +0.012
+capture  +1.763          +0.128          +5.768          +0.012
 =======  ==============  ==============  ==============  ==============
 
 ------------------------------------------------------------
@@ -223,9 +226,10 @@ capture  +1.763          +0.129          +5.768          +0.011
 ------------------------------------------------------------
 
 The testbench's workload run streams both tuners, runs the background scan,
-one estimate and one switch, and gives the activity for power. On the R20
-layout of release 1.2 it draws 15.8 mW at the typical corner (2.0 mW of it
-in the pads; 15.7 mW in release 1.1), with a worst static drop of 0.19%
+one estimate and one switch, and gives the activity for power. On the R21
+layout of release 1.2 it draws 15.4 mW at the typical corner (1.6 mW of it
+in the pads; 15.7 mW in release 1.1, whose scan output pads toggle in
+operation), with a worst static drop of 0.19%
 (2.2 mV) against the limit of 3% on each
 rail. The core ring of 3 um on TopMetal1 and TopMetal2 carries at most
 0.46 mA in any segment (trial T2). Clock gating throughout and the two lanes fewer took the power from
@@ -257,7 +261,7 @@ A release run of sign-off does not run the kit's extra rules at this die
 size, so ``make check-pad-map`` stands for Pad.dR. It measures each of the 56 bond pads'
 metal edges, 2.1 um outside the passivation opening that the rule names, to
 the inner edge of the EdgeSeal ring in the sealed GDS. The ECO of release
-1.2 moves no pad, and the map is unchanged on its GDS. In run R20 the least
+1.2 moves no pad, and the map is unchanged on its GDS. In run R21 the least
 distance was 25.600 um on the west and south sides and 25.840 um on the
 east and north sides. The kit's own rule ran in the trial sign-off of T2
 (run record of release 1.1, section 2) and in the record runs R18 and R19,
@@ -330,20 +334,17 @@ Liberty delay.
 10  Open items
 ------------------------------------------------------------
 
-Release 1.1 is signed off: R19 and REL3 gave SIGNOFF PASS, and R20 again
+Release 1.1 is signed off: R19 and REL3 gave SIGNOFF PASS, and R21 again
 at level ``doris`` (doris Release Notes, section 2). Release 1.2 is not:
-R20 gave SIGNOFF OPEN at level ``doris_eco1``, and its release run has not
-been made. ``signoff/pending`` holds three rows: the bench's time (119.5 s
-at level ``doris`` and 129.4 s at level ``doris_eco1`` in R20, against the
-budget of under 120 s), one register that sign-off's equivalence check
-leaves undecided in release 1.2 (eqcheck proves the netlist in its place),
-and the scan outputs, which are unknown after reset in the functional mode
-on the routed netlist of either release. The items below concern the
-hand-off.
+R21 gave SIGNOFF OPEN at level ``doris_eco1`` on one register that
+sign-off's equivalence check leaves undecided (eqcheck proves the netlist
+in its place), and its release run REL4 gave SIGNOFF FAIL there on the
+same item alone. The items below concern the hand-off.
 
-* A board that reads ``scan_out`` in the functional mode sees the last
-  register of each chain, which has no reset, so the pins carry no defined
-  value until the datapath loads it.
+* In release 1.1 a board that reads ``scan_out`` in the functional mode
+  sees the last register of each chain, which has no reset, so the pins
+  carry no defined value until the datapath loads it. In release 1.2 they
+  are 0, and the Liberty models of release 1.2 give them no arc.
 * The Liberty models give ``mpx_sck`` and ``spi_sck`` no arc and leave out the
   exceptions with ``-through`` or ``-to`` (section 9).
 * The kit's extra DRC rules are not run by a release run; the record runs

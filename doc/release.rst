@@ -12,82 +12,96 @@ doris Release Notes
 Release 1.2 is release 1.1 with one functional change, a count of the
 frame sync errors of each tuner in register ``FRAME_ERR`` (doris Interface
 Specification, section 8.2), made as an ECO on release 1.1's routed
-database (doris Specification, section 13). It is built by the flow from
-commit 29f114b as level ``doris_eco1``. Release 1.1's RTL, testbench,
-constraints and flow scripts are unchanged, and ``make`` rebuilds its
-layout exactly: R20 rebuilt it from a clean clone and found its start DEF
-equal to the recorded checksum. Release 1.1 alone is still rebuilt from
-commit 274d9d6.
+database (doris Specification, section 13). The ECO also puts an AND gate
+with ``test_mode`` in front of each scan output pad, so that the scan
+outputs are 0 in operation. It is built by the flow from commit 367f9d3 as
+level ``doris_eco1``. Release 1.1's RTL, testbench, constraints and flow
+scripts are unchanged, and ``make`` rebuilds its layout exactly: R21 and
+REL4 rebuilt it from clean clones and found its start DEF equal to the
+recorded checksum. Release 1.1 alone is still rebuilt from commit 274d9d6.
 
-Release 1.2 is not signed off. Its record run R20 gave SIGNOFF OPEN with
+Release 1.2 is not signed off. Its record run R21 gave SIGNOFF OPEN with
 30 checks passed: the equivalence check leaves one register undecided, an
-item of the pending list whose reason is the command's, and the four-state
-check on the ECO's netlist fails on the scan outputs, as it does on release
-1.1's netlist. Its release run has not been made.
+item of the pending list whose reason is the command's. Its release run
+REL4 gave SIGNOFF FAIL at that level on the same item alone, since a
+release run allows none open, and SIGNOFF PASS at level ``doris``.
 
 ==========  =======  ====================================================  =================================================
 run         commit   command                                               verdict
 ==========  =======  ====================================================  =================================================
-R20         29f114b  ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``     ``doris``: SIGNOFF PASS, 30 checks passed;
+R21         367f9d3  ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``     ``doris``: SIGNOFF PASS, 30 checks passed;
                                                                            ``doris_eco1``: SIGNOFF OPEN, 30 checks passed,
                                                                            equivalence open
+REL4        0f03605  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``    ``doris``: SIGNOFF PASS, 31 checks passed;
+                                                                           ``doris_eco1``: SIGNOFF FAIL, 31 checks passed,
+                                                                           equivalence undecided
 ==========  =======  ====================================================  =================================================
 
-Every project check of ``make signoff`` passed at both levels in R20 but
-the four-state check on the ECO's netlist.
+In R21 every project check of ``make signoff`` passed at both levels but
+the view check at level ``doris_eco1``, which expected a timed path to the
+scan outputs that the functional mode now holds constant. The check was
+corrected in 6cba78b and passed on R21's views. In REL4 every project
+check passed at both levels, and the bench took 107.0 and 102.5 s.
 
 1.1  Release 1.2 against release 1.1
 -------------------------------------
 
-The figures of both levels in R20 are listed below. Each is sign-off's
+The figures of both levels in R21 are listed below. Each is sign-off's
 unless a project check is named.
 
 ==============================================  =======================  =======================  =======================
 figure                                          specification            release 1.1 (doris)      release 1.2 (doris_eco1)
 ==============================================  =======================  =======================  =======================
 synthesized cells (sign-off count)              -                        44,937                   44,916
-standard-cell area, placed                      -                        962,067 um2              966,400 um2
-cells added, removed, moved by the ECO          goals 420, 117, 0        -                        404, 112, 0
-nets routed again by the ECO                    goal 1,000               -                        965
+standard-cell area, placed                      -                        962,067 um2              966,469 um2
+routed utilization of the core                  -                        65.8%                    66.0%
+cells added, removed, moved by the ECO          goals 420, 117, 0        -                        409, 112, 0
+nets routed again by the ECO                    goal 1,000               -                        962
 ports, pins, pin order, outline, placement      kept                     -                        kept
 die area                                        <= 4,448,900 um2         4,448,893 um2            4,448,893 um2
 setup, func, slow corner, 8.503 ns              >= 0                     +0.203 ns                +0.202 ns
 hold, func, fast corner                         >= 0                     +0.100 ns                +0.100 ns
-setup and hold, shift and capture, 25 MHz       >= 0                     +1.762 ns, +0.056 ns     +1.763 ns, +0.011 ns
-clk_core skew (``make clock-report``)           0.150 ns                 0.136 ns, 0.059 ns       0.137 ns, 0.060 ns
-power on the workload, typical                  recorded                 15.74 mW                 15.83 mW
+setup and hold, shift and capture, 25 MHz       >= 0                     +1.762 ns, +0.056 ns     +1.763 ns, +0.012 ns
+clk_core skew (``make clock-report``)           0.150 ns                 0.136 ns, 0.059 ns       0.137 ns, 0.061 ns
+power on the workload, typical                  recorded                 15.74 mW                 15.38 mW
 static IR drop                                  3% per rail              0.18%                    0.19%
 scan chains                                     four, balanced           2,026 to 2,028           2,030 to 2,039
-bench runs, all together                        under 120 s              119.5 s                  129.4 s (not met)
+scan outputs in operation                       known after reset        unknown                  0
+bench runs, all together                        under 120 s              95.4 s                   107.2 s
 coverage, lines and branches                    90%                      96.7%, 95.5%             96.8%, 95.5%
 mutants, all and control                        85%, 70%                 96.7%, 90%               96.7%, 95%
 equivalence with the synthesized netlist        proved                   proved                   one register undecided
 DRC of the sealed, filled GDS, LVS              clean                    clean                    clean
 ==============================================  =======================  =======================  =======================
 
+Power is lower in release 1.2 because the scan output pads no longer
+toggle in the functional mode (pad power 2.01 and 1.57 mW).
+
 1.2  Views
 ----------
 
-``make eco1-views`` in R20 built release 1.2's views below
+``make eco1-views`` in REL4 built release 1.2's views below
 (``build/doris_eco1/views``). The LEF, Liberty and SDC files are committed
 under ``views/eco1/``, and sign-off's ``rebuilt`` check at level
 ``doris_eco1`` compared them with those built (7 of 7 items). The LEF and
-the SDC files equal release 1.1's. Release 1.1's views under ``views/``
-are unchanged.
+the SDC files equal release 1.1's. The Liberty models have no arc to the
+scan outputs, which the functional mode holds at 0. Release 1.1's views
+under ``views/`` are unchanged. The GDS of R21 differs from REL4's only in
+its structures' time stamps.
 
 ==========================  ===========  ================================================================
 file                        bytes        SHA-256
 ==========================  ===========  ================================================================
-doris_chip.gds              164,181,170  3e15180cd50e9e61b1561722db434b9052bfe1698428fb737b2f10f6051b957a
-doris_chip.v                  7,354,492  448eca4a9cc70215a3996451ecd8b813a747be3d756b4b24f79639e5081efae5
-doris_chip_physical.v        12,919,113  15846ea00a39ccbb0fd373c224d5b95cc981f2e869db0934ce588e778ebb9915
+doris_chip.gds              164,128,700  94fe3d632cb363d713b7d00d982791c0ce7eb3db84d10cb308a0fbfa87295127
+doris_chip.v                  7,355,025  ef85c26bc974e4d53eab0cd134852500c2e18d9e900b98db26bf6fc1b0a46761
+doris_chip_physical.v        12,919,929  882f02843309a4ce41b3d1f15d36d21466a96a567f13e9fb25855655be676ec8
 doris_chip.lef                   11,857  f6109143c567188646f33a3eca7b98d6fb2ed5ab2cb8ae716092d6a779a43603
-doris_chip_slow.spef         56,580,518  a427d3853631517bb44dfe9341e23ca171e0ad6bf2616c973a0e18500633849a
-doris_chip_slow.lib              76,457  ae65c4ca424f50cdf8fa085eb9f9cf7261d2ec81734293aeba1b872314d271c8
-doris_chip_typ.spef          56,580,515  268c6a15789a76601a66c4dc8c7b3a04ee5c9262606f17300c965066fb7fce7c
-doris_chip_typ.lib               75,591  4734ceaa5602075ef9bd81a4f62c2f5e130161ffa9b2f31a7a38bf0ece7af039
-doris_chip_fast.spef         56,580,518  8d708f1b2e0534e2ae68afe65d98db9c5d9110332a39fae732d253fdd7ee69ff
-doris_chip_fast.lib              75,864  ed2023e72135730e3b2d13a7a146f1f0dde8e5c2946464002cdcfb8f1f9cefca
+doris_chip_slow.spef         56,573,845  3ce6086412b9808c9d806a063115fd3ea119decbd57fee9602925d9b647a1373
+doris_chip_slow.lib              70,892  de044c36a6425ce201668cd1626c252d5c4fe4bea57198020cff63293cc1fda6
+doris_chip_typ.spef          56,573,842  6e2906c06d41ee2ba216eeae0f1d47ac30374fb4091b109d123487910111ff9d
+doris_chip_typ.lib               70,098  c20769a8c8ab52c15462017815d4d5bcfa2c959b19c93367c3ff1d1032d5d2f0
+doris_chip_fast.spef         56,573,845  e5113189cd64b4c74c59befe7175b9158ec95c33d5e7ce0af1816c108315424d
+doris_chip_fast.lib              70,310  eb4c4cd3ae11a6549074f37b78e69cb7f648b4f357cdf98c37b88ed255a3e0ac
 doris_chip_func.sdc              12,571  b46a955ceaa4d2287c6f5e9efc8ffe0fa713ddf89131fa8d904b27683c0cde9f
 doris_chip_shift.sdc             10,663  bead6cf8dc1092041b0356bb011bb787033350cc25e759554b17839c5a127aa3
 doris_chip_capture.sdc           10,663  f9f0087071e9118b74770f40c1d4c7a0bd72afdbe9a0b47db8cb89643ca5883b
@@ -96,17 +110,19 @@ doris_chip_capture.sdc           10,663  f9f0087071e9118b74770f40c1d4c7a0bd72afd
 1.3  What was run and what was not
 ----------------------------------
 
-R20 ran every check of the sign-off command at both levels, side by side,
-and every project check of ``make signoff``. The ECO's own checks were the
-start DEF's checksum and its bad-input case, the import's bad-input case,
-the gating report, the four-state check and the scan shift test on the
-ECO's netlist (the latter with its bad-input case), the clock report, the
-pad map check on the ECO's GDS with its bad-input case, and eqcheck's
-proof of the ECO's final netlist against the patched RTL. The floorplan
-check and the chip-level RDS run read release 1.1's floorplan and RTL,
-which the ECO does not change, and ran at level ``doris`` only. The kit's
-extra DRC rules were not run on release 1.2. The release run, with
-``--release``, is still to be made.
+R21 ran every check of the sign-off command at both levels, one after the
+other, and every project check of ``make signoff``. The ECO's own checks
+were the start DEF's checksum and its bad-input case, the import's
+bad-input case, the gating report, the four-state check and the scan shift
+test on the ECO's netlist (the latter with its bad-input case), the clock
+report, the pad map check on the ECO's GDS with its bad-input case,
+eqcheck's proof of the ECO's final netlist against the patched RTL, and
+the view check with its bad-input case. The floorplan check and the
+chip-level RDS run read release 1.1's floorplan and RTL, which the ECO
+does not change, and ran at level ``doris`` only. The kit's extra DRC
+rules were not run on release 1.2. No tester pattern ran through the scan
+output gates. REL4 ran the release bars on the same checks, with R21's
+figures as the record.
 
 2  Release 1.1
 ==============
@@ -115,8 +131,10 @@ Release 1.1 is the doris chip as built by the flow from commit 274d9d6.
 It keeps the RTL and the pads of release 1.0 and takes the die from
 4,691,296 um2 to 4,448,893 um2, 5.2% less. Every target of the
 specification was met in the record run R19; in the release run REL3 the
-bench's eleven runs took 120.4 s together, over their budget of 120 s,
-which stays an open item (``signoff/pending``, row ``bench-time``). Each margin of the die is derived from the kit's rules
+bench's eleven runs took 120.4 s together, over their budget of 120 s.
+The same bench took 95.4 and 107.0 s in release 1.2's record and release
+runs R21 and REL4, which rebuilt release 1.1, so that open item is closed.
+Each margin of the die is derived from the kit's rules
 and the design's measured needs (doris Specification, section 8.1), and
 synthesis no longer keeps constant and duplicated registers. The
 testbench and its stimulus are those of release 1.0. Release 1.0 is

@@ -9,20 +9,21 @@ audio, aligns and level-matches the new path and crossfades onto it under a
 mute ramp. It is one flat chip in IHP SG13G2 at 117.6 MHz: a 56-pad ring,
 seven single-port SRAMs and the standard cells, signed off as one database.
 
-![doris routed, release 1.2, run R20](doc/images/doris_eco1_routed.png)
+![doris routed, release 1.2, run R21](doc/images/doris_eco1_routed.png)
 
-The picture is the routed layout of release 1.2 in run R20
-(`runs/r15_eco1.rst`), made by `make eco1-picture`: cells, SRAMs, Metal4 to
+The picture is the routed layout of release 1.2 in run R21
+(`runs/r16_release_1_2.rst`), made by `make eco1-picture`: cells, SRAMs, Metal4 to
 TopMetal2 and the pad ring.
 
-**Status: release 1.1 signed off again in R20; release 1.2 not signed
-off (SIGNOFF OPEN in its record run R20), and its release run is still to
-come.** The project holds two sign-off levels.
+**Status: release 1.1 signed off again in R21; release 1.2 not signed
+off (SIGNOFF OPEN in its record run R21, SIGNOFF FAIL in its release run
+REL4 on the one undecided equivalence item).** The project holds
+two sign-off levels.
 
 | level | what | configuration | last whole run | verdict |
 |---|---|---|---|---|
-| `doris` | release 1.1, rebuilt exactly from its frozen sources (commit 274d9d6 rebuilds it alone) | `signoff/doris.toml` | R20 on 29f114b | SIGNOFF PASS, 30 checks; every project check of the level passed |
-| `doris_eco1` | release 1.2: release 1.1 with a count of the frame sync errors of each tuner (register `FRAME_ERR`), made as an ECO on release 1.1's routed database | `signoff/doris_eco1.toml` | R20 on 29f114b | SIGNOFF OPEN, not signed off: 30 checks passed, the equivalence check leaves one register undecided (a `tool:` row, eqcheck proves the netlist in its place); the four-state check on its netlist fails on the scan outputs |
+| `doris` | release 1.1, rebuilt exactly from its frozen sources (commit 274d9d6 rebuilds it alone) | `signoff/doris.toml` | R21 on 367f9d3, REL4 on 0f03605 | SIGNOFF PASS, 30 checks; every project check of the level passed |
+| `doris_eco1` | release 1.2: release 1.1 with a count of the frame sync errors of each tuner (register `FRAME_ERR`) and scan outputs held at 0 in operation, made as an ECO on release 1.1's routed database | `signoff/doris_eco1.toml` | R21 on 367f9d3, REL4 on 0f03605 | SIGNOFF OPEN in R21, not signed off: 30 checks passed, the equivalence check leaves one register undecided (a `tool:` row, eqcheck proves the netlist in its place); SIGNOFF FAIL in REL4 on that item alone; every project check passed in REL4 |
 
 Release 1.2's change is kept as patches in `eco/eco1/` that make applies to
 a copy of the frozen RTL and testbench, and as seven scripted stages on
@@ -51,63 +52,60 @@ first freeze (R05, 4 lanes, 15 clock gates).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). R20 is the
-record run of both levels on commit 29f114b: release 1.1 rebuilt from its
+Each figure names the run that made it (records in `runs/`). R21 is the
+record run of both levels on commit 367f9d3: release 1.1 rebuilt from its
 frozen sources as level `doris`, and the ECO of release 1.2 on it as level
 `doris_eco1`. R19 and REL3 were release 1.1's record and release runs.
 
 | target | specification | release 1.1, `doris` | release 1.2, `doris_eco1` | run |
 |---|---|---|---|---|
-| core clock, slow corner 1.08 V 125 C with 5% OCV, func | 8.503 ns, setup slack >= 0 | +0.203 ns | +0.202 ns | R20 |
-| hold at the fast corner, func | >= 0 | +0.100 ns | +0.100 ns | R20 |
-| shift and capture at 25 MHz | setup and hold >= 0 | +1.762 ns, +0.056 ns | +1.763 ns, +0.011 ns | R20 |
-| one delay estimate at 2 lanes | <= 132,000 cycles | 131,103 | 131,103 | R20, bench workload run |
-| synthesized cells (sign-off count) | planned size | 44,937 | 44,916 (the patched copy) | R20 |
-| standard-cell area, placed | recorded | 962,067 um2 | 966,400 um2 | R20 |
-| die area | <= 4,448,900 um2 (release 1.1's outline) | 4,448,893 um2, 2,109.24 um square | the same outline, unchanged | R20 |
-| ECO against release 1.1 (`[frozen]` goals) | cells added <= 420, removed <= 117, moved 0, nets rerouted <= 1,000 | - | 404, 112, 0, 965; ports, pins, pin order, outline and placement kept | R20 |
-| bond pad to EdgeSeal | >= 25 um (Pad.dR) | 25.6 um at least | 25.6 um at least; pad map unchanged | R20, `make check-pad-map` |
-| pads | 56 in a 56-lead QFN, 14 a side | 56 | 56 | R20 |
-| scan | four balanced chains | 2,026 to 2,028 flops, 8 lockup latches | 2,030 to 2,039 flops, 8 lockup latches; shift test passes | R20, `make check-scan` |
-| power on the workload | recorded | 15.74 mW | 15.83 mW | R20 |
-| static IR drop | 3% per rail | 0.18% | 0.19% | R20 |
-| clock skew, clk_core | 0.150 ns | 0.136 ns slow, 0.059 ns fast | 0.137 ns slow, 0.060 ns fast | R20, `make clock-report` |
-| clock skew, tuner clocks | 0.150 ns | 0.098 and 0.122 ns slow | 0.098 and 0.116 ns slow | R20, `make clock-report` |
-| clock-domain crossings | every one listed | 11 of 11 items | 12 of 12 items, the two error toggles included | R20 |
-| equivalence with the synthesized netlist | proved | 6 of 6 items | 8,142 of 8,143 registers; one multiplier bit undecided (open, `tool:`); eqcheck proves the netlist equal to the patched RTL | R20 |
-| bench runs | all pass, under 120 s together | 11 of 11 pass, 119.5 s | 12 of 12 pass, 129.4 s (not met) | R20 |
-| coverage | 90% of lines and branches | 96.7%, 95.5% | 96.8%, 95.5% | R20 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | 96.7%, 95% | R20 |
-| four-state reset check | no unknown control output | passes on the RTL | fails on the ECO's netlist: scan outputs unknown in the functional mode (open) | R20 |
-| router DRC, antennas, LVS | clean | 0, 0, 26 of 26 items | 0, 0, 26 of 26 items | R20 |
-| DRC of the sealed, filled GDS | clean | 3 of 3 items, every deck | 3 of 3 items, every deck | R20 |
-| hand-off views | rebuilt equal to the committed ones | 7 of 7 items (`views/`) | 7 of 7 items (`views/eco1/`) | R20 |
+| core clock, slow corner 1.08 V 125 C with 5% OCV, func | 8.503 ns, setup slack >= 0 | +0.203 ns | +0.202 ns | R21 |
+| hold at the fast corner, func | >= 0 | +0.100 ns | +0.100 ns | R21 |
+| shift and capture at 25 MHz | setup and hold >= 0 | +1.762 ns, +0.056 ns | +1.763 ns, +0.012 ns | R21 |
+| one delay estimate at 2 lanes | <= 132,000 cycles | 131,103 | 131,103 | R21, bench workload run |
+| synthesized cells (sign-off count) | planned size | 44,937 | 44,916 (the patched copy) | R21 |
+| standard-cell area, placed | recorded | 962,067 um2 | 966,469 um2 | R21 |
+| die area | <= 4,448,900 um2 (release 1.1's outline) | 4,448,893 um2, 2,109.24 um square | the same outline, unchanged | R21 |
+| ECO against release 1.1 (`[frozen]` goals) | cells added <= 420, removed <= 117, moved 0, nets rerouted <= 1,000 | - | 409, 112, 0, 962; ports, pins, pin order, outline and placement kept | R21 |
+| bond pad to EdgeSeal | >= 25 um (Pad.dR) | 25.6 um at least | 25.6 um at least; pad map unchanged | R21, `make check-pad-map` |
+| pads | 56 in a 56-lead QFN, 14 a side | 56 | 56 | R21 |
+| scan | four balanced chains | 2,026 to 2,028 flops, 8 lockup latches | 2,030 to 2,039 flops, 8 lockup latches; shift test passes | R21, `make check-scan` |
+| power on the workload | recorded | 15.74 mW | 15.38 mW (scan output pads quiet in operation) | R21 |
+| static IR drop | 3% per rail | 0.18% | 0.19% | R21 |
+| clock skew, clk_core | 0.150 ns | 0.136 ns slow, 0.059 ns fast | 0.137 ns slow, 0.061 ns fast | R21, `make clock-report` |
+| clock skew, tuner clocks | 0.150 ns | 0.098 and 0.122 ns slow | 0.098 and 0.117 ns slow | R21, `make clock-report` |
+| clock-domain crossings | every one listed | 11 of 11 items | 12 of 12 items, the two error toggles included | R21 |
+| equivalence with the synthesized netlist | proved | 6 of 6 items | 8,142 of 8,143 registers; one multiplier bit undecided (open, `tool:`); eqcheck proves the netlist equal to the patched RTL | R21 |
+| bench runs | all pass, under 120 s together | 11 of 11 pass, 95.4 s | 12 of 12 pass, 107.2 s | R21 |
+| coverage | 90% of lines and branches | 96.7%, 95.5% | 96.8%, 95.5% | R21 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | 96.7%, 95% | R21 |
+| four-state reset check | no unknown control output | passes on the RTL | passes on the ECO's netlist | R21 |
+| router DRC, antennas, LVS | clean | 0, 0, 26 of 26 items | 0, 0, 26 of 26 items | R21 |
+| DRC of the sealed, filled GDS | clean | 3 of 3 items, every deck | 3 of 3 items, every deck | R21 |
+| hand-off views | rebuilt equal to the committed ones | 7 of 7 items (`views/`) | 7 of 7 items (`views/eco1/`) | R21 |
 
 The ECO's layout differs from release 1.1's only around the register file,
-the tuner receivers and the handoffs. The picture below shows the register
-file's region with the 406 new cells of R20 highlighted.
+the tuner receivers, the handoffs and the four scan output pads. The
+picture below shows the register file's region with the 410 new cells of
+R21 highlighted.
 
-![release 1.2's new cells, run R20](doc/images/doris_eco1_region.png)
+![release 1.2's new cells, run R21](doc/images/doris_eco1_region.png)
 
 ## Open items
 
-`signoff/pending` holds three rows.
+`signoff/pending` holds one row.
 
-- `bench-time`: the bench took 119.5 s at level `doris` and 129.4 s at
-  level `doris_eco1` in R20, against the budget of under 120 s, with both
-  levels' sign-off runs side by side; 86 s for level `doris_eco1` alone.
 - `doris_eco1:equiv:registers`: sign-off's equivalence leaves one bit of a
   multiplier of the unchanged output stage undecided, since the ECO keeps
   release 1.1's synthesis of it and the patched copy's synthesis builds it
   anew. eqcheck proves the ECO's final netlist equal to the patched RTL
-  (`make eco1-equiv-final`) in its place.
-- `four-state-netlist`: on the ECO's final netlist, as on release 1.1's, the
-  scan outputs are unknown after reset in the functional mode, because each
-  chain ends on a datapath register without reset; on the RTL they are tied
-  low. Release 1.2 does not change the test logic.
+  (`make eco1-equiv-final`) in its place. Until it is decided release 1.2
+  cannot pass a release run.
 - The core clock's skew margin is 13 ps at the slow corner. The new gates
   are held 0.03 ns inside the window because routing made a new branch up
   to 0.029 ns earlier than its estimate (`runs/r15_eco1.rst`).
+- The bench's time depends on the load beside it; `make signoff` runs the
+  two levels' sign-off one after the other for that reason.
 - Three mutants survive the draw although both rates pass; `make
   check-survivors` proves that each changes no output.
 
