@@ -206,13 +206,15 @@ A pattern is applied in three steps:
 
 The tester changes an input no earlier than the scan clock edge at the pin and
 has it settled 10 ns after it, and strobes every output, ``spi_sck`` and
-``mpx_sck`` included, 10 ns before the next edge. ``scan_en`` and
-``test_mode`` change only while the scan clock is stopped. The worst slack of
-both scan modes in sign-off on the R21 layout of release 1.2 is listed
-below, in ns. Release 1.1's hold at the fast corner is +0.056 ns; a new
-scan link of release 1.2 between two gates' registers sets the +0.012 ns.
-In release 1.2 each scan output passes an AND gate with ``test_mode``, so
-it is 0 whenever ``test_mode`` is 0.
+``mpx_sck`` included, 10 ns before the next edge. ``scan_en`` changes only
+while the scan clock is stopped. ``test_mode`` changes only while every clock
+is stopped low, the divided clocks ``mpx_clk`` and ``spi_clk`` included, so
+``tuna_clk`` is stopped where ``mpx_sck`` is low (doris Interface
+Specification, section 12). The worst slack of both scan modes in sign-off on
+the R21 layout of release 1.2 is listed below, in ns. Release 1.1's hold at the
+fast corner is +0.056 ns; a new scan link of release 1.2 between two gates'
+registers sets the +0.012 ns. In release 1.2 each scan output passes an AND
+gate with ``test_mode``, so it is 0 whenever ``test_mode`` is 0.
 
 =======  ==============  ==============  ==============  ==============
 mode     setup, slow     hold, slow      setup, fast     hold, fast

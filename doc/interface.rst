@@ -99,9 +99,10 @@ leave gaps between frames.
 
 After clock 31 the word {I, Q} is held in the tuner domain and passed into the
 core clock with a synchronized toggle. The word reaches the channel filter 3
-to 4 core cycles after the toggle flips. The datapath accepts one word per 32
-core cycles from each tuner, which is 4.03 times the nominal rate. A faster
-tuner clock than this is outside the specification.
+to 4 core cycles after the toggle flips. The datapath accepts up to one word
+per 32 core cycles from each tuner. That word rate, 4.03 times the nominal one,
+serves simulation only. The only tuner clock supported is 29.184 MHz, the clock
+at which the port budgets are timed.
 
 The tuner domain leaves reset on the second rising edge of its clock after
 ``rst_n`` or its soft-reset bit is released, and its port registers ignore the
@@ -271,7 +272,8 @@ delay and 4 frames in the FIFO. A path B sample is placed 6 of its own periods
 late and then takes the same 8 frames. Path B is converted from
 its arrival times, which the output stage tracks with a first-order loop, and is
 valid once 11 samples have arrived after a reset or a gap. Path B is followed
-while its rate lies within about 0.8% of the frame rate. The sample arithmetic
+while its rate lies within about 0.8% of the frame rate. A tuner B rate further
+off is outside the specification. The sample arithmetic
 is that of the reference model (``model/output_stage.py``).
 
 ------------------------------------------------------------
@@ -323,8 +325,9 @@ bits   field    value
 A response is 0 in every bit when no response was loaded since the previous
 frame closed. This happens after an ignored frame or when the next frame starts
 too early. An access to a unit whose logic is in reset is not carried out and
-returns done = 0 with data 0. An address that no register or window decodes
-returns done = 1 with read data 0, and a write to it has no effect.
+returns done = 0 with data 0. A read of an address that no register or window
+decodes returns done = 1 and data 0. A write to such an address has no effect
+and is answered like any other write, with done = 1 and the written value.
 
 6.3  Frame spacing
 ============================================================
@@ -421,6 +424,7 @@ bit  name       function
 ===  =========  ====================================================================
 0    SCAN_RUN   1 runs the background scan
 1    MPX_EN     1 enables the MPX output, 0 sends muted frames
+3:2  \-         stored and read back, no function
 4    SRST_TUNA  1 holds the tuner A domain in reset
 5    SRST_TUNB  1 holds the tuner B domain in reset
 6    SRST_MPX   1 holds the MPX domain and both sides of the output FIFO in reset
@@ -444,8 +448,9 @@ bit  name         meaning
 8    RDS_SYNC     the RDS demodulator holds block sync
 ===  ===========  ============================================================================================
 
-The bits of ``IRQ`` are listed below. Each bit is set by a one-cycle event of
-its unit and cleared by writing 1 to it. ``IRQ_EN`` has the same bits.
+The bits of ``IRQ`` are listed below. Each bit is set in the cycle after a
+one-cycle event of its unit and cleared by writing 1 to it. ``IRQ_EN`` has the
+same bits.
 
 ===  ==============  ========================================
 bit  name            set when
@@ -687,20 +692,20 @@ reset. An estimate over a history that has captured nothing since the reset
 therefore takes the release as the arrival of that history's newest sample.
 
 The timing of a request is listed below, with the write of ``SW_COMMAND``
-reaching the switch control in cycle t and N the correlator cycle count of the
-doris Specification, section 1.3.
+reaching the switch control in cycle t, N the correlator cycle count of the
+doris Specification, section 1.3, and s the cycle in which a switch ends.
 
 =================  ===========================================================================================
 cycle              event
 =================  ===========================================================================================
-t + 1              a refused request sets IRQ.SWITCH_REFUSED, an accepted one sets FROZEN, EST_BUSY and, for a
-                   switch, SWITCH_BUSY and the hold of the hop sequencer
-t + 2              the correlator starts
-t + 3 + N          IRQ.EST_DONE, IRQ.EST_INVALID for an invalid estimate, FROZEN and EST_BUSY clear, both fill
-                   counters clear (0 from t + 4 + N), the switch starts or, without one, SWITCH_BUSY and the
-                   hold clear
-end of the switch  IRQ.SWITCH_DONE, SWITCH_BUSY and the hold clear, FG_SEL flips unless the switch was
-                   abandoned
+t + 1              an accepted request sets FROZEN, EST_BUSY and, for a switch, SWITCH_BUSY and the hold of the
+                   hop sequencer
+t + 2              a refused request sets IRQ.SWITCH_REFUSED, and for an accepted one the correlator starts
+t + 3 + N          FROZEN and EST_BUSY clear, both fill counters clear (0 from t + 4 + N), the switch starts or,
+                   without one, SWITCH_BUSY and the hold clear
+t + 4 + N          IRQ.EST_DONE, and IRQ.EST_INVALID for an invalid estimate
+s                  SWITCH_BUSY and the hold clear, FG_SEL flips unless the switch was abandoned
+s + 1              IRQ.SWITCH_DONE
 =================  ===========================================================================================
 
 8.8  Output stage
@@ -754,9 +759,10 @@ filter B delay line  0x7000 + 2w, 0x7001 + 2w  RW      as filter A
 
 A window access waits for a free SRAM cycle, and every access is answered
 within 64 core cycles. Sections 9.2 to 9.5 give when a unit refuses an access.
-A refused access is answered with done = 1 and read data 0, a refused write is
-discarded, and the unit's refused bit is set. Software therefore checks the
-refused bits after a block of window accesses.
+A refused read is answered with done = 1 and data 0. A refused write is
+answered with done = 1 and the written value, as section 6.2 defines the data
+field of a write, and is discarded. Either sets the unit's refused bit, so
+software checks the refused bits after a block of window accesses.
 
 9.2  Station table
 ============================================================
@@ -1067,11 +1073,16 @@ reset ends, is listed below.
 |              |                  | ``mpx_qd`` are 0. ``spi_cs_n`` and   |                                      |
 |              |                  | ``mpx_mute`` are 1.                  |                                      |
 +--------------+------------------+--------------------------------------+--------------------------------------+
-| rst_n        | host ring        | The shift register, the held command | The first frame that opens after the |
-|              |                  | and both toggles are cleared.        | release is taken as a command, and   |
-|              |                  |                                      | its response field carries zeros. A  |
-|              |                  |                                      | frame already open at the release is |
-|              |                  |                                      | ignored.                             |
+| rst_n        | host ring        | The shift register, the held command | The ring leaves reset on the second  |
+|              |                  | and both toggles are cleared.        | rising edge of ``ring_clk`` after    |
+|              |                  |                                      | the release, so a frame can open     |
+|              |                  |                                      | from the fourth edge. The first      |
+|              |                  |                                      | frame that opens then is taken as a  |
+|              |                  |                                      | command, and its response field      |
+|              |                  |                                      | carries zeros. A frame that opens on |
+|              |                  |                                      | the first, second or third edge is   |
+|              |                  |                                      | ignored, like one already open at    |
+|              |                  |                                      | the release.                         |
 +--------------+------------------+--------------------------------------+--------------------------------------+
 | SRST_CORE    | host ring        | Accesses to the global registers are | Register accesses are served from    |
 |              |                  | served. Accesses to every other      | the first cycle. While the units     |
@@ -1084,7 +1095,12 @@ reset ends, is listed below.
 | SRST_CORE    | control SPI      | ``spi_cs_n`` rises at once and       | The scan restarts at ``SCAN_FIRST``  |
 |              |                  | ``spi_mosi`` is 0. A command in      | = 0 when ``CTRL.SCAN_RUN`` is 1,     |
 |              |                  | progress is cut short, and the       | because the sequencer registers      |
-|              |                  | device sees fewer than 24 clocks.    | return to their reset values.        |
+|              |                  | device sees fewer than 24 clocks. A  | return to their reset values.        |
+|              |                  | pulse of ``spi_sck`` that has begun  |                                      |
+|              |                  | completes its high phase of 3 core   |                                      |
+|              |                  | cycles, so ``spi_sck`` can fall up   |                                      |
+|              |                  | to 3 core cycles after ``spi_cs_n``  |                                      |
+|              |                  | rises.                               |                                      |
 +--------------+------------------+--------------------------------------+--------------------------------------+
 | SRST_CORE    | MPX              | As for SRST_MPX. A running estimate  | As for SRST_MPX, then muted frames   |
 |              |                  | or switch is dropped.                | until the foreground path is valid   |
@@ -1111,19 +1127,22 @@ reset ends, is listed below.
 | SRST_TUNA    | tuner A          | The port is ignored, and history A's | The receiver starts at the first     |
 |              |                  | fill counter is held at 0.           | frame sync after the release,        |
 |              |                  | ``mpx_sck`` keeps running. With      | including one in the first clock,    |
-|              |                  | tuner A in the foreground, the       | and that word reaches the core.      |
-|              |                  | output is muted from 4 frames after  |                                      |
-|              |                  | the last word. An output from tuner  |                                      |
-|              |                  | B continues. ``STATUS.TUNA_ALIVE``   |                                      |
-|              |                  | falls after 4,095 core cycles        |                                      |
-|              |                  | without a word.                      |                                      |
+|              |                  | tuner A in the foreground, the       | and that word reaches the core. The  |
+|              |                  | samples already made are sent, and   | reset does not clear the channel     |
+|              |                  | the output is muted from 10 to 12    | filter's delay line, so the first 32 |
+|              |                  | frames after the last word. An       | samples of path A after the words    |
+|              |                  | output from tuner B continues.       | return also use words from before    |
+|              |                  | ``STATUS.TUNA_ALIVE`` falls after    | the reset.                           |
+|              |                  | 4,095 core cycles without a word.    |                                      |
 +--------------+------------------+--------------------------------------+--------------------------------------+
 | SRST_TUNB    | tuner B          | The port is ignored, and history B's | The receiver starts at the first     |
 |              |                  | fill counter is held at 0. With      | frame sync after the release,        |
 |              |                  | tuner B in the foreground, the       | including one in the first clock,    |
 |              |                  | output is muted once the             | and that word reaches the core. Path |
 |              |                  | interpolator runs out of samples. An | B is valid again 11 samples after    |
-|              |                  | output from tuner A continues.       | words return.                        |
+|              |                  | output from tuner A continues.       | words return, and as for tuner A its |
+|              |                  |                                      | first 32 samples also use words from |
+|              |                  |                                      | before the reset.                    |
 +--------------+------------------+--------------------------------------+--------------------------------------+
 
 The testbench applies each reset alone in mid-traffic and makes an access on
@@ -1135,14 +1154,17 @@ the affected port in the first cycle after the reset ends.
 
 In the scan modes ``test_mode`` is 1, and the clock on pad ``clk_core`` drives
 every domain. ``scan_en`` at 1 shifts the four chains, one bit per rising edge,
-from ``scan_in[3:0]`` to ``scan_out[3:0]``. ``scan_en`` at 0 with
-``test_mode`` at 1 gives one capture cycle. ``test_mode`` is 0 in operation and
-changes only while the clocks are stopped. In the RTL ``scan_out[3:0]`` is tied
-to 0, and the chains are stitched after synthesis. In release 1.2 each scan
-output is the AND of its chain's last register and ``test_mode``, so it is 0
-in operation. In release 1.1 it carries that register in every mode, which
-has no reset, so its value is unknown after reset until the datapath loads
-the register.
+from ``scan_in[3:0]`` to ``scan_out[3:0]``. ``scan_en`` at 0 with ``test_mode``
+at 1 gives one capture cycle. ``test_mode`` is 0 in operation and changes only
+while every clock is stopped low. This includes the divided clocks ``mpx_clk``
+and ``spi_clk``, so ``tuna_clk`` is stopped where ``mpx_sck`` is low. A divided
+clock stopped high gets an extra edge from the test clock multiplexer when
+``test_mode`` changes, and its domain is then one clock off. In the RTL
+``scan_out[3:0]`` is tied to 0, and the chains are stitched after synthesis. In
+release 1.2 each scan output is the AND of its chain's last register and
+``test_mode``, so it is 0 in operation. In release 1.1 it carries that register
+in every mode, which has no reset, so its value is unknown after reset until
+the datapath loads the register.
 
 While ``test_mode`` is 1 every reset synchronizer is held inactive, so a pulse
 on ``rst_n`` resets no domain, and none resets when ``test_mode`` returns to 0.

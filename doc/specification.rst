@@ -87,9 +87,12 @@ fastest accepted word rate                one word per 32 core cycles and tuner 
 ========================================  ================================================  ==========
 
 The datapath accepts tuner words at up to the last rate in the table, which is
-4.03 times the nominal rate. Testbenches use this to fill the histories
-quickly. The results and the sample-exact arithmetic at the nominal rate do not
-depend on the word rate.
+4.03 times the nominal rate. That rate serves simulation only, where
+testbenches use it to fill the histories quickly. The only tuner clock
+supported is 29.184 MHz, the clock at which the port budgets of section 11 are
+timed. The sample-exact arithmetic does not depend on the word rate. The
+arithmetic on arrival times, which are counted in core cycles, meets its
+figures only at the nominal rate (section 2.13).
 
 1.3  Delay estimate
 ============================================================
@@ -103,9 +106,10 @@ search of the last group and the final arithmetic, and takes::
 
     N = 512 x ceil(512 / LANES) + 2 x LANES + 24 cycles
 
-from the edge that takes its start to the edge that sets done. The request
-written by the host reaches ``IRQ.EST_DONE`` after N + 3 cycles. The figures
-for every legal lane count are listed below.
+from the edge that takes its start to the edge that sets done. A request that
+reaches the switch control in cycle t sets ``IRQ.EST_DONE`` in cycle t + 4 + N
+(doris Interface Specification, section 8.7). The figures for every legal lane
+count are listed below.
 
 =====  ===========  =======  ==========================
 LANES  correlation  N        duration of N at 117.6 MHz
@@ -117,11 +121,15 @@ LANES  correlation  N        duration of N at 117.6 MHz
 6      44,032       44,068   0.375 ms
 =====  ===========  =======  ==========================
 
-The sign-off goal for one estimate at 2 lanes is 132,000 cycles. The request
-to ``IRQ.EST_DONE`` takes 131,103 cycles, which leaves a margin of 897 cycles.
-The workload run measures the figure and prints it as
-``FIGURE estimate_cycles N``. With 3, 5 or 6 lanes the last group reaches past
-lag +255, and those lanes are left out of the peak search.
+The sign-off goal for one estimate at 2 lanes is 132,000 cycles. The workload
+run measures the estimate at the pins, from the rise of ``sts_switch`` to the
+rise of ``sts_irq`` with ``IRQ_EN.EST_DONE`` alone set, and prints it as
+``FIGURE estimate_cycles``. That is the time from the setting of
+``STATUS.EST_BUSY`` to that of ``IRQ.EST_DONE``, N + 3 = 131,103 cycles at 2
+lanes as run R21 measured, which leaves a margin of 897 cycles. The request to
+``IRQ.EST_DONE`` takes one cycle more, 131,104 cycles. With 3, 5 or 6 lanes the
+last group reaches past lag +255, and those lanes are left out of the peak
+search.
 
 1.4  Buffer sizes
 ============================================================
@@ -254,10 +262,10 @@ flips. The register file adds the pulse to ``FRAME_ERR.ERR_A`` or
 ``FRAME_ERR.ERR_B`` (doris Interface Specification, section 8.2). Two errors
 are at least 33 tuner clocks apart, because only a frame end clears
 ``restarted``, at least 31 clocks after the restart that set it. Every error is
-therefore counted at any tuner clock up to 117.6 MHz, the highest at which the
-datapath takes every word. An error whose toggle flips while the handoff is
-unarmed is lost, as a word is. What each reset alone does to the errors is
-listed below.
+therefore counted, at the tuner clock of 29.184 MHz and at the word rate of
+4.03 times the nominal that simulation uses. An error whose toggle flips while
+the handoff is unarmed is lost, as a word is. What each reset alone does to the
+errors is listed below.
 
 =========  ================================  ============  ===================================================
 reset      ``restarted``, ``err_toggle``     counts        errors in flight
@@ -468,8 +476,12 @@ confirmed by two equal A blocks. All arithmetic is integer, and the reference
 model is exact to the bit.
 
 A retune restarts the demodulator. A PI code is then confirmed 24,900 to
-44,900 MPX samples later (109 to 197 ms), depending on where the stream starts
-in a group. The demodulator accepts one sample every two core cycles at most.
+50,200 MPX samples later (109 to 220 ms), depending on where the stream starts
+in a group. The upper figure includes one bit (192 samples) for the first bit
+decided after the restart, which is compared with a cleared symbol and always
+reads 0, and 26 bits (4,992 samples) for one false syndrome match before sync,
+which holds the search until that candidate is checked a block later. The
+demodulator accepts one sample every two core cycles at most.
 
 Each register bank of the demodulator is clocked through its own gate on
 ``clk``, opened by the bank's load condition, by a retune (a synchronous
@@ -528,7 +540,7 @@ time, reads the tuner status, restarts the RDS demodulator, the quality unit
 and the history fill, dwells, and writes one 64-bit record into the station
 table. A host retune runs the same step on one channel. The settle and dwell
 times count in units of 256 core cycles (2.177 us). The reset dwell of 249.7 ms
-covers the 110 to 200 ms that the RDS demodulator needs to confirm a PI code.
+covers the 110 to 220 ms that the RDS demodulator needs to confirm a PI code.
 The fill counter is cleared before the tuner moves, so that no switch can be
 accepted on audio of the old channel.
 
@@ -885,7 +897,11 @@ window (beta 6.0) over 4 samples on each side, tabulated in 64 steps per sample
 in signed 1.14 format and interpolated linearly between the steps. The fraction
 has 10 bits (1/1024 sample). A fraction of 0 gives an exact copy of the sample.
 In the reference model the error against an ideal fractional delay is at most
--50.8 dB up to 59.4 kHz, and -63 dB at 19 kHz.
+-50.8 dB up to 59.4 kHz, and -63 dB at 19 kHz. These figures hold at the
+nominal word rate. Path B is converted from arrival times counted in core
+cycles, and its error against an ideal fractional delay was -56 to -77 dB at
+the nominal rate. At four times that rate, with the tuners 600 to 2,300 ppm
+apart, it was -32 to -42 dB.
 
 The output FIFO carries the samples into ``mpx_clk``. It has 8 entries of 33
 bits (mute flag, sample, field strength and multipath) and Gray-coded pointers.
@@ -1161,7 +1177,8 @@ The output is the interpolation at sample newest - 10 + w + mu/1024, from the 8
 ring entries newest - 13 + w to newest - 6 + w. Path B is thus placed 6 of its
 periods late. The sample is valid when the B loop is locked, 0 <= T_tick - T_B
 + 4P < 8P, 1 <= w <= 6 and enough samples are in the ring. Path B is followed
-while its rate lies within about 0.8% of the frame rate.
+while its rate lies within about 0.8% of the frame rate. A tuner B rate further
+off is outside the specification.
 
 3.5  Cases from the second review
 ============================================================
@@ -1914,7 +1931,7 @@ the testbench.
   6 lanes (``make check-correlator``), not at the chip level.
 * A PI code at the pins is confirmed by a chip-level run outside the bench
   (``make check-rds-chip``, about 52 ms of chip time), because the
-  demodulator needs 25,000 to 45,000 MPX samples.
+  demodulator needs 25,000 to 50,200 MPX samples.
 * Three mutants of the sign-off runs R12 and R18 survive, although both rates pass
   (R07 left a fourth, the RDS demodulator's match position of offset word B,
   which the later ``sync_record`` run kills). The three change no
