@@ -840,11 +840,10 @@ hold 0x0000 after the core datapath reset, and the front list is then
 
 History A is read and written at 0x4000 + w and history B at 0x5000 + w, for
 word w from 0 to 511. Word w holds sample 2w in bits 15:0 and sample 2w + 1 in
-bits 31:16, as physical indices of the circular buffer. ``HIST_STATUS`` does
-not show the write index, so the logical order is known only by writing the
-whole history through the window, which also sets the write index to the
-position that the next capture will use. A window write stores the whole word
-and clears the fill counter of that history.
+bits 31:16, as physical indices of the circular buffer. A window write stores
+the whole word and clears the fill counter of that history. A window write of
+word w also sets the write index to sample 2w + 2, modulo 1,024, so after a
+write of the whole history that ends with word 511, sample 0 is the oldest.
 
 The outcome of a window access depends on the state of the history, as listed
 below.

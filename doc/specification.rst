@@ -718,10 +718,11 @@ Each history keeps the latest 1,024 audio samples of its path in a 512x32 SRAM
 as a circular buffer. Sample index p lives in word p >> 1, in bits 15:0 for
 even p and 31:16 for odd p. A new sample is written at the write index, which
 then counts up modulo 1,024, so once the history is full the write index points
-at the oldest sample. With each sample the history keeps the stamp of its
-arrival. A sample is captured in its own cycle and never delayed. It is dropped
-while the history is frozen, while the output stage borrows it, or while it is
-cleared after reset.
+at the oldest sample. A granted window write of word w sets the write index to
+sample 2w + 2, modulo 1,024, and a refused one leaves it unchanged. With each
+sample the history keeps the stamp of its arrival. A sample is captured in its
+own cycle and never delayed. It is dropped while the history is frozen, while
+the output stage borrows it, or while it is cleared after reset.
 
 The fill counter counts captured samples up to 1,024, where the history is
 full. It is cleared by a retune of the path's tuner, a window write, the end of
@@ -751,14 +752,15 @@ gate            registers                     bits  opened by, or reason for the
 u_request_gate  SRAM write flag and address   10    any SRAM grant
 u_data_gate     SRAM write data and mask      64    capture, window, delay-line or clear grant
 u_clear_gate    clear address, ready          10    clear grant
-u_capture_gate  write index, newest stamp     42    capture
+u_capture_gate  newest stamp                  32    capture
+u_index_gate    write index                   10    capture or granted window write
 u_fill_gate     fill counter                  11    fill clear, or capture below full
 free clock      SRAM enable                   1     loaded every cycle
 free clock      borrow edge, response stages  13    loaded every cycle
 free clock      window and delay-line busy    2     single bits
 ==============  ============================  ====  ==============================================
 
-In all, each history has 137 bits behind 5 gates and 16 bits on the free
+In all, each history has 137 bits behind 6 gates and 16 bits on the free
 clock.
 
 2.11  Correlator
