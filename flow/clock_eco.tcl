@@ -130,6 +130,19 @@ proc growth_held {} {
     expr {[excursion_growth] <= $::eco_tolerance}
 }
 
+# With eco_minimax set, a change whose pins move further out is kept too
+# if the clock's worst excursion then falls by at least eco_tolerance:
+# that excursion, not each pin's, bounds the clock's skew.
+proc growth_accepted {growth} {
+    if {$growth <= $::eco_tolerance} {
+        return 1
+    }
+    if {!$::eco_minimax} {
+        return 0
+    }
+    expr {[tcl::mathfunc::max {*}$::eco_trial] <= [tcl::mathfunc::max {*}$::eco_excursions] - $::eco_tolerance}
+}
+
 # The tree net in reach of BOX, with room for a load and not yet USED,
 # that brings a branch of RANGE, whose clock pin now arrives at NOW, least
 # far outside WINDOW, judged by the mean arrival at the net's loads; the
@@ -171,16 +184,19 @@ proc best_tree_net {box range now tree_nets used window skip} {
 #      equivalence check joins to their original by their shared enable;
 #   3. another size of the buffer behind it;
 #   4. for a late branch, the next stronger cell for the tree buffer that
-#      drives its clock pin.
+#      drives its clock pin, or for up to eco_tree_levels buffers above;
+#   5. for a late branch, a tree buffer above it, up to eco_bypass_levels
+#      levels up, on the net above its own, so that the branch passes one
+#      buffer less; the net must have room for a load, and its driver may
+#      take the next stronger cell with the new load.
 # Each is measured after the change and kept only if the branch then
 # reaches out at least eco_tolerance less, no sink's clock-pin slew rises
 # above eco_slew (steps 2 and 3) and no clock pin of the core clock moves
 # further out (growth_held). A net takes one gate a pass. Returns the
 # count of changes.
-proc eco_balance {window} {
+proc eco_balance {root window} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
-    set root  [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
     lassign [clock_tree_below $root] tree_nets tree_ends
     lassign $window slow_low slow_high fast_low fast_high
     set ::eco_window $window
@@ -220,7 +236,7 @@ proc eco_balance {window} {
             $input connect $net
             set moved [branch_error [arrival_range $sinks] {0 0} $window]
             set growth [excursion_growth]
-            if {$moved <= $error - $::eco_tolerance && $growth <= $::eco_tolerance} {
+            if {$moved <= $error - $::eco_tolerance && [growth_accepted $growth]} {
                 set ::eco_excursions $::eco_trial
                 dict set used [$net getName] 1
                 incr changes
@@ -274,30 +290,93 @@ proc eco_balance {window} {
             }
         }
 
-        # 4. the tree buffer above a late branch
+        # 4. the tree buffers above a late branch, nearest first
         set driver [net_driver [$input getNet]]
-        if {$late && $driver ne "NULL"} {
+        set kept 0
+        for {set level 1} {$late && $level <= $::eco_tree_levels && $driver ne "NULL"} {incr level} {
             set master [[$driver getMaster] getName]
             set index [lsearch -exact $::cts_buffers $master]
+            if {$index < 0} break
             set stronger [lindex $::cts_buffers [expr {$index + 1}]]
-            if {$index >= 0 && $stronger ne ""} {
+            if {$stronger ne ""} {
                 set held [$driver isDoNotTouch]
                 $driver setDoNotTouch 0
                 $driver swapMaster [$db findMaster $stronger]
                 set sized [branch_error [arrival_range $sinks] {0 0} $window]
                 set growth [excursion_growth]
-                if {$sized <= $error - $::eco_tolerance && $growth <= $::eco_tolerance} {
+                if {$sized <= $error - $::eco_tolerance && [growth_accepted $growth]} {
                     set ::eco_excursions $::eco_trial
                     $driver setDoNotTouch $held
                     incr changes
                     puts [format "clock_eco: %-44s %.3f ns out, tree buffer %s %s to %s, %.3f ns out" \
                         $name $error [$driver getName] $master $stronger $sized]
-                    continue
+                    set kept 1
+                    break
                 }
                 $driver swapMaster [$db findMaster $master]
                 $driver setDoNotTouch $held
             }
+            set driver [net_driver [[$driver findITerm A] getNet]]
         }
+        if {$kept} continue
+
+        # 5. a tree buffer above a late branch takes its input from the net
+        # above its own, with one buffer level less, nearest first
+        set buffer [net_driver [$input getNet]]
+        for {set level 1} {$late && $level <= $::eco_bypass_levels && $buffer ne "NULL"} {incr level} {
+            if {[lsearch -exact $::cts_buffers [[$buffer getMaster] getName]] < 0} break
+            set buffer_input [$buffer findITerm A]
+            set old [$buffer_input getNet]
+            set upper [net_driver $old]
+            if {$upper eq "NULL" || [lsearch -exact $::cts_buffers [[$upper getMaster] getName]] < 0} break
+            set net [[$upper findITerm A] getNet]
+            if {[llength [input_loads $net]] < $::cts_cluster_size} {
+                $buffer_input disconnect
+                $buffer_input connect $net
+                set moved [branch_error [arrival_range $sinks] {0 0} $window]
+                set growth [excursion_growth]
+                if {$moved <= $error - $::eco_tolerance && [growth_accepted $growth]} {
+                    set ::eco_excursions $::eco_trial
+                    incr changes
+                    puts [format "clock_eco: %-44s %.3f ns out, tree buffer %s from %s to %s, %.3f ns out" \
+                        $name $error [$buffer getName] [$old getName] [$net getName] $moved]
+                    set kept 1
+                    break
+                }
+                puts [format "clock_eco: %-44s %.3f ns out, tree buffer %s to %s %.3f ns out, others %.3f ns further, not kept" \
+                    $name $error [$buffer getName] [$net getName] $moved $growth]
+
+                # the new load may delay the net's other loads: the net's
+                # driver then tries the next stronger cell with it
+                set driver [net_driver $net]
+                set master [[$driver getMaster] getName]
+                set stronger [lindex $::cts_buffers [expr {[lsearch -exact $::cts_buffers $master] + 1}]]
+                if {[lsearch -exact $::cts_buffers $master] >= 0 && $stronger ne ""} {
+                    set held [$driver isDoNotTouch]
+                    $driver setDoNotTouch 0
+                    $driver swapMaster [$db findMaster $stronger]
+                    set moved [branch_error [arrival_range $sinks] {0 0} $window]
+                    set growth [excursion_growth]
+                    if {$moved <= $error - $::eco_tolerance && [growth_accepted $growth]} {
+                        set ::eco_excursions $::eco_trial
+                        $driver setDoNotTouch $held
+                        incr changes
+                        puts [format "clock_eco: %-44s %.3f ns out, tree buffer %s from %s to %s, %s %s to %s, %.3f ns out" \
+                            $name $error [$buffer getName] [$old getName] [$net getName] [$driver getName] $master $stronger $moved]
+                        set kept 1
+                        break
+                    }
+                    puts [format "clock_eco: %-44s %.3f ns out, and %s to %s %.3f ns out, others %.3f ns further, not kept" \
+                        $name $error [$driver getName] $stronger $moved $growth]
+                    $driver swapMaster [$db findMaster $master]
+                    $driver setDoNotTouch $held
+                }
+                $buffer_input disconnect
+                $buffer_input connect $old
+            }
+            set buffer $upper
+        }
+        if {$kept} continue
         puts [format "clock_eco: %-44s %.3f ns out, no change brings it nearer" $name $error]
     }
     return $changes
@@ -395,7 +474,7 @@ proc gate_copies {gate buffer sinks window error tree_nets used_name} {
     set copied [branch_error [arrival_range $sinks] {0 0} $window]
     set slew [worst_slew [concat $sinks $below]]
     set growth [excursion_growth]
-    set kept [expr {$copied <= $error - $::eco_tolerance && $slew <= $::eco_slew && $growth <= $::eco_tolerance}]
+    set kept [expr {$copied <= $error - $::eco_tolerance && $slew <= $::eco_slew && [growth_accepted $growth]}]
 
     # the trial gate beside the nearest tree buffer goes in either case
     set first [lindex $trial 0]
@@ -475,21 +554,59 @@ proc gate_copies {gate buffer sinks window error tree_nets used_name} {
 # Passes: balance, then place and route what changed
 # ----------------------------------------------------------------------
 
-# the window, from the sinks as routed before any change
-set slow_sum 0.0
-set fast_sum 0.0
-set sinks [all_registers -clock [get_clocks clk_core] -clock_pins -edge_triggered]
-foreach pin $sinks {
-    set slow_sum [expr {$slow_sum + [get_property $pin arrival_max_rise]}]
-    set fast_sum [expr {$fast_sum + [get_property $pin arrival_min_rise]}]
+# The net at the top of a clock's tree: above a register's clock pin,
+# through tree buffers and clock gates, the first net that another cell
+# drives (the clock pad, or a test clock multiplexer). A clock's root is
+# the one that most of its registers reach.
+proc tree_root {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {[set driver [net_driver $net]] ne "NULL"} {
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {$master eq $::gate_master} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    return $net
 }
+
+proc clock_root {sinks} {
+    set counts {}
+    foreach pin $sinks {
+        dict incr counts [tree_root $pin]
+    }
+    set best {}
+    dict for {net count} $counts {
+        if {![llength $best] || $count > [lindex $best 1]} {
+            set best [list $net $count]
+        }
+    }
+    return [lindex $best 0]
+}
+
+# each clock's window, from its sinks as routed before any change
 set half [expr {$eco_window / 2.0}]
-set slow_mean [expr {$slow_sum / [llength $sinks]}]
-set fast_mean [expr {$fast_sum / [llength $sinks]}]
-set window [list [expr {$slow_mean - $half}] [expr {$slow_mean + $half}] \
-    [expr {$fast_mean - $half}] [expr {$fast_mean + $half}]]
-set eco_sinks $sinks
-puts [format "clock_eco: window %.3f to %.3f ns slow, %.3f to %.3f ns fast" {*}$window]
+set eco_trees {}
+foreach clock $eco_clocks {
+    set slow_sum 0.0
+    set fast_sum 0.0
+    set sinks [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered]
+    foreach pin $sinks {
+        set slow_sum [expr {$slow_sum + [get_property $pin arrival_max_rise]}]
+        set fast_sum [expr {$fast_sum + [get_property $pin arrival_min_rise]}]
+    }
+    set slow_mean [expr {$slow_sum / [llength $sinks]}]
+    set fast_mean [expr {$fast_sum / [llength $sinks]}]
+    set window [list [expr {$slow_mean - $half}] [expr {$slow_mean + $half}] \
+        [expr {$fast_mean - $half}] [expr {$fast_mean + $half}]]
+    set root [clock_root $sinks]
+    lappend eco_trees [list $clock $root $window $sinks]
+    puts [format "clock_eco: %s window %.3f to %.3f ns slow, %.3f to %.3f ns fast, tree from %s" \
+        $clock {*}$window [$root getName]]
+}
 
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     set clock_nets {}
@@ -501,7 +618,11 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     set before [layout_snapshot]
 
     set ::eco_placed {}
-    set changes [eco_balance $window]
+    set changes 0
+    foreach tree $eco_trees {
+        lassign $tree clock root window ::eco_sinks
+        incr changes [eco_balance $root $window]
+    }
     puts "clock_eco: pass $pass, $changes changes"
     if {!$changes} break
 

@@ -40,6 +40,9 @@ set margin [expr {$core_ring_width + $pad_gap + $pad_height + $bond_pad_size + $
 set origin_y [expr {ceil($margin / $row_height) * $row_height}]
 
 set core_rows   [expr {int(ceil($core_side / $row_height))}]
+if {[info exists kept_core_rows]} {
+    set core_rows $kept_core_rows
+}
 set core_height [expr {$core_rows * $row_height}]
 set core_sites  [expr {int(ceil($core_height / $site_width))}]
 set core_width  [expr {$core_sites * $site_width}]

@@ -16,6 +16,9 @@ FLOW_SRAMS   := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
 
 FLOW_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
 
+# a level's own settings file, or nothing for release 1.1
+LEVEL_SETTINGS ?=
+
 FLOW_STAGES  := 1_floorplan 2_pads 3_macros 4_scan_swap 5_pdn \
                 6_place 6_gate_split 7_scan_stitch 8_detail_place \
                 9_cts 10_cts_repair 10_shift_repair 10_capture_repair 11_global_route 12_fill \
@@ -61,13 +64,13 @@ $(FLOW_NETLIST): $(call content,$(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl)
 # Layout stages
 # ----------------------------------------------------------------------
 
-FLOW_COMMON := flow/settings.tcl flow/checks.tcl $(FLOW_SDC)
+FLOW_COMMON := flow/settings.tcl flow/checks.tcl $(FLOW_SDC) $(LEVEL_SETTINGS)
 
 # $(call stage,NAME,SCRIPT,INPUT): NAME.odb from SCRIPT and the INPUT file
 define stage
 $(FLOW_DIR)/$(1).odb: $$(call content,$(3) flow/$(2).tcl $(FLOW_COMMON))
 	@mkdir -p $(FLOW_DIR)
-	BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) LEVEL_SETTINGS=$(LEVEL_SETTINGS) \
 	$$(call run_router,flow/$(2).tcl,$(FLOW_DIR)/$(1).log)
 endef
 

@@ -329,6 +329,30 @@ proc place_beside {inst near} {
     $inst setPlacementStatus PLACED
 }
 
+# an AND gate with test_mode between the chain's end and the output pad,
+# placed at the pad's pin inside the core; detailed placement legalizes it
+proc gate_scan_output {chain chain_net out_pin} {
+    global block db scan_out_gate
+    set test_mode_net [port_net u_pad_test_mode p2c]
+    set gate_master [$db findMaster $scan_out_gate]
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+    set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm X] connect $gated_net
+
+    set core [$block getCoreArea]
+    set pin_box [$out_pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$gate_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$gate_master getHeight])}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts "scan_stitch: scan_out\[$chain\] gated by [$gate getName] with [$test_mode_net getName]"
+    return $gated_net
+}
+
 set lockups 0
 set lengths {}
 set links 0
@@ -383,6 +407,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set out_pin [$out_pad findITerm c2p]
     set old_net [$out_pin getNet]
     $out_pin disconnect
+    if {[info exists scan_out_gate]} {
+        set previous_net [gate_scan_output $chain $previous_net $out_pin]
+    }
     $out_pin connect $previous_net
     if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
         set tie [[lindex [$old_net getITerms] 0] getInst]

@@ -275,6 +275,17 @@ set gate_tolerance    0.01
 set gate_reach        200.0
 set gate_buffer_sizes {sg13g2_buf_8 sg13g2_buf_16}
 
+# After detailed routing the clock ECO balances the gate branches of these
+# clocks again on extracted wires. A late branch may give the next
+# stronger cell to up to eco_tree_levels tree buffers above it, and hang
+# one of up to eco_bypass_levels tree buffers above it a level higher.
+# With eco_minimax, a change is also kept where it lowers the clock's
+# worst excursion from the window, though other pins move out.
+set eco_clocks        {clk_core}
+set eco_tree_levels   1
+set eco_bypass_levels 0
+set eco_minimax       0
+
 # SRAM inputs need hold at the slow corner too
 set hold_margin       0.1
 
@@ -454,3 +465,13 @@ source flow/checks.tcl
 source tools/router_estimates.tcl
 
 set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------
+# Level settings
+# ----------------------------------------------------------------------
+
+# A later release laid out with this flow sets where it differs from
+# release 1.1 in a file of its own, which LEVEL_SETTINGS names.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}
