@@ -6,24 +6,24 @@ SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
 # The router's results depend on its thread count, and release 1.1 was
 # signed off at 8, so every level is built at 8 whatever the command line
-# gives; the ECO of release 1.2 must start from exactly that database.
+# gives, and release 1.1 is rebuilt exactly.
 override THREADS := 8
 SIGNOFF_CFG  := signoff/doris.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-# The level checks judge one level's build: doris by default, the ECO's
-# with LEVEL_DIR=build/doris_eco1 FINAL_STAGE=6_final (see flow/eco1.mk).
+# The level checks judge one level's build: doris by default, release
+# 1.3's through the settings of flow/rel13.mk.
 LEVEL_DIR    ?= $(FLOW_DIR)
 FINAL_STAGE  ?= 14_final
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/eco1.mk
+include flow/rel13.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci bench eco1-bench eco1-early coverage mutants early equiv four-state check-scan check-scan-case gating-report picture signoff clean \
+.PHONY: all ci bench coverage mutants early equiv four-state check-scan check-scan-case gating-report picture signoff clean \
         check-survivors check-survivors-case check-clock-gate check-clock-gate-case ring-current \
         check-correlator check-correlator-case check-rds check-rds-case check-rds-chip
 
@@ -178,7 +178,7 @@ check-rds-case:
 # PI code through the host ring, chip level
 # ----------------------------------------------------------------------
 
-# The demodulator needs 25,000 to 45,000 MPX samples for a PI code, beyond
+# The demodulator needs 25,000 to 50,200 MPX samples for a PI code, beyond
 # the time of the sign-off bench, so this run stands outside it.
 RDS_CHIP_DIR := $(UNIT_DIR)/rds_chip
 
@@ -350,8 +350,8 @@ check-views-case:
 	    REFERENCE_HOLD=$$($(call signoff_figure,$(VIEWS_CASE)/report.json,hold_slack_func_slow_1p08V_125C_ns)),case_timing)
 	@grep "FAIL timing func    slow setup" $(VIEWS_DIR)/case_timing.log
 
-# the small text views are committed under views/, the ECO's under
-# views/eco1/
+# the small text views are committed under views/, release 1.3's under
+# views/rel13/
 views-update:
 	@mkdir -p $(VIEWS_KEPT)
 	cp $(VIEWS_DIR)/$(FLOW_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(FLOW_TOP)_$(corner).lib) \
@@ -420,8 +420,8 @@ port-margins:
 # ----------------------------------------------------------------------
 # Sign-off of both levels: release 1.1's chip to GDS (level doris), its
 # views, the project's own checks and every check of the sign-off command
-# in every mode, the views read back against its slack; then the ECO of
-# release 1.2 on that database (level doris_eco1) with the same; any
+# in every mode, the views read back against its slack; then release 1.3
+# laid out from its patched copy (level doris_rel13) with the same; any
 # failure fails the target
 # ----------------------------------------------------------------------
 
@@ -430,13 +430,12 @@ port-margins:
 OWN_CHECKS := gating-report four-state check-rds-chip check-scan check-scan-case check-floorplan clock-report pad-map \
               check-pad-map check-pad-map-case equiv-final
 
-# The ECO's own checks. The floorplan check reads the flow's floorplan and
-# placement stages, which the ECO does not change, and the chip-level RDS
-# run reads the frozen RTL, whose demodulator the patch leaves as it is.
-ECO_CHECKS := check-eco-start check-eco-start-case check-eco1-import-case eco1-gating-report four-state check-scan \
-              check-scan-case clock-report pad-map check-pad-map check-pad-map-case eco1-equiv-final
-
-ECO_SIGNOFF_CFG := signoff/doris_eco1.toml
+# Release 1.3's own checks, the same but for the chip-level RDS run, which
+# reads the frozen RTL, whose demodulator the patches leave as they are.
+# Its four-state check runs on the routed netlist, whose scan outputs the
+# layout gates.
+REL_CHECKS := gating-report four-state check-scan check-scan-case check-floorplan clock-report pad-map \
+              check-pad-map check-pad-map-case equiv-final
 
 # The two levels' sign-off runs go one after the other, 12 jobs each. Side
 # by side they loaded the machine so far that the bench's runs took 119.5
@@ -444,24 +443,24 @@ ECO_SIGNOFF_CFG := signoff/doris_eco1.toml
 # outputs are kept in build/signoff/NAME.log.
 SIGNOFF_LEVEL_JOBS ?= 12
 
-signoff: gds eco1-gds
+signoff: gds rel13-gds
 	@failed=""; \
 	for target in views $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target SCAN_NETLIST=$(FLOW_DIR)/final/$(FLOW_TOP).v || failed="$$failed $$target"; \
 	done; \
-	for target in views $(ECO_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target $(ECO_LEVEL) || failed="$$failed eco1:$$target"; \
+	for target in views $(REL_CHECKS); do \
+	  $(REL_MAKE) $$target SCAN_NETLIST=$(REL_DIR)/final/$(FLOW_TOP).v || \
+	    failed="$$failed rel13:$$target"; \
 	done; \
 	mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/doris \
 	  > build/signoff/doris.log 2>&1 || failed="$$failed signoff"; \
-	signoff run $(ECO_SIGNOFF_CFG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/doris_eco1 \
-	  > build/signoff/doris_eco1.log 2>&1 || failed="$$failed eco1:signoff"; \
-	cat build/signoff/doris.log build/signoff/doris_eco1.log; \
+	signoff run $(REL_SIGNOFF) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/doris_rel13 \
+	  > build/signoff/doris_rel13.log 2>&1 || failed="$$failed rel13:signoff"; \
+	cat build/signoff/doris.log build/signoff/doris_rel13.log; \
 	for target in check-views check-views-case; do \
 	  $(MAKE) --no-print-directory $$target SIGNOFF_REPORT=build/signoff/doris/report.json || failed="$$failed $$target"; \
-	  $(MAKE) --no-print-directory $$target $(ECO_LEVEL) SIGNOFF_REPORT=build/signoff/doris_eco1/report.json || \
-	    failed="$$failed eco1:$$target"; \
+	  $(REL_MAKE) $$target || failed="$$failed rel13:$$target"; \
 	done; \
 	test -z "$$failed" || { echo "make signoff: failed:$$failed"; exit 1; }
 
@@ -469,17 +468,10 @@ signoff: gds eco1-gds
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: bench eco1-bench coverage mutants check-survivors check-survivors-case check-clock-gate check-clock-gate-case four-state check-correlator check-correlator-case check-rds check-rds-case place check-place-case early check-floorplan check-floorplan-case check-scan check-scan-case equiv eco1-early
+ci: bench rel13-bench coverage mutants check-survivors check-survivors-case check-clock-gate check-clock-gate-case four-state check-correlator check-correlator-case check-rds check-rds-case place check-place-case early check-floorplan check-floorplan-case check-scan check-scan-case equiv rel13-early
 
 early: $(FLOW_DIR)/8_detail_place.def
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/early --early $<
-
-# the ECO level: its bench on the patched copy, and its synthesized netlist
-eco1-bench: $(ECO_SRC)/patched
-	signoff run $(ECO_SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/eco1_bench --only lock,design,bench
-
-eco1-early: $(ECO_NETLIST)
-	signoff run $(ECO_SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out build/signoff/eco1_early --early $<
 
 clean:
 	rm -rf build/*
