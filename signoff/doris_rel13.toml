@@ -2,7 +2,8 @@
 # doris_rel13.toml  :  sign-off of release 1.3, laid out again
 # ----------------------------------------------------------------------
 
-include = "signoff/doris_rel13.limits.toml"
+# release 1.1's locked limits, which release 1.3 keeps unchanged
+include = "signoff/doris.limits.toml"
 design  = "eco/rel13/design.json"
 patience = 10
 
