@@ -1736,8 +1736,8 @@ this specification.
 | scan_in[3:0]           | func      | clk_core | input 0 ns                     | unused in operation        |
 +------------------------+-----------+----------+--------------------------------+----------------------------+
 | scan_out[3:0]          | func      | clk_core | output 0 ns max and min        | each chain ends on a core  |
-|                        |           |          |                                | register; 0 in release 1.2 |
-|                        |           |          |                                | (section 13.1)             |
+|                        |           |          |                                | register; 0 from release   |
+|                        |           |          |                                | 1.2 on (section 13.1)      |
 +------------------------+-----------+----------+--------------------------------+----------------------------+
 | scan_in[3:0] and every | shift,    | scan_clk | input 10 ns max, 0 ns min      | tester timing              |
 | functional input       | capture   |          |                                |                            |
@@ -1838,86 +1838,66 @@ by the project's own timing scripts. Capture timing (section 6) is part of
 the sign-off run.
 
 ------------------------------------------------------------
-13  ECO 1 of release 1.2
+13  Release 1.3
 ------------------------------------------------------------
 
-Release 1.2 adds the frame sync error counts of section 2.1 and register
-``FRAME_ERR`` to release 1.1 as a functional ECO on release 1.1's routed
-database. Release 1.1's RTL, testbench, constraints, flow scripts and
-sign-off configuration are unchanged, so that make rebuilds its layout
-exactly, and the flow runs at a fixed 8 threads for that reason. The change
-is kept as two patches, one to the RTL and one to the testbench, which make
-applies to a copy of the sources under the build. The patched copy is
-synthesized, and that netlist is the reference of the ECO's equivalence
-check. The ECO is signed off as level ``doris_eco1`` with the same limits as
-level ``doris``.
+Release 1.3 is release 1.1 with two changes: the frame sync error counts of
+section 2.1 and register ``FRAME_ERR``, first made in release 1.2, and the
+write index that a window write sets (section 2.10). Release 1.1's RTL,
+testbench, constraints and sign-off configuration are unchanged, so that make
+rebuilds its layout exactly, and the flow runs at a fixed 8 threads for that
+reason. Each change is kept as two patches, one to the RTL and one to the
+testbench, which make applies in turn to a copy of the sources under the
+build. The patched copy is synthesized and laid out by the flow of release
+1.1, with the settings of section 13.1, and signed off as level
+``doris_rel13`` with the same limits as level ``doris``.
 
-13.1  Stages
+13.1  Layout settings
 ============================================================
 
-The ECO starts from release 1.1's database after its clock ECO. Its DEF must
-equal the checksum recorded for release 1.1 (``make check-eco-start``). Each
-stage below saves a database, and no start cell moves in any of them.
+The layout differs from release 1.1's flow only in the settings listed below.
 
-========  ======================================================================
-stage     work
-========  ======================================================================
-import    The two netlists are compared register by register on net signatures
-          from random patterns in functional mode. The changed and new
-          registers' fan-in cones are taken in down to nets equal to a start
-          net, new flops as their scan twins, and the dead gates are removed.
-          The result is simulated again against the patched netlist.
-place     The new cells are placed on free sites beside their fan-in, with
-          every start cell locked.
-clock     Each new gate drives one buffer and hangs on the core tree net that
-          brings its registers into the window of section 4.1, and 0.03 ns
-          inside its early edge, since routing made a new branch up to
-          0.029 ns earlier than its estimate (run P4). The buffer is an
-          ``sg13g2_buf_8`` or, as the clock ECO of section 4.1 may choose, a
-          smaller size (both new gates take an ``sg13g2_buf_4``). Free
-          core registers take a new leaf buffer on the tree net that keeps them
-          inside it, and tuner-domain registers go on their receiver's own leaf.
-          A change is kept only if no clock pin of that clock moves further
-          outside, measured on all sinks at both corners.
-scan      Each new flop joins a chain beside a neighbour of its own clock
-          domain, so that no lockup latch is added. The chains stay within the
-          spread of release 1.1 plus a quarter of the new flops. Each scan
-          output pad then takes an ``sg13g2_and2_1`` with ``test_mode``, on
-          the nearest free site, so that ``scan_out[3:0]`` is 0 whenever
-          ``test_mode`` is 0. Each chain ends on a datapath register without
-          reset, and release 1.1 drives its value, unknown after reset, on
-          the pad in operation.
-repair    Setup and fanout of the new logic are repaired on estimated wires.
-          Start cells keep their size and place.
-route     The nets whose pins changed are routed again incrementally, with
-          antenna rounds, and the rows are filled.
-final     The views are written, and the GDS gets its seal ring and fill as
-          for release 1.1.
-========  ======================================================================
+==========================  ==================================================================
+setting                     value and reason
+==========================  ==================================================================
+core rows                   382, release 1.1's core of 1,444.32 x 1,443.96 um in a die of
+                            2,109.24 um, so that pads, bond pads and pad map stay as they are
+scan output gates           an ``sg13g2_and2_1`` with ``test_mode`` between each chain's end
+                            and its output pad, added by the stitching stage, so that
+                            ``scan_out[3:0]`` is 0 whenever ``test_mode`` is 0; each chain
+                            ends on a datapath register without reset
+clock ECO clocks            ``clk_core``, ``tuna_clk`` and ``tunb_clk``, each balanced in its
+                            own window around the mean of its sinks
+clock ECO tree levels       3 tree buffers above a late branch may take the next stronger cell
+clock ECO bypass levels     2 tree buffers above a late branch may hang a level higher
+clock ECO acceptance        a change is also kept where it lowers the clock's worst
+                            excursion from its window by 5 ps, though other pins move out
+==========================  ==================================================================
+
+In the first layout of the patched copy the core clock's latest branches, 16
+gates of the output FIFO's entries, hung two buffer levels below the others,
+and tuner A's word gate drove a tree level of its own. The skew was 0.172 ns
+on ``clk_core`` and 0.166 ns on ``tuna_clk``, which the clock ECO of section
+4.1 did not reduce with release 1.1's settings (run record of L1 to REL5).
 
 13.2  Frozen items and goals
 ============================================================
 
-Sign-off compares the ECO's layout with the start. The ports, the pin shapes,
-the pin order, the outline and every start cell's place are kept. The dead
-gates of the replaced read multiplexer are the only start cells removed, and
-the frozen table names them by the synthesis numbers of that multiplexer.
-The ECO's own goals are listed below. They were set from the patch as the
-import stage first took it in (345 cells in, 117 out), before the first
-whole ECO run, and two were raised once runs showed the cause.
+Sign-off compares the final layout with release 1.1's: the ports, the pin
+shapes, the pin order and the outline are kept. Every cell is placed anew.
+The level's goal is the die area of release 1.1, at most 4,448,900 um2.
 
-==============  =====  ===============================================================
-figure          max    reason
-==============  =====  ===============================================================
-cells_added     420    345 cells of the patch's cones, 3 clock buffers, and the
-                       repair's buffers on 21 start nets that the new logic loads
-                       beyond the fanout limit of 8 (400 before run P3); the 4
-                       scan output gates came later within it (run P6)
-cells_removed   117    the replaced read multiplexer of ``resp_frame[15:0]``
-cells_moved     0      every start cell is held
-nets_rerouted   1,000  about 690 nets changed by the ECO and about 300 neighbours
-                       whose tracks detailed routing takes (760 before runs P1 and P4)
-==============  =====  ===============================================================
+13.3  Release 1.2
+============================================================
+
+Release 1.2 made the first change as a functional ECO on release 1.1's
+routed database (level ``doris_eco1``). It was not signed off, because the
+equivalence check of sign-off left one register undecided, a multiplier bit
+that the ECO kept as release 1.1 synthesized it while the patched copy's
+synthesis built it anew. Its ECO scripts (``flow/eco1*.tcl``,
+``flow/eco1.mk``), its sign-off configuration and its views
+(``views/eco1/``) stay in the tree outside the build and CI; they run at
+commit b211e8f (run records of S4 to R20 and of P6 to REL4).
 
 ------------------------------------------------------------
 14  Open items
@@ -1933,7 +1913,21 @@ the testbench.
   6 lanes (``make check-correlator``), not at the chip level.
 * A PI code at the pins is confirmed by a chip-level run outside the bench
   (``make check-rds-chip``, about 52 ms of chip time), because the
-  demodulator needs 25,000 to 50,200 MPX samples.
+  demodulator needs 25,000 to 50,200 MPX samples. That run's testbench is
+  release 1.1's and expects the PI code within 44,932 samples and 52.2 ms,
+  below the upper figure of section 2.5, so a stream that starts at the
+  worst place in a group would fail it. It passes for its own stream.
+* The upper figure of section 2.5 allows one false syndrome match before
+  sync. A chain of several such matches, each about 5 in 1,024 per bit,
+  would delay the PI code further; no run has measured one.
+* The interpolator's error at four times the word rate (section 2.13) is
+  a figure measured on the design outside the project's runs; no run of
+  the project repeats it.
+* The run ``window_order`` does not compare ``RESULT_DELAY``,
+  ``RESULT_CORRECTION`` and the valid, stamp and delay fault flags of its
+  estimate, which depend on when the samples were captured, and its check
+  of a capture into word 0 would miss a sample equal to the written one
+  (the stimulus makes them differ).
 * Three mutants of the sign-off runs R12 and R18 survive, although both rates pass
   (R07 left a fourth, the RDS demodulator's match position of offset word B,
   which the later ``sync_record`` run kills). The three change no
