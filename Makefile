@@ -437,11 +437,13 @@ OWN_CHECKS := gating-report four-state check-rds-chip check-scan check-scan-case
 REL_CHECKS := gating-report four-state check-scan check-scan-case check-floorplan clock-report pad-map \
               check-pad-map check-pad-map-case equiv-final
 
-# The two levels' sign-off runs go one after the other, 12 jobs each. Side
-# by side they loaded the machine so far that the bench's runs took 119.5
-# and 129.4 s against the budget of under 120 s (record run R20). Their
-# outputs are kept in build/signoff/NAME.log.
-SIGNOFF_LEVEL_JOBS ?= 12
+# The two levels' sign-off runs go side by side, 7 jobs each. One after
+# the other they kept the bench's time lower (95.4 and 107.2 s in record
+# run R21 against 119.5 and 129.4 s side by side in R20), but each level's
+# run takes about 90 minutes on the current host, most of it in the kit's
+# extra DRC rules on one core. Their outputs are kept in
+# build/signoff/NAME.log.
+SIGNOFF_LEVEL_JOBS ?= 7
 
 signoff: gds rel13-gds
 	@failed=""; \
@@ -454,9 +456,11 @@ signoff: gds rel13-gds
 	done; \
 	mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/doris \
-	  > build/signoff/doris.log 2>&1 || failed="$$failed signoff"; \
+	  > build/signoff/doris.log 2>&1 & doris_run=$$!; \
 	signoff run $(REL_SIGNOFF) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/doris_rel13 \
-	  > build/signoff/doris_rel13.log 2>&1 || failed="$$failed rel13:signoff"; \
+	  > build/signoff/doris_rel13.log 2>&1 & rel13_run=$$!; \
+	wait $$doris_run || failed="$$failed signoff"; \
+	wait $$rel13_run || failed="$$failed rel13:signoff"; \
 	cat build/signoff/doris.log build/signoff/doris_rel13.log; \
 	for target in check-views check-views-case; do \
 	  $(MAKE) --no-print-directory $$target SIGNOFF_REPORT=build/signoff/doris/report.json || failed="$$failed $$target"; \

@@ -135,11 +135,11 @@ flow-clean:
 .PHONY: check-floorplan check-floorplan-case
 
 check-floorplan: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/8_detail_place.odb
-	CHECK_STAGE=floorplan BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	CHECK_STAGE=floorplan BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) LEVEL_SETTINGS=$(LEVEL_SETTINGS) \
 	$(call run_router,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log) || \
 	{ grep check_floorplan: $(FLOW_DIR)/check_floorplan.log; false; }
 	@grep check_floorplan: $(FLOW_DIR)/check_floorplan.log
-	CHECK_STAGE=placed BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+	CHECK_STAGE=placed BUILD_DIR=$(FLOW_DIR) THREADS=$(THREADS) LEVEL_SETTINGS=$(LEVEL_SETTINGS) \
 	$(call run_router,scripts/check_floorplan.tcl,$(FLOW_DIR)/check_placed.log) || \
 	{ grep check_floorplan: $(FLOW_DIR)/check_placed.log; false; }
 	@grep check_floorplan: $(FLOW_DIR)/check_placed.log

@@ -198,6 +198,10 @@ proc loads_of {net {inverted 0}} {
     return $found
 }
 
+# a level that gates its scan outputs has an AND gate with test_mode
+# between a chain's end and its pad
+set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+
 set lengths {}
 set chain_faults {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -224,6 +228,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                 incr length
             } elseif {$pin eq "D" && $master eq $lockup_master} {
                 set next [[$inst findITerm Q] getNet]
+            } elseif {[info exists scan_out_gate] && $pin eq "A" && $master eq $scan_out_gate
+                      && [[$inst findITerm B] getNet] eq $test_mode_net} {
+                set next [[$inst findITerm X] getNet]
             }
         }
         if {$ended} break
