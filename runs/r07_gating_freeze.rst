@@ -24,8 +24,9 @@ The correlator was built with 4 lanes, although the size rule of the
 specification asks for the count nearest the planned size, which the
 trial synthesis of R01 gave at 2 lanes. With the estimate goal of the
 sign-off limits now at 132,000 cycles, 2 lanes meet it: one estimate takes
-N = 131,100 cycles, and the bench measures the request to ``IRQ.EST_DONE``
-as N + 3 = 131,103.
+N = 131,100 cycles, and the bench measures the setting of
+``STATUS.EST_BUSY`` to that of ``IRQ.EST_DONE`` as N + 3 = 131,103 (the
+request to ``IRQ.EST_DONE`` takes one cycle more).
 
 Most register banks held their value through an enable multiplexer on a
 free clock. Every bank that shares a load enable is now clocked through its
