@@ -208,7 +208,7 @@ synthesized one proves 8,142 of 8,143 registers and leaves
 ``u_core.u_output.pp_high[19]`` undecided (P2 to P5, also with patience
 10). That register is a bit of a 17 x 9 multiplier of the unchanged output
 stage, which the ECO keeps as release 1.1 synthesized it (576 cells in its
-cone) while the new synthesis builds it anew (550 cells). eqcheck proves
+cone) while the new synthesis builds it anew (550 cells). The equivalence tool proves
 the ECO's final netlist equal to the patched RTL (``make eco1-equiv-final``,
 3.4 minutes), and stands in. The item is open in ``signoff/pending``.
 

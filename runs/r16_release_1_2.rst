@@ -61,7 +61,7 @@ cells added, removed, moved                404, 112, 0           409, 112, 0
 nets rerouted                              965                   962
 =========================================  ====================  ====================
 
-eqcheck again proved the final netlist equal to the patched RTL in
+The equivalence tool again proved the final netlist equal to the patched RTL in
 functional mode (``make eco1-equiv-final``). The committed Liberty views
 of level ``doris_eco1`` no longer matched the built ones: the scan outputs'
 arcs changed, and so did two constraint values by 1 to 3% (``clk_core``'s
@@ -97,7 +97,7 @@ recorded checksum, signed it off, ran the ECO and signed it off, each
 level's sign-off at 12 jobs after the other's. It took 106 minutes. The
 ECO's final DEF came out equal to P6's. The bench met its budget at both
 levels (95.4 and 107.2 s). The four-state check, the scan shift test, the
-pad map check and eqcheck's proof of the final netlist passed at both
+pad map check and the equivalence tool's proof of the final netlist passed at both
 levels.
 
 ``make signoff`` then ended with ``make signoff: failed: eco1:check-views``.
