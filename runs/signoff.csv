@@ -27,3 +27,17 @@ doris_eco1,setup_slack_ns,0.201664
 doris_eco1,synth_cells,44916
 doris_eco1,timed_endpoints,58329
 doris_eco1,wire_length_um,2.83944e+06
+doris_rel13,bench_estimate_cycles,131103
+doris_rel13,cell_area_um2,964602
+doris_rel13,core_area_um2,2.08554e+06
+doris_rel13,die_area_um2,4.44889e+06
+doris_rel13,excepted_endpoints,530
+doris_rel13,exceptions,21
+doris_rel13,hold_slack_ns,0.081311
+doris_rel13,max_delays_ns,8
+doris_rel13,period_ns,8.503
+doris_rel13,power_mw,15.3313
+doris_rel13,setup_slack_ns,0.940758
+doris_rel13,synth_cells,44789
+doris_rel13,timed_endpoints,58212
+doris_rel13,wire_length_um,2.86457e+06
