@@ -82,6 +82,17 @@ R21    whole sign-off, record  +0.203     0          +0.100     94        0     
 R21e   ECO sign-off, record    +0.202     0          +0.100     -         0      1,376,322     r16_release_1_2
 REL4   sign-off, release       +0.203     0          +0.100     94        0      1,371,920     r16_release_1_2
 REL4e  ECO sign-off, release   +0.202     0          +0.100     -         0      1,376,322     r16_release_1_2
+L1     routed, filled GDS      +0.827     0          +0.087     -         0      -             r17_release_1_3
+L2     routed, filled GDS      +0.827     0          +0.087     -         0      -             r17_release_1_3
+L3     routed, filled GDS      +0.827     0          +0.087     -         0      -             r17_release_1_3
+L4     routed, filled GDS      +0.827     0          +0.087     -         0      -             r17_release_1_3
+L5     routed, filled GDS      +0.827     0          +0.087     -         0      -             r17_release_1_3
+L6     routed, filled GDS      +0.827     0          +0.087     92        0      -             r17_release_1_3
+T3     whole sign-off, trial   +0.941     0          +0.087     92        0      1,374,455     r17_release_1_3
+R22    whole sign-off, record  +0.203     0          +0.100     94        0      1,371,920     r17_release_1_3
+R22r   1.3 sign-off, record    +0.941     0          +0.087     92        0      1,374,455     r17_release_1_3
+REL5   sign-off, release       +0.203     0          +0.100     94        0      1,371,920     r17_release_1_3
+REL5r  1.3 sign-off, release   +0.941     0          +0.087     92        0      1,374,455     r17_release_1_3
 =====  ======================  =========  =========  =========  ========  =====  ============  ====================
 
 Hold is the worst at the fast corner in the functional mode, and DRC the
@@ -126,3 +137,13 @@ as the congestion report lists them. R05's area is the flow's routed
 design area (65% of the core). R01's slack is the synthesis tool's timing with ideal clocks and fan-out
 wire loads before any repair, at 4 lanes; its area includes pads and
 SRAMs. R02's area is cells and SRAMs inside the core, at 63% utilization.
+
+L1 to L6 are layouts of release 1.3, the patched copy laid out again, and
+give the flow's own final report, which the clock ECO's changes left the
+same to 1 ps; L6's overflow is the count of congested regions that global
+routing reports, as for R21, and was not read for L1 to L5. T3 gives
+sign-off's figures on L6's layout, with cell and SRAM area. R22 and REL5
+are the record and release runs at level ``doris``, R22r and REL5r the
+same runs at level ``doris_rel13``, whose layout gave L6's figures and
+picture again.
+
