@@ -18,16 +18,16 @@ Specification and the doris Interface Specification remain the reference for
 every register and protocol. These notes give what the board designer and the test
 engineer need beyond them.
 
-These notes describe release 1.2, which adds the frame sync error counts of
-register ``FRAME_ERR`` (doris Interface Specification, section 8.2) to
-release 1.1 as an ECO on its layout, and holds the scan outputs at 0 in
-operation. Pins, pads, die, pad map and board timing budgets are release
-1.1's. Figures come from R21, the record run of both releases, at level
-``doris_eco1`` unless another level or run is named. Release 1.2 is not
-signed off: R21 gave SIGNOFF OPEN at that level on one undecided
-equivalence item (doris Release Notes, section 1), and SIGNOFF PASS at
-level ``doris``, release 1.1, whose own release run REL3 gave SIGNOFF
-PASS (doris Release Notes, section 2).
+These notes describe release 1.3, which adds to release 1.1 the frame sync
+error counts of register ``FRAME_ERR`` (doris Interface Specification,
+section 8.2) and the write index that a window write sets (section 9.4 of
+that document), and holds the scan outputs at 0 in operation. It is laid
+out again on release 1.1's outline, so pins, pads, die, pad map and board
+timing budgets are release 1.1's. Figures come from R22, the record run
+of both releases, at level ``doris_rel13`` unless another level or run is
+named. Both releases are signed off: the record run R22 and the release
+run REL5 gave SIGNOFF PASS at levels ``doris`` and ``doris_rel13`` (doris
+Release Notes, section 1).
 
 ------------------------------------------------------------
 2  Pins
@@ -116,7 +116,7 @@ which takes about 513 core cycles, and sets ``sts_ready``. A typical start is:
 5. Read ``FRAME_ERR`` (0x0005) from time to time for each tuner's frame sync
    errors, and write the value read back with bits 16 and 17 set, which
    takes it off the counts without losing an error counted meanwhile
-   (release 1.2; release 1.1 reads 0 there).
+   (from release 1.2 on; release 1.1 reads 0 there).
 6. Request a switch when ``STATUS.HIST_FULL`` is set. A refused request sets
    ``IRQ.SWITCH_REFUSED``.
 
@@ -171,21 +171,20 @@ it follows the database that those views were built from.
 With ``test_mode`` at 1 the test clock multiplexers give the clock on pin
 ``clk_core`` to every domain, the dividers included, and every reset
 synchronizer is held inactive. ``rst_n`` must be held high. The chains are
-listed below as stitched in run R21 (release 1.2, with release 1.1's
+listed below as stitched in run R22 (release 1.3, with release 1.1's
 lengths beside them).
 
 =====  ==========  ===========  ============  ============
-chain  input       output       release 1.2   release 1.1
+chain  input       output       release 1.3   release 1.1
 =====  ==========  ===========  ============  ============
-0      scan_in[0]  scan_out[0]  2,036         2,026
-1      scan_in[1]  scan_out[1]  2,039         2,027
-2      scan_in[2]  scan_out[2]  2,030         2,026
-3      scan_in[3]  scan_out[3]  2,030         2,028
+0      scan_in[0]  scan_out[0]  2,033         2,026
+1      scan_in[1]  scan_out[1]  2,034         2,027
+2      scan_in[2]  scan_out[2]  2,033         2,026
+3      scan_in[3]  scan_out[3]  2,035         2,028
 =====  ==========  ===========  ============  ============
 
-Every register of the chip is on a chain (8,135 in release 1.2, 8,107 in
-release 1.1). Release 1.2's 28 new registers stand beside neighbours of
-their own clock domain and gate. A chain takes the
+Every register of the chip is on a chain (8,135 in release 1.3, 8,107 in
+release 1.1). A chain takes the
 falling-edge registers first, then the other domains, and ends on a
 rising-edge register of the core clock. Within a domain the registers of
 each clock gate follow each other. A lockup latch is placed wherever a
@@ -197,7 +196,7 @@ printed by the scan stitching stage.
 
 A pattern is applied in three steps:
 
-1. Shift: ``scan_en`` at 1, 2,039 scan clock cycles (2,028 in release 1.1) at up to 25 MHz load the
+1. Shift: ``scan_en`` at 1, 2,035 scan clock cycles (2,028 in release 1.1) at up to 25 MHz load the
    chains and unload the previous response.
 2. Capture: ``scan_en`` at 0 for one scan clock cycle. Every register takes
    its functional input, and every clock gate follows its enable.
@@ -211,16 +210,15 @@ while the scan clock is stopped. ``test_mode`` changes only while every clock
 is stopped low, the divided clocks ``mpx_clk`` and ``spi_clk`` included, so
 ``tuna_clk`` is stopped where ``mpx_sck`` is low (doris Interface
 Specification, section 12). The worst slack of both scan modes in sign-off on
-the R21 layout of release 1.2 is listed below, in ns. Release 1.1's hold at the
-fast corner is +0.056 ns; a new scan link of release 1.2 between two gates'
-registers sets the +0.012 ns. In release 1.2 each scan output passes an AND
+the R22 layout of release 1.3 is listed below, in ns. Release 1.1's hold at the
+fast corner is +0.056 ns. Each scan output of release 1.3 passes an AND
 gate with ``test_mode``, so it is 0 whenever ``test_mode`` is 0.
 
 =======  ==============  ==============  ==============  ==============
 mode     setup, slow     hold, slow      setup, fast     hold, fast
 =======  ==============  ==============  ==============  ==============
-shift    +1.763          +0.128          +5.768          +0.012
-capture  +1.763          +0.128          +5.768          +0.012
+shift    +1.811          +0.289          +5.796          +0.081
+capture  +1.812          +0.289          +5.796          +0.081
 =======  ==============  ==============  ==============  ==============
 
 ------------------------------------------------------------
@@ -228,11 +226,11 @@ capture  +1.763          +0.128          +5.768          +0.012
 ------------------------------------------------------------
 
 The testbench's workload run streams both tuners, runs the background scan,
-one estimate and one switch, and gives the activity for power. On the R21
-layout of release 1.2 it draws 15.4 mW at the typical corner (1.6 mW of it
+one estimate and one switch, and gives the activity for power. On the R22
+layout of release 1.3 it draws 15.3 mW at the typical corner (1.6 mW of it
 in the pads; 15.7 mW in release 1.1, whose scan output pads toggle in
-operation), with a worst static drop of 0.19%
-(2.2 mV) against the limit of 3% on each
+operation), with a worst static drop of 0.23%
+(2.8 mV) against the limit of 3% on each
 rail. The core ring of 3 um on TopMetal1 and TopMetal2 carries at most
 0.46 mA in any segment (trial T2). Clock gating throughout and the two lanes fewer took the power from
 the 36.6 mW of the first freeze (R05). The drop is computed from the six VDD and six VSS bond pads as ideal
@@ -259,11 +257,11 @@ leads, and a pad moved 10 um toward the die edge.
 
 The kit recommends at least 25 um from a bond pad to the seal ring's EdgeSeal
 shapes for wire bonding (SG13G2 Process Layout Rules, pad rules, Pad.dR).
-A release run of sign-off does not run the kit's extra rules at this die
-size, so ``make check-pad-map`` stands for Pad.dR. It measures each of the 56 bond pads'
+A release run of sign-off does not run the kit's extra rules for a design
+of over 10,000 cells, so ``make check-pad-map`` stands for Pad.dR. It measures each of the 56 bond pads'
 metal edges, 2.1 um outside the passivation opening that the rule names, to
-the inner edge of the EdgeSeal ring in the sealed GDS. The ECO of release
-1.2 moves no pad, and the map is unchanged on its GDS. In run R21 the least
+the inner edge of the EdgeSeal ring in the sealed GDS. Release 1.3 keeps
+release 1.1's pads, and the map is unchanged on its GDS. In run R22 the least
 distance was 25.600 um on the west and south sides and 25.840 um on the
 east and north sides. The kit's own rule ran in the trial sign-off of T2
 (run record of release 1.1, section 2) and in the record runs R18 and R19,
@@ -273,11 +271,11 @@ and gave no marker.
 9  Hand-off views
 ------------------------------------------------------------
 
-``make eco1-views`` builds release 1.2's views below from the ECO's final
-database into ``build/doris_eco1/views``. The LEF abstract, the Liberty
-models and the SDC files are committed under ``views/eco1/``
-(``make eco1-views-update`` copies them there), and sign-off's ``rebuilt``
-check at level ``doris_eco1`` compares them with those just built. Release
+``make rel13-views`` builds release 1.3's views below from its final
+database into ``build/doris_rel13/views``. The LEF abstract, the Liberty
+models and the SDC files are committed under ``views/rel13/``
+(``make rel13-views-update`` copies them there), and sign-off's ``rebuilt``
+check at level ``doris_rel13`` compares them with those just built. Release
 1.1's are built by ``make views`` into ``build/doris/views`` and committed
 under ``views/``. The LEF and the SDC files of the two releases are equal.
 The size and SHA-256 of every view are written to ``manifest.txt`` in the
@@ -336,19 +334,21 @@ Liberty delay.
 10  Open items
 ------------------------------------------------------------
 
-Release 1.1 is signed off: R19 and REL3 gave SIGNOFF PASS, and R21 again
-at level ``doris`` (doris Release Notes, section 2). Release 1.2 is not:
-R21 gave SIGNOFF OPEN at level ``doris_eco1`` on one register that
-sign-off's equivalence check leaves undecided (eqcheck proves the netlist
-in its place), and its release run REL4 gave SIGNOFF FAIL there on the
-same item alone. The items below concern the hand-off.
+Release 1.1 is signed off: R19 and REL3 gave SIGNOFF PASS, and R21, REL4,
+R22 and REL5 again at level ``doris`` (doris Release Notes, section 3).
+Release 1.3 is signed off: R22 and REL5 gave SIGNOFF PASS at level
+``doris_rel13`` (doris Release Notes, section 1), and sign-off's pending
+list has no rows.
+Release 1.2 was never signed off and is superseded by release 1.3. The
+items below concern the hand-off.
 
 * In release 1.1 a board that reads ``scan_out`` in the functional mode
   sees the last register of each chain, which has no reset, so the pins
-  carry no defined value until the datapath loads it. In release 1.2 they
-  are 0, and the Liberty models of release 1.2 give them no arc.
+  carry no defined value until the datapath loads it. In release 1.3 they
+  are 0, and its Liberty models give them no arc.
 * The Liberty models give ``mpx_sck`` and ``spi_sck`` no arc and leave out the
   exceptions with ``-through`` or ``-to`` (section 9).
 * The kit's extra DRC rules are not run by a release run; the record runs
-  R18 and R19 ran them with no marker. The IR drop leaves out the pads' own current
-  (doris Release Notes, section 2.3).
+  R18 and R19 ran them with no marker, and R22 on both releases with no
+  marker counted. The IR drop leaves out the pads' own current
+  (doris Release Notes, section 3.3).

@@ -1159,8 +1159,8 @@ while every clock is stopped low. This includes the divided clocks ``mpx_clk``
 and ``spi_clk``, so ``tuna_clk`` is stopped where ``mpx_sck`` is low. A divided
 clock stopped high gets an extra edge from the test clock multiplexer when
 ``test_mode`` changes, and its domain is then one clock off. In the RTL
-``scan_out[3:0]`` is tied to 0, and the chains are stitched after synthesis. In
-release 1.2 each scan output is the AND of its chain's last register and
+``scan_out[3:0]`` is tied to 0, and the chains are stitched after synthesis. From
+release 1.2 on each scan output is the AND of its chain's last register and
 ``test_mode``, so it is 0 in operation. In release 1.1 it carries that register
 in every mode, which has no reset, so its value is unknown after reset until
 the datapath loads the register.

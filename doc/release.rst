@@ -6,8 +6,125 @@
 doris Release Notes
 =====================
 
-1  Release 1.2
+1  Release 1.3
 ==============
+
+Release 1.3 is release 1.1 with two functional changes: the count of the
+frame sync errors of each tuner in register ``FRAME_ERR`` that release 1.2
+introduced, and the write index that a window write sets (doris Interface
+Specification, section 9.4), so that a history written whole through its
+window is in logical order. It is laid out again from the patched sources
+by release 1.1's flow, on release 1.1's outline and pad ring, with an AND
+gate with ``test_mode`` in front of each scan output pad (doris
+Specification, section 13). It is built by the flow from commit f55ff32 as
+level ``doris_rel13``. Release 1.1's RTL, testbench, constraints and
+sign-off configuration are unchanged, and ``make`` rebuilds its layout
+exactly: its routed DEF keeps the checksum that release 1.1 recorded.
+
+Release 1.3 is signed off. Its record run R22 and its release run REL5
+gave SIGNOFF PASS at both levels, and every project check of ``make
+signoff`` passed at both levels in each. REL5 gave every figure equal to
+R22's but the bench's time.
+
+==========  =======  ====================================================  =================================================
+run         commit   command                                               verdict
+==========  =======  ====================================================  =================================================
+R22         f55ff32  ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``     ``doris``: SIGNOFF PASS, 30 checks passed;
+                                                                           ``doris_rel13``: SIGNOFF PASS, 31 checks passed
+REL5        1af25c8  ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``    ``doris``: SIGNOFF PASS, 31 checks passed;
+                                                                           ``doris_rel13``: SIGNOFF PASS, 32 checks passed
+==========  =======  ====================================================  =================================================
+
+The record check is not applicable in a run that writes the figures, so a
+release run has one check more. The bench took 80.4 and 97.8 s in R22 and
+103.1 and 116.3 s in REL5, under the budget of 120 s.
+
+1.1  Release 1.3 against release 1.1
+-------------------------------------
+
+The figures of both levels in R22 are listed below. Each is sign-off's
+unless a project check is named.
+
+==============================================  =======================  =======================  =======================
+figure                                          specification            release 1.1 (doris)      release 1.3 (doris_rel13)
+==============================================  =======================  =======================  =======================
+synthesized cells (sign-off count)              -                        44,937                   44,789
+standard-cell area, placed                      -                        962,067 um2              964,602 um2
+routed utilization of the core                  -                        65.8%                    65.9%
+ports, pins, pin order, outline                 kept                     -                        kept
+die area                                        <= 4,448,900 um2         4,448,893 um2            4,448,893 um2
+setup, func, slow corner, 8.503 ns              >= 0                     +0.203 ns                +0.941 ns
+hold, func, fast corner                         >= 0                     +0.100 ns                +0.087 ns
+setup and hold, shift and capture, 25 MHz       >= 0                     +1.762 ns, +0.056 ns     +1.811 ns, +0.081 ns
+clk_core skew (``make clock-report``)           0.150 ns                 0.136 ns, 0.059 ns       0.133 ns, 0.067 ns
+power on the workload, typical                  recorded                 15.74 mW                 15.33 mW
+static IR drop                                  3% per rail              0.18%                    0.23%
+scan chains                                     four, balanced           2,026 to 2,028           2,033 to 2,035
+scan outputs in operation                       known after reset        unknown                  0
+bench runs, all together                        under 120 s              80.4 s                   97.8 s
+coverage, lines and branches                    90%                      96.7%, 95.5%             96.8%, 95.5%
+mutants, all and control                        85%, 70%                 96.7%, 90%               96.7%, 90%
+equivalence with the synthesized netlist        proved                   proved                   proved
+DRC of the sealed, filled GDS, LVS              clean                    clean                    clean
+==============================================  =======================  =======================  =======================
+
+Power is lower in release 1.3 because the scan output pads do not toggle
+in the functional mode. Setup has more room than in release 1.1; the
+layout is a new placement of a netlist that synthesis built anew.
+
+1.2  Views
+----------
+
+``make rel13-views`` built release 1.3's views below
+(``build/doris_rel13/views``). The LEF, Liberty and SDC files are
+committed under ``views/rel13/``, and sign-off's ``rebuilt`` check at
+level ``doris_rel13`` compared them with those built (7 of 7 items). The
+LEF and the SDC files equal release 1.1's; the Liberty models have no arc
+to the scan outputs, which the functional mode holds at 0.
+
+The checksums below are REL5's (``build/doris_rel13/views/manifest.txt``).
+R22 built every view equal to these but the GDS, which REL5 merged and
+sealed again: it has the same size and another checksum.
+
+==========================  ===========  ================================================================
+file                        bytes        SHA-256
+==========================  ===========  ================================================================
+doris_chip.gds              163,905,416  645303975e5de135a52dd4757b5aa7fb26eba159d658c3e65b003b8716d304d8
+doris_chip.v                7,337,389    70db4102513570e42f9bae17b44d4d26d867b02410a033d4f563d9ddd272f786
+doris_chip_physical.v       12,907,367   526544fe60119732480f734473560c2aea1d193d4b5ca9f20d60be613940016b
+doris_chip.lef              11,857       f6109143c567188646f33a3eca7b98d6fb2ed5ab2cb8ae716092d6a779a43603
+doris_chip_slow.spef        56,400,798   cd65b174f00ae4bd5e1a4140b46cef01957dea630fab77666d015388351ed42a
+doris_chip_slow.lib         71,688       4fc4dcad088c07b755767d07c294b1367a025518408536daeac446648f03da2a
+doris_chip_typ.spef         56,400,795   35c2afcd62983c79d34bcf8a88af77fa527594a924f9091d3b8bf8311abfeaf3
+doris_chip_typ.lib          70,180       13f422f31f832e0983ae68bd7d6263414d74915c5cbf6e1d5931cee83665376b
+doris_chip_fast.spef        56,400,798   91bcd7d70e501e70540c3d900a444aebfbbedd2d5e5b0ca14073be72b8ca7c8f
+doris_chip_fast.lib         70,306       036485c4e8f15b5addb9d6fe498cea0d7cb0c3f3114ca1035546038e890f2ef1
+doris_chip_func.sdc         12,571       b46a955ceaa4d2287c6f5e9efc8ffe0fa713ddf89131fa8d904b27683c0cde9f
+doris_chip_shift.sdc        10,663       bead6cf8dc1092041b0356bb011bb787033350cc25e759554b17839c5a127aa3
+doris_chip_capture.sdc      10,663       f9f0087071e9118b74770f40c1d4c7a0bd72afdbe9a0b47db8cb89643ca5883b
+==========================  ===========  ================================================================
+
+1.3  What was run and what was not
+----------------------------------
+
+R22 ran every check of the sign-off command at both levels, side by side,
+and every project check of ``make signoff``. At level ``doris_rel13`` these
+were the gating report, the four-state check and the scan shift test on
+the routed netlist (the latter with its bad-input case), the floorplan
+check, the clock report, the pad map check on the level's GDS with its
+bad-input case, the equivalence tool's proof of the routed netlist against the patched
+RTL, and the view check with its bad-input case. The chip-level RDS run
+reads release 1.1's RTL, whose demodulator the patches leave as they are,
+and ran at level ``doris`` only. No tester pattern ran through the scan
+output gates. REL5 ran the same checks but the kit's extra DRC rules,
+which sign-off leaves out of a release run of over 10,000 cells.
+
+2  Release 1.2
+==============
+
+Release 1.2 was not signed off and is superseded by release 1.3, which
+keeps its function. Its ECO scripts and views stay in the tree and run at
+commit b211e8f.
 
 Release 1.2 is release 1.1 with one functional change, a count of the
 frame sync errors of each tuner in register ``FRAME_ERR`` (doris Interface
@@ -43,7 +160,7 @@ scan outputs that the functional mode now holds constant. The check was
 corrected in 6cba78b and passed on R21's views. In REL4 every project
 check passed at both levels, and the bench took 107.0 and 102.5 s.
 
-1.1  Release 1.2 against release 1.1
+2.1  Release 1.2 against release 1.1
 -------------------------------------
 
 The figures of both levels in R21 are listed below. Each is sign-off's
@@ -77,7 +194,7 @@ DRC of the sealed, filled GDS, LVS              clean                    clean  
 Power is lower in release 1.2 because the scan output pads no longer
 toggle in the functional mode (pad power 2.01 and 1.57 mW).
 
-1.2  Views
+2.2  Views
 ----------
 
 ``make eco1-views`` in REL4 built release 1.2's views below
@@ -107,7 +224,7 @@ doris_chip_shift.sdc             10,663  bead6cf8dc1092041b0356bb011bb787033350c
 doris_chip_capture.sdc           10,663  f9f0087071e9118b74770f40c1d4c7a0bd72afdbe9a0b47db8cb89643ca5883b
 ==========================  ===========  ================================================================
 
-1.3  What was run and what was not
+2.3  What was run and what was not
 ----------------------------------
 
 R21 ran every check of the sign-off command at both levels, one after the
@@ -116,7 +233,7 @@ were the start DEF's checksum and its bad-input case, the import's
 bad-input case, the gating report, the four-state check and the scan shift
 test on the ECO's netlist (the latter with its bad-input case), the clock
 report, the pad map check on the ECO's GDS with its bad-input case,
-eqcheck's proof of the ECO's final netlist against the patched RTL, and
+the equivalence tool's proof of the ECO's final netlist against the patched RTL, and
 the view check with its bad-input case. The floorplan check and the
 chip-level RDS run read release 1.1's floorplan and RTL, which the ECO
 does not change, and ran at level ``doris`` only. The kit's extra DRC
@@ -124,7 +241,7 @@ rules were not run on release 1.2. No tester pattern ran through the scan
 output gates. REL4 ran the release bars on the same checks, with R21's
 figures as the record.
 
-2  Release 1.1
+3  Release 1.1
 ==============
 
 Release 1.1 is the doris chip as built by the flow from commit 274d9d6.
@@ -161,7 +278,7 @@ the skew to 0.136 ns; the layout up to detailed routing is unchanged
 crossings check on the output FIFO's pointers and was stopped; the run
 record of release 1.1 gives its cause and fix.
 
-2.1  Release 1.1 against release 1.0
+3.1  Release 1.1 against release 1.0
 -------------------------------------
 
 The figures of both releases are listed below. Each is sign-off's in the
@@ -192,7 +309,7 @@ mutants, all and control                        85%, 70%                 96.7%, 
 DRC of the sealed, filled GDS, LVS              clean                    clean                    clean
 ==============================================  =======================  =======================  =======================
 
-2.2  Views
+3.2  Views
 ----------
 
 ``make views`` in REL3 built the views below (``build/doris/views``,
@@ -224,7 +341,7 @@ back within 0.003 ns of sign-off's worst setup and hold slack in every mode
 and corner. The record check of REL3 found its main figures within 2% of
 R19's (16 of 16 items).
 
-2.3  What was run and what was not
+3.3  What was run and what was not
 ----------------------------------
 
 Run for the release: the whole flow from RTL to the sealed, filled GDS, the
@@ -248,13 +365,13 @@ check-survivors`` to change no output. The bench simulates the clock gate
 as a latch and an AND, proved equal to the kit cell by ``make
 check-clock-gate``.
 
-3  Release 1.0
+4  Release 1.0
 ==============
 
 Release 1.0 is rebuilt from commit 64dc30c, which is kept unchanged. Its
 notes follow.
 
-3.1  Release
+4.1  Release
 ------------
 
 Release 1.0 is the doris chip as built by the flow from commit 64dc30c.
@@ -274,7 +391,7 @@ of ``make signoff`` passed in both. ``signoff/pending`` was empty in REL1,
 and its record check compared the main figures with ``runs/signoff.csv``
 (R12's) in 16 of 16 items.
 
-3.2  Figures against the specification's targets
+4.2  Figures against the specification's targets
 -------------------------------------------------
 
 Each figure is sign-off's in REL1 unless a project check is named; R12 and
@@ -298,7 +415,7 @@ DRC of the sealed, filled GDS, LVS              clean                    clean, 
 power on the workload, typical                  recorded                 15.5 mW
 ==============================================  =======================  ==============================
 
-3.3  Views
+4.3  Views
 ----------
 
 ``make views`` in REL1 built the views below (``build/doris/views``,
@@ -328,7 +445,7 @@ doris_chip_capture.sdc      10,663       f9f0087071e9118b74770f40c1d4c7a0bd72afd
 SDC gave sign-off's worst setup and hold slack within 0.002 ns in every mode
 and corner.
 
-3.4  What was run and what was not
+4.4  What was run and what was not
 -----------------------------------
 
 Run for the release: the whole flow from RTL to the sealed, filled GDS, the

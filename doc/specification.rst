@@ -1944,4 +1944,8 @@ the testbench.
   budget of under 120 s of section 12, and 119.5 s in R20 with both levels
   side by side. With the levels signed off one after the other they took
   95.4 and 107.0 s in R21 and REL4, and the runs of level ``doris_eco1``
-  107.2 and 102.5 s.
+  107.2 and 102.5 s. On the current host, with both levels side by side
+  again, they took 80.4 and 103.1 s in R22 and REL5, and the twelve runs
+  of level ``doris_rel13`` 97.8 and 116.3 s; on an earlier host they took
+  over 200 s in the trial sign-off T3 with a continuous-integration run
+  beside it (run record of L1 to REL5).
