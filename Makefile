@@ -178,8 +178,9 @@ check-rds-case:
 # PI code through the host ring, chip level
 # ----------------------------------------------------------------------
 
-# The demodulator needs 25,000 to 50,200 MPX samples for a PI code, beyond
-# the time of the sign-off bench, so this run stands outside it.
+# The demodulator needs 24,900 to 45,100 MPX samples for a PI code, and more
+# after a false syndrome match before sync, beyond the time of the sign-off
+# bench, so this run stands outside it.
 RDS_CHIP_DIR := $(UNIT_DIR)/rds_chip
 
 check-rds-chip:

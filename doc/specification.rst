@@ -476,12 +476,18 @@ confirmed by two equal A blocks. All arithmetic is integer, and the reference
 model is exact to the bit.
 
 A retune restarts the demodulator. A PI code is then confirmed 24,900 to
-50,200 MPX samples later (109 to 220 ms), depending on where the stream starts
+45,100 MPX samples later (109 to 198 ms), depending on where the stream starts
 in a group. The upper figure includes one bit (192 samples) for the first bit
 decided after the restart, which is compared with a cleared symbol and always
-reads 0, and 26 bits (4,992 samples) for one false syndrome match before sync,
-which holds the search until that candidate is checked a block later. The
-demodulator accepts one sample every two core cycles at most.
+reads 0. Each window that matches an offset word falsely before sync holds the
+search for one block, until that candidate is checked, so that the search
+passes over at most one block end; each such match raises the upper figure by
+26 bits (4,992 samples). Their number depends on the data of the stream. When
+the window at that check matches the next offset word as well, the demodulator
+syncs falsely and searches again after ``LOSS_LIMIT`` bad blocks in a row, and
+the upper figure rises by 26 bits for the false candidate and for each of
+those bad blocks. The demodulator accepts one sample every two core cycles at
+most.
 
 Each register bank of the demodulator is clocked through its own gate on
 ``clk``, opened by the bank's load condition, by a retune (a synchronous
@@ -540,7 +546,8 @@ time, reads the tuner status, restarts the RDS demodulator, the quality unit
 and the history fill, dwells, and writes one 64-bit record into the station
 table. A host retune runs the same step on one channel. The settle and dwell
 times count in units of 256 core cycles (2.177 us). The reset dwell of 249.7 ms
-covers the 110 to 220 ms that the RDS demodulator needs to confirm a PI code.
+covers a PI code with up to two false syndrome matches before sync (at most
+55,100 MPX samples, 242 ms, section 2.5).
 The fill counter is cleared before the tuner moves, so that no switch can be
 accepted on audio of the old channel.
 
@@ -1913,13 +1920,11 @@ the testbench.
   6 lanes (``make check-correlator``), not at the chip level.
 * A PI code at the pins is confirmed by a chip-level run outside the bench
   (``make check-rds-chip``, about 52 ms of chip time), because the
-  demodulator needs 25,000 to 50,200 MPX samples. That run's testbench is
+  demodulator needs 24,900 to 45,100 MPX samples, and more after a false
+  syndrome match before sync (section 2.5). That run's testbench is
   release 1.1's and expects the PI code within 44,932 samples and 52.2 ms,
   below the upper figure of section 2.5, so a stream that starts at the
   worst place in a group would fail it. It passes for its own stream.
-* The upper figure of section 2.5 allows one false syndrome match before
-  sync. A chain of several such matches, each about 5 in 1,024 per bit,
-  would delay the PI code further; no run has measured one.
 * The interpolator's error at four times the word rate (section 2.13) is
   a figure measured on the design outside the project's runs; no run of
   the project repeats it.
